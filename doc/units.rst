@@ -1,0 +1,290 @@
+Unit boundaries
+===============
+
+The core is one pipeline from the link to the staging banks. A flit enters the
+input register (I0) and the FIFO in ``sae_ingress``, is decoded and walked line by
+line in X1 and spread over the lanes in X2 (``sae_expander``), is checked for its
+sequence number in S (``sae_scoreboard``), parks in ``sae_parking`` when it is early,
+and is issued into R by ``sae_issue``. From R the lanes run M, A1, A2, A3 and W and
+write the bank. ``sae_drain`` reads closed banks out to the drain port, and
+``sae_regs`` holds the register map and the crossing from ``reg_clk``.
+
+The tables below give every signal between two units. "reg" means the signal is
+driven straight from a flop of the driving unit, "comb" means it is combinational
+in the same cycle from flops. A pulse is high for exactly one cycle. Bank-indexed
+single bits are vectors ``[1:0]`` indexed by bank; wide per-bank buses carry the
+bank number as a suffix (``zero_flags0``, ``zero_flags1``). A cycle is named after
+the stage that holds the update, and "t" is the cycle in which an update is in R.
+
+Common inputs
+-------------
+
+Every core unit takes ``clk``, ``reset_n`` and ``scan_en``. ``reset_n`` is the output
+of the core ``sae_reset_sync``, active low, and is used as a synchronous reset by
+control flops only. ``scan_en`` goes to the test enable of every ``sae_icg``.
+``sae_regs`` also takes ``reg_clk`` and ``reg_reset_n`` from the second reset
+synchronizer.
+
+Ingress to expander
+-------------------
+
+The FIFO head is read combinationally from the entry at the read pointer. The pop
+removes the head at the end of the cycle and returns one credit.
+
+=============  =====  ======  ==========================================================
+signal         width  timing  meaning
+=============  =====  ======  ==========================================================
+head_valid     1      reg     the FIFO is not empty
+head_data      512    comb    flit payload, element layout as on ``rx_data``
+head_op        2      comb    ``rx_op`` of the head flit
+head_row       5      comb    tile row
+head_col       6      comb    tile column
+head_stride    3      comb    stride exponent, stride = 1 << head_stride
+head_seq       6      comb    sequence number of every line of the flit
+head_epoch     1      comb    bank of the flit
+pop            1      comb    expander to ingress: the last line update of the head flit
+                              enters X2 this cycle
+=============  =====  ======  ==========================================================
+
+Expander to scoreboard (X2)
+---------------------------
+
+The X2 register holds one line update and the flit data. The lane data is the X2
+crossbar output, so it is combinational from X2 flops.
+
+=============  =====  ======  ==========================================================
+signal         width  timing  meaning
+=============  =====  ======  ==========================================================
+x2_valid       1      reg     a line update is in X2
+x2_bank        1      reg     bank (the flit's epoch bit)
+x2_line        7      reg     staging line
+x2_seq         6      reg     sequence number
+x2_store       1      reg     store (1) or FP32 add (0)
+x2_mask        16     reg     lanes that carry an element
+x2_data        512    comb    lane j at [32j+31:32j], FP32 (BF16 already widened), zero
+                              where the mask bit is 0
+stall          1      reg     scoreboard to expander: X1 and X2 hold, nothing pops
+=============  =====  ======  ==========================================================
+
+While ``stall`` is high the X2 register keeps its update and ``x2_valid`` stays
+high, so the scoreboard sees the same update again.
+
+Expander to banks and drain (acceptance and in-flight)
+------------------------------------------------------
+
+A flit is accepted when its first line update enters X2. It is counted for its
+bank when its last line update enters X2 (the ``flit_done`` pulse follows one cycle
+later). The expander holds the head flit while its bank is not open, and it holds
+a line update of a draining bank until the drain has read that line.
+
+===================  =====  ======  ======================================================
+signal               width  timing  meaning
+===================  =====  ======  ======================================================
+update_emitted       [1:0]  reg     pulse: a line update of this bank entered X2 in the
+                                    previous cycle (in-flight count up)
+flit_done            [1:0]  reg     pulse: the last line update of a flit of this bank
+                                    entered X2 in the previous cycle (flit count up)
+flit_dropped         5      reg     elements of that flit beyond position 2047, valid
+                                    with ``flit_done``
+bank_open            [1:0]  reg     bank to expander: a new flit of this bank may be
+                                    accepted (the epoch being counted has fewer than F
+                                    flits)
+bank_last            [1:0]  comb    bank to expander: the next counted flit is the F-th
+bank_draining        [1:0]  reg     bank to expander: state is DRAINING, so line updates
+                                    of this bank wait for the drain
+drain_lines          8      reg     drain to expander: lines read so far by the drain in
+                                    progress (0 to 128)
+===================  =====  ======  ======================================================
+
+The counting lags the pop by one cycle, so the expander covers the gap itself. A
+flit of bank b may start in X1 when ``bank_open[b]`` is high and not
+(``flit_done[b]`` and ``bank_last[b]``). A line update of bank b passes X1 when
+``bank_draining[b]`` is low or its line is below ``drain_lines``.
+
+Scoreboard, parking and issue
+-----------------------------
+
+S holds one update. In each cycle it issues into R, parks, discards, or holds
+under the stall. The S outputs are shared by the issue and the parking buffer.
+
+=============  =====  ======  ==========================================================
+signal         width  timing  meaning
+=============  =====  ======  ==========================================================
+s_issue        1      comb    the update in S enters R at the end of this cycle
+s_park         1      comb    the update in S is written into the parking buffer at the
+                              end of this cycle
+s_bank         1      reg     bank of the update in S
+s_line         7      reg     line
+s_seq          6      reg     sequence number (parking only)
+s_store        1      reg     store
+s_zero         1      comb    the line reads as zero (ZERO flag, with bypass from R)
+s_mask         16     reg     lane mask
+s_data         512    reg     lane data
+discard_valid  1      comb    pulse: the update in S is discarded (flushed epoch, not
+                              due)
+discard_bank   1      comb    its bank
+stuck          1      reg     full-buffer stall asserted with no replay in progress
+=============  =====  ======  ==========================================================
+
+The wake lookup is made in the cycle before an update enters R (t-1), for a new
+update from S as well as for a replay. The parking buffer answers in the same
+cycle, reads the woken entry in cycle t and presents it to the issue in cycle t+2,
+so that it is in R in cycle t+3. The parking macros are single port, so the
+scoreboard must keep ``s_park`` low in cycle t. It must also keep ``s_issue`` low in
+cycle t+2, because the replay takes that issue slot. The stall that does this is
+the scoreboard's.
+
+===================  =====  ======  ======================================================
+signal               width  timing  meaning
+===================  =====  ======  ======================================================
+wake_valid           1      comb    scoreboard to parking: an update to (wake_bank,
+                                    wake_line) enters R at the end of this cycle
+wake_bank            1      comb    its bank
+wake_line            7      comb    its line
+wake_seq             6      comb    the sequence number to wake (issuing number + 1)
+wake_hit             1      comb    parking to scoreboard: a parked entry matches
+replay_valid         1      reg     parking to issue: the woken entry enters R at the end
+                                    of this cycle (cycle t+2)
+replay_bank          1      reg     its bank
+replay_line          7      reg     its line
+replay_seq           6      reg     its sequence number (to the scoreboard, which
+                                    advances the expected number and sends the next wake)
+replay_store         1      comb    from the tag macro
+replay_mask          16     comb    from the tag macro
+replay_data          512    comb    from the two data macros
+parked_count         7      reg     parking to scoreboard and registers: valid entries,
+                                    0 to 64
+flush_discard_valid  1      reg     parking to banks: pulse, one parked entry is
+                                    discarded by the flush walk
+flush_discard_bank   1      reg     its bank
+===================  =====  ======  ======================================================
+
+A replay always has ``r_zero`` = 0 in R, because its predecessor cleared the line's
+ZERO flag three cycles earlier. The issue takes the replay when ``replay_valid`` and
+``s_issue`` are both high, but the scoreboard never lets that happen.
+
+Issue to lanes and banks
+------------------------
+
+These are the stage registers of the issue. Lane j takes bits [32j+31:32j] of a
+512-bit bus and bit j of a mask.
+
+=============  =====  ======  ==========================================================
+signal         width  timing  meaning
+=============  =====  ======  ==========================================================
+r_valid        1      reg     an update is in R
+r_bank         1      reg     its bank
+r_line         7      reg     its line (staging read address)
+r_zero         1      reg     the line reads as zero, so the bank does not read it
+r_data         512    reg     lane elements
+m_valid        1      reg     an update is in M
+m_bank         1      reg     bank whose read data the lanes register
+m_line         7      reg     line (to the scoreboard for the hazard check)
+a1_valid       1      reg     an update is in A1
+a1_zero        1      reg     operand is +0 in every lane
+a1_forward     2      reg     operand source: 0 read data, 1 W (distance 3), 2 P1 (4),
+                              3 P2 (5)
+a1_store       1      reg     store
+a1_mask        16     reg     lane mask
+a2_valid       1      reg     an update is in A2
+a3_valid       1      reg     an update is in A3
+w_valid        1      reg     an update is in W and is written at the end of the cycle
+w_bank         1      reg     its bank
+w_line         7      reg     its line
+w_mask         16     reg     lanes written, already ORed with the line's zero
+p1_valid       1      reg     the W result moves to P1
+w_result       512    reg     lanes to banks: the W register of every lane
+=============  =====  ======  ==========================================================
+
+The scoreboard also takes ``r_valid``, ``r_bank``, ``r_line``, ``m_valid``, ``m_bank``
+and ``m_line`` for its hazard check.
+
+Banks to scoreboard and lanes
+-----------------------------
+
+=============  =====  ======  ==========================================================
+signal         width  timing  meaning
+=============  =====  ======  ==========================================================
+zero_flags0    128    reg     ZERO flag per line of bank 0 (set reads as +0.0)
+zero_flags1    128    reg     the same for bank 1
+seq_clear      [1:0]  reg     pulse at the bank's close: the scoreboard clears the
+                              bank's expected table to 0 at the end of this cycle
+flushed        [1:0]  reg     the epoch that is accumulating in the bank is marked
+                              flushed
+read_data0     512    macro   bank 0 read data, valid in the cycle after the read
+read_data1     512    macro   the same for bank 1
+=============  =====  ======  ==========================================================
+
+A bank reads for the update in R when ``r_valid``, ``r_bank`` = b and not ``r_zero``.
+It clears the ZERO flag of ``r_line`` at the end of every R cycle with ``r_valid`` and
+``r_bank`` = b, so an update in S in that cycle still sees the flag set and needs
+the bypass. The bank writes ``w_result`` at the end of a W cycle with ``w_valid`` and
+``w_bank`` = b, under ``w_mask``. Every W write and every discard (``discard_*`` and
+``flush_discard_*``) counts its bank's in-flight number down.
+
+Banks and drain
+---------------
+
+A bank closes when its epoch has F flits and nothing of it is in flight. The drain
+unit serves one closed bank at a time. It reads line 0 to 127 whenever the bank's
+read port is free, and after the last beat has been accepted it sends the
+completion record. The record's counts are taken from the bank when the drain
+starts.
+
+================  =====  ======  =====================================================
+signal            width  timing  meaning
+================  =====  ======  =====================================================
+bank_closed       [1:0]  reg     the bank has closed and waits for the drain
+drain_start       [1:0]  comb    drain to bank: pulse, the drain of this bank starts
+                                 at the end of this cycle (bank goes DRAINING, flit
+                                 count and epoch counts restart)
+drain_done        [1:0]  reg     drain to bank: pulse, the completion record has been
+                                 accepted (bank leaves DRAINING)
+drain_read        1      reg     drain to bank: read request for ``drain_line``
+drain_bank        1      reg     bank being drained
+drain_line        7      reg     line to read
+drain_grant       [1:0]  comb    bank to drain: the read port takes the request this
+                                 cycle (no update read in the same bank)
+drain_zero        [1:0]  comb    bank to drain: ZERO flag of ``drain_line`` before the
+                                 read sets it
+epoch_flits0      16     reg     bank 0 flits of the epoch (F)
+epoch_dropped0    16     reg     bank 0 elements dropped in the epoch, saturating
+epoch_discarded0  16     reg     bank 0 updates discarded in the epoch, saturating
+epoch_flushed0    1      reg     bank 0 epoch marked flushed
+epoch_flits1      16     reg     the same for bank 1
+epoch_dropped1    16     reg
+epoch_discarded1  16     reg
+epoch_flushed1    1      reg
+================  =====  ======  =====================================================
+
+The drain sets the ZERO flag of ``drain_line`` at the end of a granted cycle.
+
+Registers and the core
+----------------------
+
+================  =====  ======  =====================================================
+signal            width  timing  meaning
+================  =====  ======  =====================================================
+flits             16     reg     registers to banks: the FLITS register (1 to 65535)
+drain_base        26     reg     registers to drain: drain address bits 39:14
+flush             1      reg     registers to banks and parking: pulse, CTRL.FLUSH
+                                 written with 1
+bank_state0       2      reg     bank 0 to registers: 0 ACCUM, 1 CLOSING, 2 DRAINING
+bank_state1       2      reg     the same for bank 1
+overrun           1      reg     ingress to registers: pulse, a flit was dropped with
+                                 the FIFO full
+record_done       1      reg     drain to registers: pulse, a completion record was
+                                 accepted (same cycle as ``drain_done``)
+================  =====  ======  =====================================================
+
+The registers also take ``flit_done``, ``flit_dropped``, ``parked_count`` and ``stuck``
+from the tables above. A bank in CLOSING that has closed and waits for the drain
+still reads as CLOSING.
+
+Eight lanes
+-----------
+
+With ``LANES`` = 8 a line update takes two cycles through the lanes, lower half
+first. Only ``sae_issue`` and the lane array change. The issue sends each half on
+lanes 0 to 7, the top repeats the eight lane results on both halves of
+``w_result``, and ``w_mask`` selects the half that is written.
