@@ -240,7 +240,7 @@ drain_start       [1:0]  comb    drain to bank: pulse, the drain of this bank st
                                  count and epoch counts restart)
 drain_done        [1:0]  reg     drain to bank: pulse, the completion record has been
                                  accepted (bank leaves DRAINING)
-drain_read        1      reg     drain to bank: read request for ``drain_line``
+drain_read        1      comb    drain to bank: read request for ``drain_line``
 drain_bank        1      reg     bank being drained
 drain_line        7      reg     line to read
 drain_grant       [1:0]  comb    bank to drain: the read port takes the request this
@@ -250,11 +250,12 @@ drain_zero        [1:0]  comb    bank to drain: ZERO flag of ``drain_line`` befo
 epoch_flits0      16     reg     bank 0 flits of the epoch (F)
 epoch_dropped0    16     reg     bank 0 elements dropped in the epoch, saturating
 epoch_discarded0  16     reg     bank 0 updates discarded in the epoch, saturating
-epoch_flushed0    1      reg     bank 0 epoch marked flushed
+epoch_flushed0    1      comb    bank 0 epoch marked flushed (includes a flush in
+                                 this cycle)
 epoch_flits1      16     reg     the same for bank 1
 epoch_dropped1    16     reg
 epoch_discarded1  16     reg
-epoch_flushed1    1      reg
+epoch_flushed1    1      comb
 ================  =====  ======  =====================================================
 
 The drain sets the ZERO flag of ``drain_line`` at the end of a granted cycle.
@@ -280,6 +281,42 @@ record_done       1      reg     drain to registers: pulse, a completion record 
 The registers also take ``flit_done``, ``flit_dropped``, ``parked_count`` and ``stuck``
 from the tables above. A bank in CLOSING that has closed and waits for the drain
 still reads as CLOSING.
+
+Port lists
+----------
+
+The top connects the three units below by these port names, in this order, with
+the widths of the tables above. Each also takes ``clk``, ``reset_n`` and ``scan_en``
+first.
+
+============== ======================================================================
+module         ports after the common inputs
+============== ======================================================================
+sae_scoreboard ``x2_valid``, ``x2_bank``, ``x2_line``, ``x2_seq``, ``x2_store``, ``x2_mask``,
+               ``x2_data``, ``stall``, ``zero_flags0``, ``zero_flags1``, ``seq_clear``,
+               ``flushed``, ``r_valid``, ``r_bank``, ``r_line``, ``m_valid``, ``m_bank``,
+               ``m_line``, ``replay_valid``, ``replay_bank``, ``replay_line``,
+               ``replay_seq``, ``wake_valid``, ``wake_bank``, ``wake_line``, ``wake_seq``,
+               ``wake_hit``, ``parked_count``, ``s_issue``, ``s_park``, ``s_bank``,
+               ``s_line``, ``s_seq``, ``s_store``, ``s_zero``, ``s_mask``, ``s_data``,
+               ``discard_valid``, ``discard_bank``, ``stuck``
+sae_parking    ``s_park``, ``s_bank``, ``s_line``, ``s_seq``, ``s_store``, ``s_mask``,
+               ``s_data``, ``wake_valid``, ``wake_bank``, ``wake_line``, ``wake_seq``,
+               ``wake_hit``, ``replay_valid``, ``replay_bank``, ``replay_line``,
+               ``replay_seq``, ``replay_store``, ``replay_mask``, ``replay_data``,
+               ``flush``, ``flush_discard_valid``, ``flush_discard_bank``,
+               ``parked_count``
+sae_issue      ``s_issue``, ``s_bank``, ``s_line``, ``s_store``, ``s_zero``, ``s_mask``,
+               ``s_data``, ``replay_valid``, ``replay_bank``, ``replay_line``,
+               ``replay_store``, ``replay_mask``, ``replay_data``, ``r_valid``,
+               ``r_bank``, ``r_line``, ``r_zero``, ``r_data``, ``m_valid``, ``m_bank``,
+               ``m_line``, ``a1_valid``, ``a1_zero``, ``a1_forward``, ``a1_store``,
+               ``a1_mask``, ``a2_valid``, ``a3_valid``, ``w_valid``, ``w_bank``,
+               ``w_line``, ``w_mask``, ``p1_valid``
+============== ======================================================================
+
+The scoreboard has no flush input. It discards in S by ``flushed``, and the
+parking buffer runs the flush walk itself from ``flush``.
 
 Eight lanes
 -----------
