@@ -1,0 +1,642 @@
+==========================
+Bluetail-SAE specification
+==========================
+
+The scatter-add engine sits behind the scale-up link's receive layer, and the
+accelerator places one per scale-up port, sixteen in all. Remote peers send
+strided tile writes as 512-bit flits. An expander turns each flit into line
+updates with lane masks, a scoreboard applies the updates of each staging line
+in sequence order, and sixteen FP32 adder lanes read, add and write the staging
+memory. Updates that arrive early wait in a 64-entry parking buffer. The staging
+memory has two banks, so one can take the next tile while the other drains to
+the NoC.
+
+The block is one flat hard macro named ``sae`` on ASAP7, closed at 1.175 GHz
+(851 ps). It takes one line update per cycle for independent lines and one
+update every three cycles for a single hot line, because a dependent update
+takes its predecessor's result at the adder input three cycles later.
+
+Everything seen at the pins is given in the Bluetail-SAE interface, and this
+document does not repeat it. Numbers marked as estimates are plan figures, and
+the run records replace them with measured results as they come in.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 18 56
+
+   * - Clock
+     - Port
+     - Period
+     - Use
+   * - core
+     - ``clk``
+     - 851 ps in func
+     - Everything except the register port's front end
+   * - register port
+     - ``reg_clk``
+     - 5 ns in func
+     - Register port front end, asynchronous to ``clk``
+   * - shift
+     - ``clk``, ``reg_clk``
+     - 10 ns in shift
+     - Scan shift on both clocks
+
+There are two modes. In func ``scan_en`` is 0, and capture runs in func too. In
+shift ``scan_en`` is held at 1 by case analysis. Setup uncertainty is 25 ps and
+hold uncertainty 8 ps on every clock. Setup is signed off at SS (0.63 V,
+100 C) and hold at SS and FF, with 5% OCV on cells and 10% on the SRAMs. The
+SRAMs have a typical view only, so every SRAM figure in this document is an
+estimate.
+
+The only paths between ``clk`` and ``reg_clk`` are the request and acknowledge
+levels of the register port and the data they qualify. The levels cross
+through two-flop synchronizers, and the data is stable for the whole time it is
+sampled.
+
+Resets
+======
+
+Each domain has its own active-low reset, asserted asynchronously and released
+through a two-flop synchronizer (``sae_reset_sync``) in its own domain. Those
+are the only flops with an asynchronous clear. The kit's scan flops have none,
+so every other control flop takes a synchronous reset from the synchronized
+reset, and the datapath takes no reset at all.
+
+Each reset must be held for at least 8 cycles of its own clock. The synchronizer
+asserts at once and the next edge clears every control flop, so the core needs
+far less than 8 cycles. The register port reset has the longer job. Its request
+level drops at once, the core lowers its acknowledge within three ``clk``
+cycles, and the acknowledge crosses back in two to three ``reg_clk`` cycles, so
+after 8 the handshake is idle on both sides. A core reset is shorter than that
+round trip, which is why the front end itself keeps an interrupted access in
+order. What each reset does at the ports is specified in the interface.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Contents
+   * - ``sae_ingress``
+     - Input register, 8-entry flit FIFO in flops, credit grant and return,
+       overrun detection
+   * - ``sae_expander``
+     - Head decode, line walk, bank acceptance, element crossbar and BF16
+       widening, one line update per cycle
+   * - ``sae_scoreboard``
+     - Expected sequence tables (2 banks x 128 lines x 6 bits), due test,
+       hazard check, the stall register, park and wake, flush walk
+   * - ``sae_parking``
+     - 64 entries. Data in two fakeram7_64x256, tags in one fakeram7_64x28,
+       bank, line and sequence match in flops
+   * - ``sae_issue``
+     - Source select (replay before new), the broadcast register R, the control
+       pipe from M to P2, forwarding select, write controls
+   * - ``sae_lane`` (x LANES)
+     - One FP32 element through M, A1, A2, A3, W, P1 and P2
+   * - ``sae_bank`` (x 2)
+     - Eight fakeregfile_128x64, ZERO flags, read arbitration, bank state, flit
+       count and per-epoch counts
+   * - ``sae_drain``
+     - Drain sequencer, skid buffer and output register, drain address,
+       completion record
+   * - ``sae_regs``
+     - Register port front end on ``reg_clk``, the handshake crossing, the
+       register map in the core domain
+   * - ``sae_icg``, ``sae_sync``, ``sae_reset_sync``, ``sae_ram_*``
+     - Wrappers for the clock gate, synchronizer, reset synchronizer and each
+       SRAM kind
+
+The signals between units are listed in the unit boundaries document.
+
+Flits and lines
+===============
+
+A bank holds one tile of 32 rows by 64 FP32 columns in 128 lines of 16
+elements. The flit fields, the opcodes and the line walk are defined in the
+interface. Inside the block a line update is one bank bit, a 7-bit line, the
+6-bit sequence number, a store bit, a 16-bit lane mask and 512 bits of FP32
+lane data. BF16 elements are widened in X2, so everything after the expander
+is FP32.
+
+Macro k of a bank holds lanes 2k (bits 31:0) and 2k+1 (bits 63:32) of every
+line, with a write mask per bit. The staging macros are 1R1W, and a read and a
+write of one address at one edge return X.
+
+Pipeline
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - I0
+     - Input register, FIFO write
+   * - X1
+     - FIFO head, header decode, line walk, bank acceptance checks
+   * - X2
+     - Crossbar and BF16 widening. Expected-number lookup, bypassed from the
+       updates in S and R
+   * - S
+     - Issue, park or discard. Replay select. The stall for the next cycle is
+       computed here
+   * - R
+     - Broadcast register of line, bank, opcode, ZERO and data. The staging read
+       address goes to the eight macros of the bank, and the read happens at
+       the edge that ends R
+   * - M
+     - Read data settles and is registered in each lane
+   * - A1
+     - Operand select (+0, forwarded value or read data), exponent compare and
+       alignment
+   * - A2
+     - Significand add and leading-zero count
+   * - A3
+     - Normalize, round to nearest even, special values
+   * - W
+     - Staging write at the edge that ends W. The W register is also the first
+       forwarding source
+   * - P1, P2
+     - The W result held one and two more cycles, for forwarding only
+
+The adder loop is A1 to A3. A dependent update to the same line enters R three
+cycles after its predecessor and takes the predecessor's W register at its A1
+input, so the add, its rounding and the forwarding select share three cycles
+however the rest is pipelined.
+
+The registered stall
+--------------------
+
+The stall is one register, set by a same-line hazard or by a full parking
+buffer. It holds every register from the FIFO read to S, blocks the issue from
+S into R in every lane (the broadcast load and the staging read request) and
+blocks the park write, so S sends a bubble into R. The stages from R to W keep
+moving on their own valid bits. That is how a hazard clears, because the
+distance between the two updates grows by one each stalled cycle. For the same
+reason the staging read enable is the valid bit of R and the parking read
+enable comes from the replay scheduler alone, never from the stall.
+
+Because the stall is a register, its next value is computed from the update
+that will be in S in the next cycle (the held one while stalled, else the one
+in X2), compared with those that will be in R and M. The stream L, L, M shows
+why. Below, t is the cycle in which the first L is in R.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 12 12 40
+
+   * - Cycle
+     - X2
+     - S
+     - R
+     - M
+     - Stall for the next cycle
+   * - t-1
+     - L
+     - L
+     -
+     -
+     - 1, the next S (L) meets the next R (L)
+   * - t
+     - M
+     - L held
+     - L
+     -
+     - 1, the next S (L) meets the next M (L)
+   * - t+1
+     - M
+     - L held
+     - bubble
+     - L
+     - 0
+   * - t+2
+     - M
+     - L issues
+     - bubble
+     - bubble
+     -
+   * - t+3
+     -
+     - M
+     - L
+     -
+     - Three cycles after the first L
+
+A check on X2 alone would have compared M in cycle t, found nothing and let
+the second L into R at t+2. It would read the line before the first L writes
+it, and its write would then overwrite the first add.
+
+Forwarding
+----------
+
+Let update U enter R in cycle t and a later update V to the same bank and line
+enter R in cycle t+d.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - d
+     - V's operand
+     - Why
+   * - 1, 2
+     - Not allowed
+     - The hazard stall holds V
+   * - 3
+     - U's W register
+     - U is in W when V is in A1
+   * - 4
+     - U's P1 register
+     - U has been written, but V read before the write
+   * - 5
+     - U's P2 register
+     - V's read and U's write fall on one edge, and the macro returns X
+   * - 6 or more
+     - SRAM read data
+     - U's write is visible to V's read
+
+Distance 5 is the case that is easy to miss. The write of U happens at the edge
+that ends its W cycle, t+5, and the read of V at the edge that ends its R
+cycle, which is the same edge.
+
+Parking and replay
+------------------
+
+An update whose sequence number is not due parks. When an update issues, its
+line's expected number advances, and the parked entry with the next number, if
+there is one, is woken by the flop match. The woken entry is read from the
+parking macros and enters R exactly three cycles after its predecessor, so it
+takes the W forward like any dependent update. A chain of parked updates to one
+line therefore replays at one update every three cycles.
+
+A wake is treated as a same-line hazard, because the woken entry always depends
+on the update that has just issued. The stall covers the cycle of its parking
+read, so nothing parks into the single-port parking macros in that cycle, and
+its issue slot, so no new update is lost. The full-buffer stall is set only
+when the update that will enter S must park and the buffer will be full. It
+does not stop replay, and each replay frees an entry.
+
+The due decision held in S
+--------------------------
+
+An update held in S re-evaluates its due or park decision in every held cycle,
+against the expected number as updated by the update that issues in that same
+cycle, new or replayed. The hazard and full-buffer stalls use the refreshed
+decision. Without this, an update can park on a decision that went stale while
+it was held and then never be woken.
+
+Take a line L whose update L#1 has already parked, followed on the link by L#0,
+K#0 and L#2 (K is another line). Here t is the cycle in which L#0 is in R.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 14 56
+
+   * - Cycle
+     - S
+     - R
+     - Event
+   * - t-1
+     - L#0 issues
+     -
+     - The wake finds L#1
+   * - t
+     - K#0 held
+     - L#0
+     - Parking read of L#1, so the front holds
+   * - t+1
+     - K#0 issues
+     -
+     -
+   * - t+2
+     - L#2 held
+     - K#0
+     - L#1 takes the issue slot and the expected number of L becomes 2
+   * - t+3
+     - L#2 held
+     - L#1
+     - L#2 is now due and waits as a same-line hazard
+   * - t+5
+     - L#2 issues
+     -
+     -
+   * - t+6
+     -
+     - L#2
+     - Three cycles after L#1
+
+L#2 was looked up in X2 while L's expected number was still 1, so its first
+decision was to park. Had it parked in t+3, the wake sent by L#1 in t+2 would
+already have missed it, and nothing would ever wake it.
+
+ZERO flags
+----------
+
+Each bank keeps one ZERO flag per line, 256 flops in all. A set flag means the
+line reads as +0 in all 16 lanes, whatever the SRAM holds. Flags are set by a
+core reset and by the drain's read of the line, and cleared when an update to
+the line enters R. We need them for three reasons. A reset leaves the SRAMs
+with arbitrary contents, and clearing 256 lines through the write port would
+take 128 cycles per bank. With the flags, the drain never writes, so it uses
+only the read port. And a new epoch can start on a bank while its drain is
+still running, because the new epoch's first update of each line sees +0 no
+matter how far the drain has got.
+
+An update whose line has ZERO set does not read the SRAM. Its operand is +0 in
+every lane, and it writes all 16 lanes, masked lanes with the result of the
+operation on +0 and the others with +0. An update whose flag is clear reads
+the SRAM (or takes a forward) and writes only its masked lanes. The flag is
+looked up in S, bypassed from R, and carried through the pipe.
+
+Banks, drain and completion
+===========================
+
+A bank goes through ACCUM, CLOSING and DRAINING as the interface describes. It
+closes when its epoch has FLITS flits and no update of it is in flight (X2
+onward, parked, or R to W). At the close its expected table is cleared. The
+drain unit serves one closed bank at a time. It reads lines 0 to 127 whenever
+the bank's read port is free and the output has room, sets each line's ZERO
+flag at its read, and sends the completion record after the last beat has
+been taken.
+
+Flits of the bank's next epoch may follow the last flit of the current one at
+once, because the engine tells the epochs apart by the flit count. While the
+bank drains, each line update of the next epoch waits at the expander only
+until the drain has read its line. The two can never meet in the SRAM, since
+such an update reaches R at least three cycles after the read, finds its ZERO
+flag set and does not read at all.
+
+The overlap is what keeps back-to-back single-pass epochs at full rate. Take
+epochs of 128 one-line flits each, alternating banks. Epoch e finishes its
+flits at the start of epoch e+1, and its last write lands about 10 cycles
+later, so the drain of e reads line k about 10+k cycles into epoch e+1. Epoch
+e+2 uses the same bank but only reaches line k at 128+k cycles, so none of its
+updates waits. If e+2 had to wait for the whole drain of e, about 140 cycles,
+each epoch would take 140 cycles for 128 lines, which is 91% of the line rate.
+
+Read port arbitration
+---------------------
+
+The update in R reads its bank when it is valid and its ZERO flag is clear.
+Otherwise the drain may read that bank. The update always wins and the drain
+retries in the next cycle. Writes come only from W. Since the other bank takes
+the new traffic during most of a drain, the drain usually has the port to
+itself.
+
+Timing budgets
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Path
+     - Budget
+   * - Ingress link and credits
+     - 340 ps input and output delay. About 460 ps remain inside once setup
+       uncertainty and setup are counted, and the clock insertion delay with
+       its OCV takes more of it on outputs, so every port is registered at
+       the pin
+   * - Drain and completion outputs
+     - 425 ps output delay, registered at the pin
+   * - ``drain_ready``, ``cpl_ready``
+     - 851 - 425 - 25 - setup, about 370 ps from pin to the hold enables
+   * - Register port
+     - 2 ns on ``reg_clk``
+   * - Scan ports
+     - 2 ns on the 10 ns shift clock
+   * - SRAM read
+     - 240 ps clock to output (218 ps in the typical view plus 10%), estimate
+
+The ready inputs cannot be registered. Under valid/ready the output register
+must know at the same edge whether its word was taken, or it would load the
+next line before knowing and lose or repeat one. Each ready therefore drives
+the hold of its output register and skid buffer directly. These registers are
+built behind clock gates of up to 64 flops, so the ready net reaches about
+thirty gate enables rather than some 1,600 flops (estimate).
+
+With the read in A1, the 240 ps clock to output plus operand select, exponent
+difference and alignment come to 770 to 860 ps against 851, so the read data
+gets its own stage, M.
+
+Risks
+=====
+
+The stall enable and the broadcast are the nets we expect to close last. The
+stall register is in the scoreboard in the west zone, and it gates the front of
+the pipe and the issue enable of the R registers in every lane. The broadcast
+register's line index, bank and opcode fan out to all lanes and to all sixteen
+staging macros. At 66% with nineteen macros placed, both cross the block, and
+both must close in one cycle with no timing exception. The flow may clone
+either register by location, and the timing reports cover every copy. Sign-off
+reports the worst slack on both.
+
+The adder loop is the other tight path, since the add, the rounding and the
+forwarding select must fit in three cycles with no slack to borrow from the
+rest of the pipe.
+
+Sizing
+======
+
+``LANES`` is 16, and 8 is accepted. At 8 a line takes two cycles through the
+lanes, which halves the independent line rate and removes roughly a third of
+the logic. The RTL supports both, and the first synthesis sets the value that
+comes nearest 82,000 placed cells.
+
+.. list-table:: First estimate at 16 lanes
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Estimate
+   * - Flops
+     - About 15,500
+   * - of which FIFO (8 x 535 bits)
+     - 4,300
+   * - of which sequence tables (2 x 128 x 6)
+     - 1,540
+   * - of which lanes
+     - 4,800
+   * - Other cells
+     - About 66,000
+   * - Cell area after scan
+     - 10,500 to 11,500 um2
+   * - Macro area
+     - 7,694 um2
+
+The macro area is 16 x 280.9 um2 for the staging macros, 2 x 1,556 um2 for the
+parking data and 87.8 um2 for the tags. The remaining flops are in the
+expander, issue, parking match, drain and registers.
+
+Floorplan
+=========
+
+The outline is a rectangle of about 3:2 at a starting utilization of 66%, fixed
+at RTL freeze. With the lower cell estimate, cells and macros come to about
+18,200 um2, so the core is about 27,600 um2. At 3:2 that gives 204 x 136 um as
+the first cut (27,744 um2). If synthesis lands at the upper estimate, the
+outline grows to keep 66%.
+
+Data flows from west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Zone
+     - Contents
+   * - West, x 0 to 90 um
+     - Ingress register and FIFO along the west pins, expander, scoreboard and
+       issue. The two parking data macros sit on the south edge, one of them
+       mirrored (MY), so that both pin edges face one shared channel of about
+       10 um that opens to the north (33.25 + 10 + 33.25 = 76.5 um). The tag
+       macro sits next to the scoreboard
+   * - North of the west zone
+     - Register block, scan and clock pins
+   * - East, x 90 to 204 um
+     - Bank 0 as a row of eight macros along the north edge, bank 1 along the
+       south edge, at a pitch of about 14.3 um. Lane pair k sits in the column
+       between macro k of each bank. The drain register and completion logic
+       sit at the east edge of the middle band
+
+The staging macros are 8.36 x 33.6 um. Eight at a pitch of 14.25 um fill the
+114 um of the east zone and leave 5.9 um beside each macro. The middle band
+between the rows is 136 - 2 x 33.6 = 68.8 um high, so a lane in its middle is
+within 35 um of both its macros.
+
+Every macro has its pins on its left edge (M4). Each pin edge faces a channel
+of at least 5 um, which also takes the hold buffers on the macro inputs.
+Macros are placed on the manufacturing grid by a script that finds them by
+query, and the channels carry soft blockages.
+
+.. list-table:: Pins per edge
+   :header-rows: 1
+   :widths: 20 40 14 26
+
+   * - Edge
+     - Ports
+     - Pins
+     - Length used
+   * - West
+     - Ingress link and credit
+     - 537
+     - 103 of 136 um
+   * - East
+     - Drain and completion
+     - 620
+     - 119 of 136 um
+   * - North
+     - Register port (75), scan (33), clocks and resets (4)
+     - 112
+     - 22 of 204 um
+
+The last column assumes one pin layer at every fourth track of 48 nm, which
+shows that even the east edge has room to spare. There are 1,269 signal pins in
+all. The scan ports exist in the RTL, with the outputs tied low, and the flow
+wires them.
+
+Clocking
+========
+
+The core tree is built for low skew at the port registers, within 30 ps of the
+mean, so that the port budgets hold at every pin. The SRAM clock pins join the
+register tree rather than a tree of their own. Clock gates are the kit's ICG
+cells behind ``sae_icg``, one per group of up to 64 flops that share a load
+enable (FIFO entries, lane stage registers, parking and issue data, drain
+data), placed with their flops. That way the enable path is timed against a
+clock arrival close to the flops'. Control flops are not gated. The test enable
+of every gate is ``scan_en``.
+
+Power grid
+==========
+
+The grid uses M1 and M2 rails, straps on M5 and M6, and a mesh on M8 and M9.
+The block's supply pins are on M9. The macros' supply pins are M4 stripes, which
+the M5 straps cross. Static IR drop must stay within the specification's 3%
+per rail at the sustained workload's power, counting 2.5 mW per SRAM macro
+(47.5 mW for the nineteen). Signals use M1 to M7.
+
+Scan
+====
+
+The design is full scan with 16 chains. Flops are swapped to the kit's scan
+flops (SDFH) after the floorplan and stitched by location after the first
+global placement. No chain mixes ``clk`` and ``reg_clk``, and no chain ends on
+the first stage of a synchronizer. The four reset synchronizer flops stay off
+the chains, because the kit has no scan flop with an asynchronous clear. At
+about 15,500 flops a chain holds roughly 1,000 flops (estimate), about 10 us
+per load at the 100 MHz shift clock. ``scan_en`` gets a buffer tree of its own.
+
+Verification
+============
+
+The reference model works at the level of flits, line updates, records and
+registers, and applies the rules of the interface bit for bit. The
+self-checking testbench drives the ports from protocol models of the receive
+layer, the NoC stop and the register requester, and compares every drain beat,
+record and register read with the model.
+
+.. list-table:: Bench runs (planned)
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Covers
+   * - ``+test=opcode``
+     - The four opcodes, BF16 widening, raw stores, and the FP32 corner cases
+       (flush, tiny sums, zero signs, overflow, NaN and infinity)
+   * - ``+test=walk``
+     - Every stride, aligned and unaligned columns, BF16 flits, out-of-range
+       elements and their counts
+   * - ``+test=hazard``
+     - L, L, M and L, M, L streams, a hot line at one update every three cycles,
+       every forwarding distance, with an assertion that two updates to one line
+       never enter R less than three cycles apart
+   * - ``+test=park``
+     - Random arrival order per line, chains of parked updates amid new traffic,
+       64 early updates then the due one, and the stale-decision stream of the
+       due decision held in S
+   * - ``+test=flush``
+     - Each broken sender rule and its documented outcome, STATUS.stuck, FLUSH
+       and the records that follow
+   * - ``+test=backpressure``
+     - Random and long stalls on ``drain_ready`` and ``cpl_ready``, checking that
+       no line is lost or repeated
+   * - ``+test=epoch``
+     - Three and more back-to-back epochs, a new epoch overlapping a drain,
+       flits waiting on a closing bank, FLITS changes
+   * - ``+test=credit``
+     - Initial grant and its delay, credit return, an overrun
+   * - ``+test=regs``
+     - Register map and reset values, CLEAR against a sticky event, FLITS
+       written while flits arrive
+   * - ``+test=reset``
+     - Each reset alone and both together, at the minimum length, in
+       mid-traffic and in each cycle of a register transfer, from a random
+       start state with arbitrary SRAM contents, a sender whose reset release
+       is delayed, and an access in the first cycle after each reset
+   * - ``+test=workload``
+     - The sustained workload, including back-to-back single-pass epochs. It
+       prints the line rate as a share of the lanes' peak (FIGURE
+       line_rate_pct), which must be at least 95%, and gives the activity for
+       power
+
+Two small Murphi models check the ordering and replay rules before the
+scoreboard's RTL is written. The message model holds the sender, credits,
+FIFO, parking buffer, sequence tables and epochs at the level of line updates,
+and checks that each line's updates are applied in order, that it is free of
+deadlock under the sender rules, and that it reports stuck when the global rule
+is broken. The pipeline model runs S to P2 cycle by cycle with the expected
+tables, the stall, the wake, the ZERO flags and the forwarding paths as stated
+here and nothing more, and checks that every operand is the right one and that
+no update is lost. Both run at the smallest size at which requests collide,
+two lines and a parking buffer of a few entries. Neither has been run yet, and
+each counterexample they give will become a bench run.
