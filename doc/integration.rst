@@ -1,0 +1,124 @@
+==============================
+Bluetail-SAE integration notes
+==============================
+
+The scatter-add engine is delivered as one hard macro, ``sae``, placed once per
+scale-up port between the link's receive layer on its west side and a NoC stop
+on its east side. The first-cut outline is 204 x 136 um (an estimate until RTL
+freeze, when it is fixed). The block holds its own clock trees and power grid
+up to M9. The hand-off views are the GDS, the LEF abstract, Liberty views at
+each sign-off corner, the scan-inserted netlist, SPEF and SDC, all built by the
+repository's make.
+
+Port sides
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 12 24
+
+   * - Edge
+     - Ports
+     - Pins
+     - Faces
+   * - West
+     - Ingress link (``rx_*``) and ``rx_credit``
+     - 537
+     - Receive layer, abutted
+   * - East
+     - Drain (``drain_*``) and completion (``cpl_*``)
+     - 620
+     - NoC stop
+   * - North
+     - Register port (``cfg_*``), scan, ``clk``, ``rst_n``, ``reg_clk``,
+       ``reg_rst_n``
+     - 112
+     - Chip control
+
+Clocks
+======
+
+``clk`` runs at 1.175 GHz and ``reg_clk`` at 200 MHz. The two are asynchronous,
+so no phase or frequency relationship is needed between them, and the block
+synchronizes every crossing itself. In scan shift both clocks run at 100 MHz
+with ``scan_en`` high. Both clocks must run during any reset.
+
+Resets
+======
+
+``rst_n`` resets the core and ``reg_rst_n`` the register port front end. Both
+are asserted asynchronously, must stay low for at least 8 cycles of their own
+clock, and may be released at any time, since the block synchronizes the
+release. Either can be used alone. What each does at the ports is given in the
+Bluetail-SAE interface, section Resets.
+
+The core reset must also reset the receive layer's credit counter, so that a
+reset of the core alone neither strands nor over-grants credits. That counter
+must leave reset within 16 ``clk`` cycles of ``rst_n`` rising. The block grants
+its first credit after that, so the counter sees every credit.
+
+The NoC stop is not in the block's reset. A core reset withdraws a drain beat
+or completion record that is on offer without a handshake, and the NoC stop
+must drop it. The epoch in the bank is lost and sends no record. A register
+access that a register port reset interrupts must be repeated by the requester.
+
+Sender rules
+============
+
+The block relies on the sender rules in the Bluetail-SAE interface. For the
+receive layer and the peers behind it they mean the following.
+
+* With one sequence number per peer, each peer writes each line at most once
+  per epoch. An unaligned stride-1 stream from one peer is split or aligned
+  before it reaches the link.
+* The lead limit counts early updates from all peers together, so the receive
+  layer must hold back a peer that runs too far ahead of the others. A limit
+  per peer is not enough.
+* Every epoch carries exactly the programmed flit count, and epochs alternate
+  banks. A flit of the next epoch of a bank may follow the last flit of the
+  current one at once.
+* A flit is sent only against a credit.
+
+The interface gives the outcome of each broken rule. Three of them show in STATUS
+and are recovered by a flush or a core reset, and the others are not detected
+by the block.
+
+I/O budgets
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Interface
+     - Budget
+     - Note
+   * - Ingress link and credit
+     - 340 ps in and out
+     - The receive layer abuts the block. Every pin has a flop right behind
+       it, so the receive layer can launch and capture from flops of its own
+   * - Drain and completion
+     - 425 ps in and out
+     - ``drain_ready`` and ``cpl_ready`` go straight to the hold enables of the
+       output registers, so the NoC stop must drive them from a flop
+   * - Register port
+     - 2 ns on ``reg_clk``
+     -
+   * - Scan
+     - 2 ns on the 10 ns shift clock
+     -
+
+The block's timing views are built against a BUFx4 driver on every input, a 4
+fF load on the ingress outputs and 10 fF on the other outputs. An integration
+whose drivers or loads differ must check the port paths again with the
+Liberty views.
+
+Power
+=====
+
+The block's supply pins are on M9, where the chip grid connects to them. Inside, the grid runs from the M9 mesh through M8, straps on M5 and M6
+and rails on M1 and M2. The static IR drop within the block is held to the
+specification's limit per rail at the power of the sustained workload. The
+drops of the block and the chip grid add, so the chip must leave the block its
+share. That share is the drop which sign-off measures for the block, and it is
+not yet available.
