@@ -1,0 +1,165 @@
+// Link input register, eight-flit FIFO and credit return. Every rx_* input lands in the I0
+// register first, and a valid flit is written into the FIFO entry at the write pointer. A flit
+// that arrives with the FIFO full is dropped and reported as an overrun. After the core reset
+// releases, the credit counter waits CREDIT_DELAY cycles, then owes eight credits, and every
+// pop owes one more. One owed credit leaves per cycle on rx_credit.
+module sae_ingress (
+  input          clk,
+  input          reset_n,
+  input          scan_en,
+
+  input          rx_valid,
+  input  [511:0] rx_data,
+  input  [1:0]   rx_op,
+  input  [4:0]   rx_row,
+  input  [5:0]   rx_col,
+  input  [2:0]   rx_stride,
+  input  [5:0]   rx_seq,
+  input          rx_epoch,
+  output reg     rx_credit,
+
+  output         head_valid,
+  output [511:0] head_data,
+  output [1:0]   head_op,
+  output [4:0]   head_row,
+  output [5:0]   head_col,
+  output [2:0]   head_stride,
+  output [5:0]   head_seq,
+  output         head_epoch,
+  input          pop,
+
+  output reg     overrun
+);
+
+  localparam ENTRY_BITS = 535;
+  localparam DEPTH = 8;
+  localparam GROUP_BITS = 64;
+  localparam GROUPS = (ENTRY_BITS + GROUP_BITS - 1) / GROUP_BITS;
+  localparam CREDIT_DELAY = 16;
+
+  // I0 register
+  reg                  input_valid;
+  reg [ENTRY_BITS-1:0] input_entry;
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      input_valid <= 1'b0;
+    else
+      input_valid <= rx_valid;
+  end
+
+  always @(posedge clk) begin
+    input_entry <= {rx_epoch, rx_seq, rx_stride, rx_col, rx_row, rx_op, rx_data};
+  end
+
+  // FIFO pointers and count
+  reg [2:0] write_pointer;
+  reg [2:0] read_pointer;
+  reg [3:0] fill_count;
+  reg       not_empty;
+
+  wire fifo_full = fill_count[3];
+  wire push = input_valid & ~fifo_full;
+  wire [3:0] fill_count_next = fill_count + {3'd0, push} - {3'd0, pop};
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      write_pointer <= 3'd0;
+      read_pointer <= 3'd0;
+      fill_count <= 4'd0;
+      not_empty <= 1'b0;
+    end else begin
+      if (push)
+        write_pointer <= write_pointer + 3'd1;
+      if (pop)
+        read_pointer <= read_pointer + 3'd1;
+      fill_count <= fill_count_next;
+      not_empty <= fill_count_next != 4'd0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      overrun <= 1'b0;
+    else
+      overrun <= input_valid & fifo_full;
+  end
+
+  // FIFO entries, gated per group
+  wire [DEPTH*ENTRY_BITS-1:0] storage;
+
+  genvar entry;
+  genvar group;
+  generate
+    for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_entry
+      wire write_entry = push & (write_pointer == entry);
+      for (group = 0; group < GROUPS; group = group + 1) begin : g_group
+        localparam LOW = group * GROUP_BITS;
+        localparam HIGH = (LOW + GROUP_BITS > ENTRY_BITS) ? ENTRY_BITS - 1 : LOW + GROUP_BITS - 1;
+        wire gated_clock;
+        reg [HIGH:LOW] bits;
+
+        sae_icg u_gate (
+          .clk(clk),
+          .enable(write_entry),
+          .test_enable(scan_en),
+          .gclk(gated_clock)
+        );
+
+        always @(posedge gated_clock) begin
+          bits <= input_entry[HIGH:LOW];
+        end
+
+        assign storage[entry*ENTRY_BITS+HIGH:entry*ENTRY_BITS+LOW] = bits;
+      end
+    end
+  endgenerate
+
+  // Head select
+  reg [ENTRY_BITS-1:0] head_entry;
+
+  always @(*) begin
+    case (read_pointer)
+      3'd0: head_entry = storage[0*ENTRY_BITS +: ENTRY_BITS];
+      3'd1: head_entry = storage[1*ENTRY_BITS +: ENTRY_BITS];
+      3'd2: head_entry = storage[2*ENTRY_BITS +: ENTRY_BITS];
+      3'd3: head_entry = storage[3*ENTRY_BITS +: ENTRY_BITS];
+      3'd4: head_entry = storage[4*ENTRY_BITS +: ENTRY_BITS];
+      3'd5: head_entry = storage[5*ENTRY_BITS +: ENTRY_BITS];
+      3'd6: head_entry = storage[6*ENTRY_BITS +: ENTRY_BITS];
+      default: head_entry = storage[7*ENTRY_BITS +: ENTRY_BITS];
+    endcase
+  end
+
+  assign head_valid = not_empty;
+  assign head_data = head_entry[511:0];
+  assign head_op = head_entry[513:512];
+  assign head_row = head_entry[518:514];
+  assign head_col = head_entry[524:519];
+  assign head_stride = head_entry[527:525];
+  assign head_seq = head_entry[533:528];
+  assign head_epoch = head_entry[534];
+
+  // Credits
+  reg [4:0] credit_wait;
+  reg [3:0] credits_owed;
+
+  // The first credit is sent in the cycle before it reaches the pin, because rx_credit is a
+  // flop, so the wait ends one count early and rx_credit rises CREDIT_DELAY cycles after release.
+  wire credits_enabled = credit_wait == CREDIT_DELAY - 1;
+  wire send_credit = credits_enabled & (credits_owed != 4'd0);
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      credit_wait <= 5'd0;
+      credits_owed <= 4'd8;
+      rx_credit <= 1'b0;
+    end else begin
+      if (!credits_enabled)
+        credit_wait <= credit_wait + 5'd1;
+      credits_owed <= credits_owed + {3'd0, pop} - {3'd0, send_credit};
+      rx_credit <= send_credit;
+    end
+  end
+
+endmodule
