@@ -19,9 +19,10 @@ the stage that holds the update, and "t" is the cycle in which an update is in R
 Common inputs
 -------------
 
-Every core unit takes ``clk``, ``reset_n`` and ``scan_en``. ``reset_n`` is the output
-of the core ``sae_reset_sync``, active low, and is used as a synchronous reset by
-control flops only. ``scan_en`` goes to the test enable of every ``sae_icg``.
+Every core unit takes ``clk`` and ``reset_n``, and every unit with a clock gate also
+takes ``scan_en``. ``reset_n`` is the output of the core ``sae_reset_sync``, active
+low, and is used as a synchronous reset by control flops only. ``scan_en`` goes to
+the test enable of every ``sae_icg``. The banks have no clock gate.
 ``sae_regs`` also takes ``reg_clk`` and ``reg_reset_n`` from the second reset
 synchronizer.
 
