@@ -1,0 +1,34 @@
+# Resets and clock crossings, the same in every mode
+
+# Resets
+# rst_n is asserted without a clock and released through the core reset synchronizer, so only its
+# wire to the synchronizer's clear pins is bounded, to one core cycle, and it has no hold check.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 851
+set_false_path -hold -from [get_ports rst_n]
+# reg_rst_n does the same for the register port, bounded to one reg_clk cycle.
+set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] 5000
+set_false_path -hold -from [get_ports reg_rst_n]
+
+# Register port crossings
+# Each path into the other domain is bounded to one core cycle, well inside the two cycles that
+# the synchronizer takes, and has no hold check, because the two clocks keep no phase.
+
+# The request level enters the core domain through its synchronizer.
+set_max_delay -ignore_clock_latency -from [get_cells u_regs.request_level*] \
+  -to [get_pins u_regs.u_request_sync.first_stage*/D] 851
+set_false_path -hold -from [get_cells u_regs.request_level*] -to [get_pins u_regs.u_request_sync.first_stage*/D]
+
+# The command is held from before the request level rises until the acknowledge returns, so the
+# core reads it without a synchronizer once the synchronized request is seen.
+set_max_delay -ignore_clock_latency -from [get_cells u_regs.command_*] -to [get_clocks clk] 851
+set_false_path -hold -from [get_cells u_regs.command_*] -to [get_clocks clk]
+
+# The acknowledge level returns to the register port through its synchronizer.
+set_max_delay -ignore_clock_latency -from [get_cells u_regs.acknowledge_level*] \
+  -to [get_pins u_regs.u_acknowledge_sync.first_stage*/D] 851
+set_false_path -hold -from [get_cells u_regs.acknowledge_level*] -to [get_pins u_regs.u_acknowledge_sync.first_stage*/D]
+
+# The read data is held from before the acknowledge level rises until the next access, so the
+# port takes it into cfg_rdata once the synchronized acknowledge is seen.
+set_max_delay -ignore_clock_latency -from [get_cells u_regs.core_rdata*] -to [get_clocks reg_clk] 851
+set_false_path -hold -from [get_cells u_regs.core_rdata*] -to [get_clocks reg_clk]
