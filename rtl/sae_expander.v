@@ -16,6 +16,8 @@ module sae_expander (
   input      [2:0]   head_stride,
   input      [5:0]   head_seq,
   input              head_epoch,
+  input      [6:0]   head_end_line,
+  input      [4:0]   head_dropped,
   output             pop,
 
   input              stall,
@@ -44,22 +46,11 @@ module sae_expander (
   localparam DATA_GROUPS = 512 / GROUP_BITS;
 
   // Flit decode
-  wire [10:0] base = {head_row, head_col};
   wire [3:0]  offset = head_col[3:0];
-  wire [6:0]  first_line = base[10:4];
+  wire [6:0]  first_line = {head_row, head_col[5:4]};
   wire        bf16 = head_op[0];
-  wire [4:0]  last_index = bf16 ? 5'd31 : 5'd15;
   wire        wide_stride = head_stride[2];
-
-  wire [12:0] end_position = {2'b00, base} + ({8'd0, last_index} << head_stride);
-  wire        end_beyond = end_position[12] | end_position[11];
-  wire [6:0]  end_line = end_position[10:4];
-
-  // ~base is 2047 - base, the room left in the tile
-  wire [10:0] last_in_range = (~base) >> head_stride;
-  wire [4:0]  dropped = end_beyond ? last_index - last_in_range[4:0] : 5'd0;
-
-  wire [7:0]  line_step = wide_stride ? (8'd1 << head_stride[1:0]) : 8'd1;
+  wire [6:0]  line_step = wide_stride ? (7'd1 << head_stride[1:0]) : 7'd1;
   wire [5:0]  element_step = wide_stride ? 6'd1 : (6'd16 >> head_stride[1:0]);
   wire [3:0]  align_mask = wide_stride ? 4'b1111 : ((4'b0001 << head_stride[1:0]) - 4'b0001);
   wire [1:0]  lane_shift = wide_stride ? 2'd0 : head_stride[1:0];
@@ -71,8 +62,8 @@ module sae_expander (
 
   wire [6:0] current_line = walk_active ? walk_line : first_line;
   wire [5:0] current_element = walk_active ? walk_element : 6'd0;
-  wire [7:0] next_line = {1'b0, current_line} + line_step;
-  wire       final_line = next_line[7] | (~end_beyond & (current_line == end_line));
+  wire [6:0] next_line = current_line + line_step;
+  wire       final_line = current_line == head_end_line;
 
   // Bank acceptance. The bank counts a flit one cycle after its pop, so a flit that follows the
   // F-th flit of its bank at once is held here on bank_last.
@@ -91,7 +82,7 @@ module sae_expander (
       walk_element <= 6'd0;
     end else if (emit) begin
       walk_active <= ~final_line;
-      walk_line <= next_line[6:0];
+      walk_line <= next_line;
       walk_element <= current_element + element_step;
     end
   end
@@ -223,7 +214,7 @@ module sae_expander (
 
   always @(posedge clk) begin
     if (pop)
-      flit_dropped <= dropped;
+      flit_dropped <= head_dropped;
   end
 
 endmodule

@@ -2,7 +2,8 @@
 // register first, and a valid flit is written into the FIFO entry at the write pointer. A flit
 // that arrives with the FIFO full is dropped and reported as an overrun. After the core reset
 // releases, the credit counter waits CREDIT_DELAY cycles, then owes eight credits, and every
-// pop owes one more. One owed credit leaves per cycle on rx_credit.
+// pop owes one more. One owed credit leaves per cycle on rx_credit. The last line of each flit and
+// its count of out-of-range elements are worked out between I0 and the FIFO, to keep them off X1.
 module sae_ingress (
   input          clk,
   input          reset_n,
@@ -26,20 +27,28 @@ module sae_ingress (
   output [2:0]   head_stride,
   output [5:0]   head_seq,
   output         head_epoch,
+  output [6:0]   head_end_line,
+  output [4:0]   head_dropped,
   input          pop,
 
   output reg     overrun
 );
 
-  localparam ENTRY_BITS = 535;
+  localparam ENTRY_BITS = 547;
   localparam DEPTH = 8;
   localparam GROUP_BITS = 64;
   localparam GROUPS = (ENTRY_BITS + GROUP_BITS - 1) / GROUP_BITS;
   localparam CREDIT_DELAY = 16;
 
   // I0 register
-  reg                  input_valid;
-  reg [ENTRY_BITS-1:0] input_entry;
+  reg         input_valid;
+  reg [511:0] input_data;
+  reg [1:0]   input_op;
+  reg [4:0]   input_row;
+  reg [5:0]   input_col;
+  reg [2:0]   input_stride;
+  reg [5:0]   input_seq;
+  reg         input_epoch;
 
   always @(posedge clk) begin
     if (!reset_n)
@@ -49,8 +58,26 @@ module sae_ingress (
   end
 
   always @(posedge clk) begin
-    input_entry <= {rx_epoch, rx_seq, rx_stride, rx_col, rx_row, rx_op, rx_data};
+    input_data <= rx_data;
+    input_op <= rx_op;
+    input_row <= rx_row;
+    input_col <= rx_col;
+    input_stride <= rx_stride;
+    input_seq <= rx_seq;
+    input_epoch <= rx_epoch;
   end
+
+  // Last in-range element of the flit. ~base is 2047 - base, the room left in the tile.
+  wire [10:0] base = {input_row, input_col};
+  wire [4:0]  last_index = input_op[0] ? 5'd31 : 5'd15;
+  wire [10:0] room_elements = (~base) >> input_stride;
+  wire        all_fit = (room_elements[10:5] != 6'd0) | (room_elements[4:0] >= last_index);
+  wire [4:0]  last_element = all_fit ? last_index : room_elements[4:0];
+  wire [10:0] last_position = base + ({6'd0, last_element} << input_stride);
+  wire [4:0]  dropped = last_index - last_element;
+
+  wire [ENTRY_BITS-1:0] input_entry = {dropped, last_position[10:4], input_epoch, input_seq,
+                                       input_stride, input_col, input_row, input_op, input_data};
 
   // FIFO pointers and count
   reg [2:0] write_pointer;
@@ -139,6 +166,8 @@ module sae_ingress (
   assign head_stride = head_entry[527:525];
   assign head_seq = head_entry[533:528];
   assign head_epoch = head_entry[534];
+  assign head_end_line = head_entry[541:535];
+  assign head_dropped = head_entry[546:542];
 
   // Credits
   reg [4:0] credit_wait;
