@@ -209,17 +209,18 @@ module sae_bank #(
     end
   end
 
-  // A flush in the cycle the drain starts belongs to the epoch being drained.
+  // A flush marks the epoch that is open in the bank. Once the bank has closed, its epoch is no
+  // longer open and the next one has not begun, so a flush then marks nothing.
   always @(posedge clk) begin
     if (!reset_n || drain_start)
       flushed_mark <= 1'b0;
-    else if (flush)
+    else if (flush && bank_state != CLOSED)
       flushed_mark <= 1'b1;
   end
 
   assign flushed = flushed_mark;
   assign epoch_dropped = dropped_count;
   assign epoch_discarded = discarded_count;
-  assign epoch_flushed = flushed_mark | flush;
+  assign epoch_flushed = flushed_mark;
 
 endmodule
