@@ -30,7 +30,9 @@ Ingress to expander
 -------------------
 
 The FIFO head is read combinationally from the entry at the read pointer. The pop
-removes the head at the end of the cycle and returns one credit.
+removes the head at the end of the cycle and returns one credit. The last line
+and the drop count are worked out between I0 and the FIFO write, so that X1 only
+compares lines.
 
 =============  =====  ======  ==========================================================
 signal         width  timing  meaning
@@ -43,6 +45,9 @@ head_col       6      comb    tile column
 head_stride    3      comb    stride exponent, stride = 1 << head_stride
 head_seq       6      comb    sequence number of every line of the flit
 head_epoch     1      comb    bank of the flit
+head_end_line  7      comb    line of the flit's last in-range element, where the walk
+                              ends
+head_dropped   5      comb    elements of the flit beyond position 2047
 pop            1      comb    expander to ingress: the last line update of the head flit
                               enters X2 this cycle
 =============  =====  ======  ==========================================================
@@ -251,12 +256,11 @@ drain_zero        [1:0]  comb    bank to drain: ZERO flag of ``drain_line`` befo
 epoch_flits0      16     reg     bank 0 flits of the epoch (F)
 epoch_dropped0    16     reg     bank 0 elements dropped in the epoch, saturating
 epoch_discarded0  16     reg     bank 0 updates discarded in the epoch, saturating
-epoch_flushed0    1      comb    bank 0 epoch marked flushed (includes a flush in
-                                 this cycle)
+epoch_flushed0    1      reg     bank 0 epoch marked flushed
 epoch_flits1      16     reg     the same for bank 1
 epoch_dropped1    16     reg
 epoch_discarded1  16     reg
-epoch_flushed1    1      comb
+epoch_flushed1    1      reg
 ================  =====  ======  =====================================================
 
 The drain sets the ZERO flag of ``drain_line`` at the end of a granted cycle.
