@@ -20,7 +20,7 @@ package sae_model;
   function automatic void bench_fail(string reason);
     failures++;
     $display("BENCH FAIL cycle %0d: %s", cycle, reason);
-    $finish;
+    $fatal(1);
   endfunction
 
   function automatic void bench_check(bit condition, string reason);

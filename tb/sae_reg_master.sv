@@ -47,16 +47,40 @@ module sae_reg_master
     cfg_wdata = $urandom();
   endfunction
 
-  // One access. completed is 0 when a register-port reset abandoned it. The request side
-  // changes at the falling edge of reg_clk, half a cycle from where the engine samples it.
+  // Requests are served one at a time by the process below. Every call site then holds only
+  // a small wait, which keeps the compiled bench small.
+  bit request_write[$];
+  logic [7:0] request_address[$];
+  logic [31:0] request_wdata[$];
+  int unsigned posted = 0;
+  int unsigned served = 0;
+  logic [31:0] served_rdata = '0;
+  bit served_completed = 0;
+
+  // One access. completed is 0 when a register-port reset abandoned it.
   task automatic access(input bit write, input logic [7:0] address, input logic [31:0] wdata,
                         output logic [31:0] rdata, output bit completed);
+    int unsigned ticket;
+    request_write.push_back(write);
+    request_address.push_back(address);
+    request_wdata.push_back(wdata);
+    posted++;
+    ticket = posted;
+    while (served < ticket)
+      @(posedge reg_clk);
+    rdata = served_rdata;
+    completed = served_completed;
+  endtask
+
+  // The request side changes at the falling edge of reg_clk, half a cycle from where the
+  // engine samples it
+  task automatic perform(input bit write, input logic [7:0] address, input logic [31:0] wdata,
+                         output logic [31:0] rdata, output bit completed);
     int waited;
     completed = 0;
     rdata = 'x;
     if (idle_max > 0)
-      repeat ($urandom_range(idle_max)) @(posedge reg_clk);
-    @(negedge reg_clk);
+      repeat ($urandom_range(idle_max)) @(negedge reg_clk);
     while (reg_rst_n !== 1'b1)
       @(negedge reg_clk);
 
@@ -118,6 +142,23 @@ module sae_reg_master
     @(negedge reg_clk);
     drive_idle();
   endtask
+
+  initial begin
+    logic [31:0] rdata;
+    bit completed;
+    forever begin
+      @(negedge reg_clk);
+      if (request_write.size() > 0) begin
+        perform(request_write[0], request_address[0], request_wdata[0], rdata, completed);
+        void'(request_write.pop_front());
+        void'(request_address.pop_front());
+        void'(request_wdata.pop_front());
+        served_rdata = rdata;
+        served_completed = completed;
+        served++;
+      end
+    end
+  end
 
   always @(posedge reg_clk) begin
     if (reg_rst_n !== 1'b1) begin

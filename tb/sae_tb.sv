@@ -325,14 +325,14 @@ module sae_tb;
     #((1 + $urandom_range(int'(reg_period_ns * 1000.0) - 2)) / 1000.0);
   endtask
 
-  // rst_n alone at the minimum length of 8 clk cycles, at a random phase
-  task automatic core_reset(int sender_delay, bit junk);
+  // rst_n alone at the minimum length of 8 clk cycles, or longer, at a random phase
+  task automatic core_reset(int sender_delay, bit junk, int length = 8);
     random_core_phase();
     link.release_delay = sender_delay;
     link.junk_in_reset = junk;
     rst_n = 0;
     forget_core_state();
-    #(8.0 * period_ns);
+    #(length * period_ns);
     rst_n = 1;
   endtask
 
@@ -1025,7 +1025,7 @@ module sae_tb;
     commit_and_queue(traffic.mixed_epoch(100, STYLE_NORMAL));
     clocks(60 + $urandom_range(40));
     core_reset(0, 1);
-    commit_and_queue(traffic.sparse_epoch());
+    commit_and_queue(traffic.sparse_epoch(LINES));
     reg_expect(REG_FLITS, 32'd128, "FLITS in the first access after the core reset");
     reg_expect(REG_DRAIN_BASE_LO, 32'h0, "DRAIN_BASE_LO after the core reset");
     wait_until_idle(4000, "after a core reset during flits");
@@ -1047,7 +1047,7 @@ module sae_tb;
     clocks(40);
     if (link.credits != 8)
       bench_fail($sformatf("%0d credits after a late release of the sender", link.credits));
-    commit_and_queue(traffic.sparse_epoch());
+    commit_and_queue(traffic.sparse_epoch(LINES));
     wait_until_idle(4000, "after a core reset during a drain");
     check_idle_registers("after a core reset during a drain");
 
@@ -1076,7 +1076,33 @@ module sae_tb;
       bench_fail("a register read across the core reset did not complete");
     reg_expect(REG_STATUS, 32'h0, "STATUS after a core reset during parking");
     link.release_delay = 0;
-    commit_and_queue(traffic.sparse_epoch());
+
+    // A write that the core reset cuts across holds its value once acknowledged
+    fork
+      regs.access(1, REG_FLITS, 32'd77, data, completed);
+      begin
+        wait (cfg_req === 1'b1);
+        reg_clocks($urandom_range(2));
+        core_reset(0, 0);
+      end
+    join
+    if (!completed)
+      bench_fail("a register write across the core reset did not complete");
+    model_regs.write(REG_FLITS, 32'd77);
+    reg_expect(REG_FLITS, 32'd77, "FLITS written across the core reset");
+
+    // A write issued during a core reset is performed after the release
+    fork
+      core_reset(0, 0, 40);
+      begin
+        wait (rst_n === 1'b0);
+        reg_write(REG_DRAIN_BASE_LO, 32'h0000_C000);
+      end
+    join
+    if (model_regs.flits != 16'd128)
+      bench_fail("bench plan: FLITS not at its reset value after the core reset");
+    reg_expect(REG_DRAIN_BASE_LO, 32'h0000_C000, "DRAIN_BASE_LO written during the core reset");
+    commit_and_queue(traffic.sparse_epoch(LINES));
     wait_until_idle(4000, "after a core reset during parking");
     check_idle_registers("after a core reset during parking");
   endtask

@@ -249,9 +249,9 @@ package sae_traffic;
     endfunction
 
     // A sparse epoch shows the ZERO start whatever the staging memories held
-    function sae_epoch sparse_epoch();
+    function sae_epoch sparse_epoch(int flits);
       sae_epoch epoch = new_epoch();
-      while (epoch.flits < LINES) begin
+      while (epoch.flits < flits) begin
         sae_flit flit;
         if ($urandom_range(1) == 0)
           flit = random_flit(epoch, $urandom_range(1) ? OP_BF16_ADD : OP_FP32_ADD,
