@@ -12,6 +12,9 @@ set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
 # Drivers and loads at the ports
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views of the block are written without the drivers, which would count into every arc.
+if {![info exists ::abstract_view] || !$::abstract_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [get_ports rx_credit]
 set_load 10 [get_ports {drain_valid drain_addr[*] drain_data[*] cpl_valid cpl_data[*] cfg_ack cfg_rdata[*] scan_out[*]}]
