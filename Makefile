@@ -1,0 +1,108 @@
+# Bluetail-SAE scatter-add engine: synthesis, layout and hand-off views
+
+DESIGN_TOP := sae
+THREADS ?= 8
+CPUS ?= 7-14
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+
+RTL := $(sort $(wildcard rtl/*.v))
+FUNC_SDC := constraints/sae_func.sdc
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
+
+export DESIGN_TOP PLATFORM_DIR FLOW_DIR SYNTH_DIR FUNC_SDC NETLIST
+
+include tools/tools.mk
+-include models/model.mk
+-include signoff/signoff.mk
+
+.PHONY: all synth floorplan place cts route eco final views picture clean FORCE
+all: final
+
+# Content stamps
+# A stamp holds the hashes of a step's inputs and is rewritten only when they change, so a step
+# is redone for new content and never for a new date alone.
+# $(call stamp,inputs)
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+endef
+
+# Synthesis
+SYNTH_INPUTS := $(RTL) $(SDC_FILES) $(TOOLS_FILES)
+
+$(SYNTH_DIR)/inputs.sha: $(SYNTH_INPUTS) FORCE
+	$(call stamp,$(SYNTH_INPUTS))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha
+	@mkdir -p $(SYNTH_DIR)
+	$(call synthesize,$(SYNTH_DIR)/synth.log)
+
+synth: $(NETLIST)
+
+# Layout stages
+# Each stage reads the database of the one before it and writes its own database and DEF.
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(SDC_FILES) tools/tools.mk
+STAGES := floorplan grid scan_swap place cts groute droute eco final
+
+floorplan_INPUTS := flow/floorplan.tcl $(NETLIST)
+grid_INPUTS := flow/grid.tcl $(FLOW_DIR)/floorplan/$(DESIGN_TOP).odb
+scan_swap_INPUTS := flow/scan_swap.tcl $(FLOW_DIR)/grid/$(DESIGN_TOP).odb
+place_INPUTS := flow/place.tcl flow/scan_stitch.tcl flow/reports.tcl $(FLOW_DIR)/scan_swap/$(DESIGN_TOP).odb
+cts_INPUTS := flow/cts.tcl flow/reports.tcl $(FLOW_DIR)/place/$(DESIGN_TOP).odb
+groute_INPUTS := flow/groute.tcl flow/reports.tcl $(FLOW_DIR)/cts/$(DESIGN_TOP).odb
+droute_INPUTS := flow/droute.tcl flow/reports.tcl $(FLOW_DIR)/groute/$(DESIGN_TOP).odb
+eco_INPUTS := flow/eco.tcl flow/reports.tcl $(FLOW_DIR)/droute/$(DESIGN_TOP).odb
+final_INPUTS := flow/final.tcl flow/reports.tcl $(FLOW_DIR)/eco/$(DESIGN_TOP).odb
+
+define layout_stage
+$(FLOW_DIR)/$(1)/inputs.sha: $$($(1)_INPUTS) $(FLOW_COMMON) FORCE
+	$$(call stamp,$$($(1)_INPUTS) $(FLOW_COMMON))
+
+$(FLOW_DIR)/$(1)/$(DESIGN_TOP).odb: $(FLOW_DIR)/$(1)/inputs.sha
+	@echo "layout stage $(1)"
+	$$(call layout,flow/$(1).tcl,$(FLOW_DIR)/$(1)/$(1).log)
+endef
+$(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
+
+floorplan: $(FLOW_DIR)/scan_swap/$(DESIGN_TOP).odb
+place: $(FLOW_DIR)/place/$(DESIGN_TOP).odb
+cts: $(FLOW_DIR)/cts/$(DESIGN_TOP).odb
+route: $(FLOW_DIR)/droute/$(DESIGN_TOP).odb
+eco: $(FLOW_DIR)/eco/$(DESIGN_TOP).odb
+final: $(FLOW_DIR)/final/$(DESIGN_TOP).odb
+
+# GDS
+# The final layout is streamed with the kit's layer map, and the cells take their own GDS.
+FINAL_GDS := $(FLOW_DIR)/final/$(DESIGN_TOP).gds
+
+$(FINAL_GDS): $(FLOW_DIR)/final/$(DESIGN_TOP).odb flow/gds_merge.py
+	python3 flow/gds_merge.py $(FLOW_DIR)/final/$(DESIGN_TOP).def $@ > $(FLOW_DIR)/final/gds.log 2>&1 || { cat $(FLOW_DIR)/final/gds.log; exit 1; }
+
+final: $(FINAL_GDS)
+
+# Hand-off views: Liberty at each corner, LEF abstract and SDC, beside the final GDS,
+# netlist and parasitics
+VIEW_CORNERS := SS TT FF
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/$(DESIGN_TOP)_$(corner).lib)
+
+$(FLOW_DIR)/views/$(DESIGN_TOP)_%.lib: flow/views.tcl $(FLOW_DIR)/final/$(DESIGN_TOP).odb
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* $(call layout,flow/views.tcl,$(FLOW_DIR)/views/views_$*.log)
+
+views: $(VIEW_LIBS) $(FINAL_GDS)
+
+# Pictures of the placed and the final layout
+VIEWER ?= openroad
+PICTURE_DEF ?= $(lastword $(wildcard $(FLOW_DIR)/place/$(DESIGN_TOP).def $(FLOW_DIR)/final/$(DESIGN_TOP).def))
+
+picture:
+	PICTURE_DEF=$(PICTURE_DEF) QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) \
+	  $(VIEWER) -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

@@ -1,0 +1,101 @@
+# Clock tree: the register trees with the SRAM clock pins hung on them, then timing repair
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+open_stage place
+
+set block [ord::get_db_block]
+
+# SRAM clock pins
+# The tree builder would balance the macros on a tree of their own, which clocks them well
+# before their flops. They leave the clock net for the build, and afterwards each macro gets a
+# buffer of its own at the level of the register leaves, since its clock pins load 25 fF each.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+      dict lappend macro_clocks [$inst getName] $iterm
+      $iterm disconnect
+    }
+  }
+}
+
+# Clock wires go on M5, whose resistance is well below the kit's default estimate for clocks.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
+
+# Leaves of the ungated core tree: nets of tree buffers that reach register clock pins and lie
+# behind buffers alone up to the clk port.
+proc ungated_from_clk {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] { return [expr {[$bterm getName] eq "clk"}] }
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq ""} { return 0 }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+  return 0
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  set driver ""
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} { incr registers }
+  }
+  if {$driver eq "" || !$registers} continue
+  if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  if {![ungated_from_clk $net]} continue
+  lassign [[$driver getInst] getLocation] x y
+  lappend leaves [list $net $x $y]
+}
+if {![llength $leaves]} { error "cts: no ungated leaf of the core tree" }
+set macro_buffer [[ord::get_db] findMaster $cts_macro_buffer]
+dict for {name iterms} $macro_clocks {
+  set pin [[lindex $iterms 0] getBBox]
+  set px [$pin xMin]
+  set py [$pin yMin]
+  set best ""
+  set best_distance inf
+  foreach leaf $leaves {
+    lassign $leaf net x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$distance < $best_distance} { set best $net; set best_distance $distance }
+  }
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} { set parent [[[$iterm getInst] findITerm A] getNet] }
+  }
+  set buffer [odb::dbInst_create $block $macro_buffer "clkbuf_macro_[llength [$block getInsts]]"]
+  set net [odb::dbNet_create $block "[$buffer getName]_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms { $iterm connect $net }
+  $buffer setLocation [expr {$px - 2 * [[$buffer getMaster] getWidth]}] $py
+  $buffer setPlacementStatus PLACED
+}
+global_connect
+puts "cts: [dict size $macro_clocks] SRAM macros on their own buffers under [llength $leaves] leaves"
+
+# Timing after the tree
+# The constraints are read again so that port budgets count from the built tree's mean arrival.
+read_constraints 1
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage cts
+report_clock_skew -scenes slow > $flow_dir/cts/skew.txt
+report_clock_skew -hold -scenes fast >> $flow_dir/cts/skew.txt
+report_clock_latency -scenes slow > $flow_dir/cts/latency.txt
+save_stage cts

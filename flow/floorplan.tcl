@@ -1,0 +1,181 @@
+# Floorplan: outline, macros, rows, taps and pins
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_libraries
+read_verilog $netlist
+link_design $design_top
+read_sdc $func_sdc
+set_wire_values
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Outline
+# The core takes the cells and macros at the planned utilization, in a 3:2 rectangle.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+if {$core_rows eq ""} {
+  set core_width [expr {sqrt($core_area * $core_aspect)}]
+  set core_rows [expr {int(round($core_width / $core_aspect / $row_height))}]
+  set core_sites [expr {int(round($core_width / $site_width))}]
+}
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %d rows x %d sites" \
+  $cell_area $macro_area $core_rows $core_sites]
+initialize_floorplan -rows $core_rows -sites $core_sites -core_space $core_space -site $site
+source $platform/openRoad/make_tracks.tcl
+align_tracks
+
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} { lappend found $inst }
+  }
+  return [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $found]
+}
+
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDefUnits]
+  list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+# Macros snap to the M4 tracks of their pins, which can lift a macro on the north edge past the
+# core. Such a macro goes down by one M4 pitch.
+proc put_macro {inst x y orientation} {
+  global core_y1
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  set dbu [[ord::get_db_block] getDefUnits]
+  if {double([[$inst getBBox] yMax]) / $dbu > $core_y1 + 1e-6} {
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -location [list $x [expr {$y - 0.048}]] -orientation $orientation
+  }
+  $inst setPlacementStatus FIRM
+}
+
+# Staging banks
+# Bank 0 runs along the north edge and bank 1 along the south edge, eight macros each, with
+# their pin edges facing west into a channel. Lane pair k works in the column between macro k
+# of the two banks.
+set banks {{} {}}
+foreach inst [macros_of [lindex $stage_macros 0]] {
+  if {![regexp {bank\D*([01])} [$inst getName] -> bank]} {
+    error "floorplan: [$inst getName] names no bank"
+  }
+  lset banks $bank [concat [lindex $banks $bank] [list $inst]]
+}
+lassign [macro_size [lindex $banks 0 0]] stage_width stage_height
+# The pitch is a whole number of macro_grid steps, so every macro stands alike to the tracks of
+# M3 and M5 and to the sites, which keeps the pin access of all sixteen the same.
+set east_width [expr {$core_width - $west_zone_width}]
+set stage_pitch [expr {floor($east_width / 8 / $macro_grid) * $macro_grid}]
+set bank_channel [expr {$stage_pitch - $stage_width}]
+set east_x0 [expr {$core_x1 - 8 * $stage_pitch}]
+if {[llength [lindex $banks 0]] != 8 || [llength [lindex $banks 1]] != 8} {
+  error "floorplan: expected 8 macros in each bank"
+}
+if {$bank_channel < $bank_channel_least} {
+  error "floorplan: bank channels of [format %.2f $bank_channel] um, under $bank_channel_least"
+}
+set channels {}
+foreach bank {0 1} y [list [expr {$core_y1 - $stage_height}] $core_y0] {
+  for {set k 0} {$k < 8} {incr k} {
+    set x [expr {$east_x0 + $k * $stage_pitch + $bank_channel}]
+    put_macro [lindex $banks $bank $k] $x $y R0
+    lappend channels [list [expr {$x - $bank_channel}] $y $x [expr {$y + $stage_height}]]
+  }
+}
+
+# Parking buffer
+# The two data macros sit on the south edge of the west zone, the first one mirrored, so that
+# both pin edges face one channel that opens north towards the scoreboard and the issue. The
+# tag macro stands just above the second data macro with its pins on the same line. The gap
+# between them holds no row, and keeps wires to the tag's lowest pins off the data macro.
+set parking [macros_of $parking_data_macro]
+lassign [macro_size [lindex $parking 0]] park_width park_height
+set park_right [expr {$core_x0 + $park_width + $parking_channel}]
+put_macro [lindex $parking 0] $core_x0 $core_y0 MY
+put_macro [lindex $parking 1] $park_right $core_y0 R0
+lappend channels [list [expr {$core_x0 + $park_width}] $core_y0 $park_right [expr {$core_y0 + $park_height}]]
+set tag [lindex [macros_of $parking_tag_macro] 0]
+put_macro $tag $park_right [expr {$core_y0 + $park_height + $tag_gap}] R0
+
+# Rows and taps
+# Taps stand at the kit's distance well inside sign-off's 30 um, and every row piece left
+# between macros gets its own.
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Channels stay free of the placer's logic and keep room for hold and repair buffers.
+foreach box $channels {
+  create_blockage -region $box -soft
+}
+
+# Pins
+# Ingress on the west edge above the parking macros, drain and completion on the east edge
+# between the banks, and the register port, clocks, resets and scan on the north edge.
+proc port_bits {names} {
+  set bits {}
+  foreach name $names {
+    set ports [get_ports -quiet $name]
+    if {![llength $ports]} { set ports [get_ports -quiet "${name}\[*\]"] }
+    if {![llength $ports]} { error "floorplan: no port $name" }
+    set named [lmap port $ports {get_full_name $port}]
+    set bits [concat $bits [lsort -dictionary $named]]
+  }
+  return $bits
+}
+
+proc place_edge {bits edge from to layers} {
+  set count [llength $bits]
+  set step [expr {($to - $from) / $count}]
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDefUnits]
+  set index 0
+  foreach bit $bits {
+    set along [expr {$from + ($index + 0.5) * $step}]
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    switch $edge {
+      west { set location [list [expr {double([$die xMin]) / $dbu}] $along] }
+      east { set location [list [expr {double([$die xMax]) / $dbu}] $along] }
+      north { set location [list $along [expr {double([$die yMax]) / $dbu}]] }
+    }
+    place_pin -pin_name $bit -layer $layer -location $location -force_to_die_boundary
+    incr index
+  }
+}
+
+set west_bits [port_bits {rx_valid rx_op rx_row rx_col rx_stride rx_seq rx_epoch rx_credit rx_data}]
+set east_bits [port_bits {cpl_valid cpl_ready cpl_data drain_valid drain_ready drain_addr drain_data}]
+set north_bits [port_bits {cfg_req cfg_write cfg_addr cfg_wdata cfg_ack cfg_rdata reg_clk reg_rst_n clk rst_n scan_en scan_in scan_out}]
+place_edge [lreverse $west_bits] west [expr {$core_y0 + $park_height + $pin_edge_margin}] [expr {$core_y1 - $pin_edge_margin}] {M4 M6}
+place_edge [lreverse $east_bits] east [expr {$core_y0 + $stage_height + $pin_edge_margin}] [expr {$core_y1 - $stage_height - $pin_edge_margin}] {M4 M6}
+place_edge $north_bits north [expr {$core_x0 + $pin_edge_margin}] [expr {$core_x1 - $pin_edge_margin}] {M5 M7}
+set placed [llength [concat $west_bits $east_bits $north_bits]]
+if {$placed != [llength [get_ports *]]} {
+  error "floorplan: $placed pins placed of [llength [get_ports *]] ports"
+}
+
+# Layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+report_design_area
+save_stage floorplan

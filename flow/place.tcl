@@ -1,0 +1,21 @@
+# Placement: global placement, scan chains, repair and legalization
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+open_stage scan_swap
+
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# Chains follow the placed flops, so they are stitched before repair sees the scan nets.
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+estimate_parasitics -placement
+# scan_en is held by case analysis in the functional constraints, and still needs its tree.
+repair_design -case_ports
+repair_timing -setup
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage place
+save_stage place

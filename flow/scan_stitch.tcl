@@ -1,0 +1,109 @@
+# Scan chains by location, after global placement
+#
+# The core flops form the chains of core_chains in vertical strips from west to east, each
+# running south along the western half of its strip and back north along the eastern half, so
+# that both ends lie near the scan pins on the north edge. The register port flops form their
+# own chain, so no chain mixes the two clocks. Synchronizer flops have no scan twin and stay out.
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# The port a clock pin is fed from, through clock gates, buffers and inverters
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} { set input [$inst findITerm A] }
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set core_flops {}
+set port_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  set entry [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  switch [clock_source [$inst findITerm CLK]] {
+    clk { lappend core_flops $entry }
+    reg_clk { lappend port_flops $entry }
+    default { error "scan_stitch: [$inst getName] has no clock from a port" }
+  }
+}
+
+set core_chain_ids {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  if {$chain ni $scan_port_chains} { lappend core_chain_ids $chain }
+}
+
+# Strips of equal flop count, each in a U from its north end
+proc chain_order {flops} {
+  set by_x [lsort -real -index 1 $flops]
+  set half [expr {[llength $by_x] / 2}]
+  set down [lsort -real -decreasing -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
+  set up [lsort -real -index 2 [lrange $by_x $half end]]
+  return [concat $down $up]
+}
+
+set chains [dict create]
+set by_x [lsort -real -index 1 $core_flops]
+set strips [llength $core_chain_ids]
+set count [llength $by_x]
+set index 0
+foreach chain $core_chain_ids {
+  set first [expr {$index * $count / $strips}]
+  set last [expr {($index + 1) * $count / $strips - 1}]
+  dict set chains $chain [chain_order [lrange $by_x $first $last]]
+  incr index
+}
+dict set chains [lindex $scan_port_chains 0] [chain_order $port_flops]
+
+# Stitching
+# SDFH has only QN, so each stage shifts the inverse of the one before; the shift test reads the
+# chain with that in mind.
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { error "scan_stitch: no port $name" }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "${name}_net"]
+    $bterm connect $net
+  }
+  return $net
+}
+
+set record [open $flow_dir/place/scan_chains.txt w]
+puts $record "chain\tclock\tflops\tfirst\tlast"
+dict for {chain flops} $chains {
+  if {![llength $flops]} { error "scan_stitch: chain $chain is empty" }
+  set previous [port_net $block "scan_in\[$chain\]"]
+  foreach entry $flops {
+    set inst [lindex $entry 0]
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$out_port getNet]
+  $out_port disconnect
+  $out_port connect $previous
+  if {$tied ne "NULL" && ![llength [$tied getBTerms]] && [llength [$tied getITerms]] == 1} {
+    set driver [[lindex [$tied getITerms] 0] getInst]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $tied
+  }
+  set clock [expr {$chain in $scan_port_chains ? "reg_clk" : "clk"}]
+  puts $record "$chain\t$clock\t[llength $flops]\t[[lindex $flops 0 0] getName]\t[[lindex $flops end 0] getName]"
+}
+close $record
+puts "scan_stitch: [llength $core_flops] core flops in [llength $core_chain_ids] chains, [llength $port_flops] port flops in one"

@@ -1,0 +1,76 @@
+# Layout settings, by stage
+
+# Design and kit
+set design_top $::env(DESIGN_TOP)
+set platform $::env(PLATFORM_DIR)
+set flow_dir $::env(FLOW_DIR)
+set func_sdc $::env(FUNC_SDC)
+set netlist $::env(NETLIST)
+set vt_flavours {L SL R}
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set tap_cell TAPCELL_ASAP7_75t_L
+set stage_macros {fakeregfile_128x64}
+set parking_data_macro fakeram7_64x256
+set parking_tag_macro fakeram7_64x28
+
+# Floorplan
+# The core is sized from the synthesized cell area and the macros. Once the outline is frozen,
+# core_rows and core_sites hold it.
+set core_utilization 0.66
+set core_aspect 1.5
+set core_rows [expr {[info exists ::env(CORE_ROWS)] ? $::env(CORE_ROWS) : ""}]
+set core_sites [expr {[info exists ::env(CORE_SITES)] ? $::env(CORE_SITES) : ""}]
+set core_space 1.08
+set west_zone_width 90.0
+set parking_channel 10.0
+set tag_gap 0.96
+set bank_channel_least 5.0
+set macro_grid 0.432
+set macro_halo 1.0
+set tap_distance 25.0
+set pin_edge_margin 2.0
+
+# Power grid
+set rail_width 0.018
+set m5_strap {0.12 0.072 5.4 0.300}
+set m6_strap {0.288 0.096 5.4 0.513}
+set m7_strap {0.544 0.544 21.6 2.0}
+set m8_strap {1.6 1.6 21.6 4.0}
+set m9_strap {1.6 1.6 21.6 8.0}
+set macro_m5_strap {0.12 0.072 2.16 0.6}
+set grid_halo 0.5
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Scan
+# Synchronizer stages keep their plain flops, so no scan path enters a first stage.
+set scan_keep {*.first_stage* *.second_stage*}
+set scan_chains 16
+set scan_port_chains {15}
+
+# Placement
+set place_density 0.72
+set place_seed 1
+set stall_pattern *stall*
+set broadcast_pattern *u_issue.r_*
+
+# Clock tree
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx24_ASAP7_75t_L
+set cts_macro_buffer BUFx8_ASAP7_75t_L
+set cts_max_skew 30
+set hold_margin 10
+set hold_buffer_percent 40
+
+# Global route
+set groute_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
+
+# ECO
+set eco_patches {}
+
+# Final
+set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
