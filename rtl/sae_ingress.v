@@ -142,32 +142,62 @@ module sae_ingress (
     end
   endgenerate
 
-  // Head select
-  reg [ENTRY_BITS-1:0] head_entry;
+  // Head data select
+  reg [511:0] head_word;
 
   always @(*) begin
     case (read_pointer)
-      3'd0: head_entry = storage[0*ENTRY_BITS +: ENTRY_BITS];
-      3'd1: head_entry = storage[1*ENTRY_BITS +: ENTRY_BITS];
-      3'd2: head_entry = storage[2*ENTRY_BITS +: ENTRY_BITS];
-      3'd3: head_entry = storage[3*ENTRY_BITS +: ENTRY_BITS];
-      3'd4: head_entry = storage[4*ENTRY_BITS +: ENTRY_BITS];
-      3'd5: head_entry = storage[5*ENTRY_BITS +: ENTRY_BITS];
-      3'd6: head_entry = storage[6*ENTRY_BITS +: ENTRY_BITS];
-      default: head_entry = storage[7*ENTRY_BITS +: ENTRY_BITS];
+      3'd0: head_word = storage[0*ENTRY_BITS +: 512];
+      3'd1: head_word = storage[1*ENTRY_BITS +: 512];
+      3'd2: head_word = storage[2*ENTRY_BITS +: 512];
+      3'd3: head_word = storage[3*ENTRY_BITS +: 512];
+      3'd4: head_word = storage[4*ENTRY_BITS +: 512];
+      3'd5: head_word = storage[5*ENTRY_BITS +: 512];
+      3'd6: head_word = storage[6*ENTRY_BITS +: 512];
+      default: head_word = storage[7*ENTRY_BITS +: 512];
     endcase
   end
 
+  // Head control register. X1 decodes the head's control fields from flops, because the
+  // FIFO read mux with its 547-bit fanout would take half the cycle. The register preloads
+  // the next head, and the late pop only picks it.
+  localparam CONTROL_BITS = ENTRY_BITS - 512;
+
+  wire [2:0] read_pointer_next = read_pointer + 3'd1;
+  reg  [CONTROL_BITS-1:0] following_control;
+  reg  [CONTROL_BITS-1:0] head_control;
+
+  always @(*) begin
+    case (read_pointer_next)
+      3'd0: following_control = storage[0*ENTRY_BITS+512 +: CONTROL_BITS];
+      3'd1: following_control = storage[1*ENTRY_BITS+512 +: CONTROL_BITS];
+      3'd2: following_control = storage[2*ENTRY_BITS+512 +: CONTROL_BITS];
+      3'd3: following_control = storage[3*ENTRY_BITS+512 +: CONTROL_BITS];
+      3'd4: following_control = storage[4*ENTRY_BITS+512 +: CONTROL_BITS];
+      3'd5: following_control = storage[5*ENTRY_BITS+512 +: CONTROL_BITS];
+      3'd6: following_control = storage[6*ENTRY_BITS+512 +: CONTROL_BITS];
+      default: following_control = storage[7*ENTRY_BITS+512 +: CONTROL_BITS];
+    endcase
+  end
+
+  wire [CONTROL_BITS-1:0] input_control = input_entry[ENTRY_BITS-1:512];
+  wire [CONTROL_BITS-1:0] popped_control = (fill_count > 4'd1) ? following_control : input_control;
+  wire [CONTROL_BITS-1:0] held_control = not_empty ? head_control : input_control;
+
+  always @(posedge clk) begin
+    head_control <= pop ? popped_control : held_control;
+  end
+
   assign head_valid = not_empty;
-  assign head_data = head_entry[511:0];
-  assign head_op = head_entry[513:512];
-  assign head_row = head_entry[518:514];
-  assign head_col = head_entry[524:519];
-  assign head_stride = head_entry[527:525];
-  assign head_seq = head_entry[533:528];
-  assign head_epoch = head_entry[534];
-  assign head_end_line = head_entry[541:535];
-  assign head_dropped = head_entry[546:542];
+  assign head_data = head_word;
+  assign head_op = head_control[1:0];
+  assign head_row = head_control[6:2];
+  assign head_col = head_control[12:7];
+  assign head_stride = head_control[15:13];
+  assign head_seq = head_control[21:16];
+  assign head_epoch = head_control[22];
+  assign head_end_line = head_control[29:23];
+  assign head_dropped = head_control[34:30];
 
   // Credits
   reg [4:0] credit_wait;
