@@ -29,25 +29,26 @@ synchronizer.
 Ingress to expander
 -------------------
 
-The FIFO head is read combinationally from the entry at the read pointer. The pop
-removes the head at the end of the cycle and returns one credit. The last line
-and the drop count are worked out between I0 and the FIFO write, so that X1 only
-compares lines.
+The head's control fields come from a head register that the FIFO preloads with
+the next flit, and the head data is read combinationally from the entry at the
+read pointer. The pop removes the head at the end of the cycle and returns one
+credit. The last line and the drop count are worked out between I0 and the FIFO
+write, so that X1 only compares lines.
 
 =============  =====  ======  ==========================================================
 signal         width  timing  meaning
 =============  =====  ======  ==========================================================
 head_valid     1      reg     the FIFO is not empty
 head_data      512    comb    flit payload, element layout as on ``rx_data``
-head_op        2      comb    ``rx_op`` of the head flit
-head_row       5      comb    tile row
-head_col       6      comb    tile column
-head_stride    3      comb    stride exponent, stride = 1 << head_stride
-head_seq       6      comb    sequence number of every line of the flit
-head_epoch     1      comb    bank of the flit
-head_end_line  7      comb    line of the flit's last in-range element, where the walk
+head_op        2      reg     ``rx_op`` of the head flit
+head_row       5      reg     tile row
+head_col       6      reg     tile column
+head_stride    3      reg     stride exponent, stride = 1 << head_stride
+head_seq       6      reg     sequence number of every line of the flit
+head_epoch     1      reg     bank of the flit
+head_end_line  7      reg     line of the flit's last in-range element, where the walk
                               ends
-head_dropped   5      comb    elements of the flit beyond position 2047
+head_dropped   5      reg     elements of the flit beyond position 2047
 pop            1      comb    expander to ingress: the last line update of the head flit
                               enters X2 this cycle
 =============  =====  ======  ==========================================================
