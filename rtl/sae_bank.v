@@ -92,8 +92,18 @@ module sae_bank #(
   reg [127:0] zero_q;
 
   wire         issue_here = r_valid & (r_bank == THIS_BANK);
-  wire [127:0] drain_set = {127'd0, drain_grant} << drain_line;
-  wire [127:0] issue_clear = {127'd0, issue_here} << r_line;
+  wire [127:0] drain_set;
+  wire [127:0] issue_clear;
+
+  // One compare per line, so that an unknown r_line with r_valid low clears nothing in
+  // four-state simulation.
+  genvar line;
+  generate
+    for (line = 0; line < 128; line = line + 1) begin : g_line
+      assign drain_set[line] = drain_grant & (drain_line == line);
+      assign issue_clear[line] = issue_here & (r_line == line);
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (!reset_n)
