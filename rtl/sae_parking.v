@@ -142,10 +142,10 @@ module sae_parking (
       walk_index <= 6'd0;
     end else if (flush) begin
       walk_active <= 1'b1;
-      walk_index <= 6'd0;
+      walk_index <= 6'd63;
     end else if (walk_active) begin
-      walk_active <= walk_index != 6'd63;
-      walk_index <= walk_index + 6'd1;
+      walk_active <= walk_index != 6'd0;
+      walk_index <= walk_index - 6'd1;
     end
   end
 
