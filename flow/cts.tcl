@@ -68,8 +68,13 @@ dict for {name iterms} $macro_clocks {
     set distance [expr {abs($x - $px) + abs($y - $py)}]
     if {$distance < $best_distance} { set best $net; set best_distance $distance }
   }
-  foreach iterm [$best getITerms] {
-    if {[$iterm isOutputSignal]} { set parent [[[$iterm getInst] findITerm A] getNet] }
+  # The macro buffer hangs one level above the leaf, so that its own delay stands in for the
+  # leaf buffer's and the macro is clocked with the registers rather than after them.
+  set parent $best
+  foreach level {1 2} {
+    foreach iterm [$parent getITerms] {
+      if {[$iterm isOutputSignal]} { set parent [[[$iterm getInst] findITerm A] getNet] ; break }
+    }
   }
   set buffer [odb::dbInst_create $block $macro_buffer "clkbuf_macro_[llength [$block getInsts]]"]
   set net [odb::dbNet_create $block "[$buffer getName]_net"]
@@ -82,6 +87,12 @@ dict for {name iterms} $macro_clocks {
 }
 global_connect
 puts "cts: [dict size $macro_clocks] SRAM macros on their own buffers under [llength $leaves] leaves"
+
+# Scan chains in clock leaf order
+set scan_by_clock_leaf 1
+set scan_record $flow_dir/cts/scan_chains.txt
+file mkdir $flow_dir/cts
+source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # Timing after the tree
 # The constraints are read again so that port budgets count from the built tree's mean arrival.

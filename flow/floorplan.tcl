@@ -12,11 +12,15 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # Outline
-# The core takes the cells and macros at the planned utilization, in a 3:2 rectangle.
+# The core takes the cells and macros at the planned utilization, in a 3:2 rectangle. Flops
+# count at the size of the scan twins that replace them after the floorplan.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(L|SL|R)$} [$master getName] -> size vt]} {
+    set master [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_$vt]
+  }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]

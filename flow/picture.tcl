@@ -16,6 +16,9 @@ set block [ord::get_db_block]
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] { odb::dbBPin_destroy $pin }
+    }
   }
 }
 

@@ -7,6 +7,7 @@ open_stage scan_swap
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # Chains follow the placed flops, so they are stitched before repair sees the scan nets.
+set scan_record $flow_dir/place/scan_chains.txt
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 estimate_parasitics -placement

@@ -1,9 +1,11 @@
-# Scan chains by location, after global placement
+# Scan chains by location, after global placement, and again after the clock tree
 #
 # The core flops form the chains of core_chains in vertical strips from west to east, each
 # running south along the western half of its strip and back north along the eastern half, so
 # that both ends lie near the scan pins on the north edge. The register port flops form their
 # own chain, so no chain mixes the two clocks. Synchronizer flops have no scan twin and stay out.
+# Behind the tree each chain keeps its flops but takes those of one clock leaf in a row, since a
+# step between leaves needs a hold buffer and a step within one needs none.
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -51,7 +53,13 @@ proc chain_order {flops} {
   set half [expr {[llength $by_x] / 2}]
   set down [lsort -real -decreasing -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
   set up [lsort -real -index 2 [lrange $by_x $half end]]
-  return [concat $down $up]
+  set order [concat $down $up]
+  if {![info exists ::scan_by_clock_leaf] || !$::scan_by_clock_leaf} { return $order }
+  set leaves [dict create]
+  foreach entry $order {
+    dict lappend leaves [[[lindex $entry 0] findITerm CLK] getNet] $entry
+  }
+  return [concat {*}[dict values $leaves]]
 }
 
 set chains [dict create]
@@ -81,7 +89,7 @@ proc port_net {block name} {
   return $net
 }
 
-set record [open $flow_dir/place/scan_chains.txt w]
+set record [open $scan_record w]
 puts $record "chain\tclock\tflops\tfirst\tlast"
 dict for {chain flops} $chains {
   if {![llength $flops]} { error "scan_stitch: chain $chain is empty" }
@@ -106,4 +114,21 @@ dict for {chain flops} $chains {
   puts $record "$chain\t$clock\t[llength $flops]\t[[lindex $flops 0 0] getName]\t[[lindex $flops end 0] getName]"
 }
 close $record
-puts "scan_stitch: [llength $core_flops] core flops in [llength $core_chain_ids] chains, [llength $port_flops] port flops in one"
+# Buffers left on the old scan nets now drive nothing.
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![string match BUF* [$master getName]]} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    incr removed
+    set found 1
+  }
+}
+puts "scan_stitch: [llength $core_flops] core flops in [llength $core_chain_ids] chains, [llength $port_flops] port flops in one, $removed idle buffers removed"
