@@ -11,9 +11,10 @@ write the bank. ``sae_drain`` reads closed banks out to the drain port, and
 
 The tables below give every signal between two units. "reg" means the signal is
 driven straight from a flop of the driving unit, "comb" means it is combinational
-in the same cycle from flops. A pulse is high for exactly one cycle. Bank-indexed
-single bits are vectors ``[1:0]`` indexed by bank; wide per-bank buses carry the
-bank number as a suffix (``zero_flags0``, ``zero_flags1``). A cycle is named after
+in the same cycle from flops. A pulse is high for exactly one cycle. Single bits that
+exist once per bank are vectors ``[1:0]`` indexed by bank, and wide per-bank buses
+carry the bank number as a suffix (``zero_flags0``, ``zero_flags1``). Where a
+signal runs against the direction of its section, its meaning names the driver. A cycle is named after
 the stage that holds the update, and "t" is the cycle in which an update is in R.
 
 Common inputs
@@ -49,7 +50,7 @@ head_epoch     1      reg     bank of the flit
 head_end_line  7      reg     line of the flit's last in-range element, where the walk
                               ends
 head_dropped   5      reg     elements of the flit beyond position 2047
-pop            1      comb    expander to ingress: the last line update of the head flit
+pop            1      comb    from the expander, the last line update of the head flit
                               enters X2 this cycle
 =============  =====  ======  ==========================================================
 
@@ -70,7 +71,7 @@ x2_store       1      reg     store (1) or FP32 add (0)
 x2_mask        16     reg     lanes that carry an element
 x2_data        512    comb    lane j at [32j+31:32j], FP32 (BF16 already widened), zero
                               where the mask bit is 0
-stall          1      reg     scoreboard to expander: X1 and X2 hold, nothing pops
+stall          1      reg     from the scoreboard, X1 and X2 hold and nothing pops
 =============  =====  ======  ==========================================================
 
 While ``stall`` is high the X2 register keeps its update and ``x2_valid`` stays
@@ -81,25 +82,25 @@ Expander to banks and drain (acceptance and in-flight)
 
 A flit is accepted when its first line update enters X2. It is counted for its
 bank when its last line update enters X2 (the ``flit_done`` pulse follows one cycle
-later). The expander holds the head flit while its bank is not open, and it holds
+later), and a bank takes F from ``flits`` when it counts the first flit of an
+epoch. The expander holds the head flit while its bank is not open, and it holds
 a line update of a draining bank until the drain has read that line.
 
 ===================  =====  ======  ======================================================
 signal               width  timing  meaning
 ===================  =====  ======  ======================================================
-update_emitted       [1:0]  reg     pulse: a line update of this bank entered X2 in the
-                                    previous cycle (in-flight count up)
-flit_done            [1:0]  reg     pulse: the last line update of a flit of this bank
-                                    entered X2 in the previous cycle (flit count up)
+update_emitted       [1:0]  reg     pulse after a line update of this bank entered X2
+                                    (in-flight count up)
+flit_done            [1:0]  reg     pulse after the last line update of a flit of this
+                                    bank entered X2 (flit count up)
 flit_dropped         5      reg     elements of that flit beyond position 2047, valid
                                     with ``flit_done``
-bank_open            [1:0]  reg     bank to expander: a new flit of this bank may be
-                                    accepted (the epoch being counted has fewer than F
-                                    flits)
-bank_last            [1:0]  comb    bank to expander: the next counted flit is the F-th
-bank_draining        [1:0]  reg     bank to expander: state is DRAINING, so line updates
-                                    of this bank wait for the drain
-drain_lines          8      reg     drain to expander: lines read so far by the drain in
+bank_open            [1:0]  reg     from the bank, a new flit of this bank may start (the
+                                    epoch being counted has fewer than F flits)
+bank_last            [1:0]  comb    from the bank, the next counted flit is the F-th
+bank_draining        [1:0]  reg     from the bank, the bank is in DRAINING, so its line
+                                    updates wait for the drain
+drain_lines          8      reg     from the drain, lines read so far by the drain in
                                     progress (0 to 128)
 ===================  =====  ======  ======================================================
 
@@ -127,8 +128,8 @@ s_store        1      reg     store
 s_zero         1      comb    the line reads as zero (ZERO flag, with bypass from R)
 s_mask         16     reg     lane mask
 s_data         512    reg     lane data
-discard_valid  1      comb    pulse: the update in S is discarded (flushed epoch, not
-                              due)
+discard_valid  1      comb    pulse when the update in S is discarded (flushed epoch,
+                              not due)
 discard_bank   1      comb    its bank
 stuck          1      reg     full-buffer stall asserted with no replay in progress
 =============  =====  ======  ==========================================================
@@ -144,14 +145,14 @@ the scoreboard's.
 ===================  =====  ======  ======================================================
 signal               width  timing  meaning
 ===================  =====  ======  ======================================================
-wake_valid           1      comb    scoreboard to parking: an update to (wake_bank,
-                                    wake_line) enters R at the end of this cycle
+wake_valid           1      comb    an update to (``wake_bank``, ``wake_line``) enters R at
+                                    the end of this cycle
 wake_bank            1      comb    its bank
 wake_line            7      comb    its line
 wake_seq             6      comb    the sequence number to wake (issuing number + 1)
-wake_hit             1      comb    parking to scoreboard: a parked entry matches
-replay_valid         1      reg     parking to issue: the woken entry enters R at the end
-                                    of this cycle (cycle t+2)
+wake_hit             1      comb    from the parking buffer, a parked entry matches
+replay_valid         1      reg     from the parking buffer, the woken entry enters R at
+                                    the end of this cycle (cycle t+2)
 replay_bank          1      reg     its bank
 replay_line          7      reg     its line
 replay_seq           6      reg     its sequence number (to the scoreboard, which
@@ -159,10 +160,9 @@ replay_seq           6      reg     its sequence number (to the scoreboard, whic
 replay_store         1      comb    from the tag macro
 replay_mask          16     comb    from the tag macro
 replay_data          512    comb    from the two data macros
-parked_count         7      reg     parking to scoreboard and registers: valid entries,
-                                    0 to 64
-flush_discard_valid  1      reg     parking to banks: pulse, one parked entry is
-                                    discarded by the flush walk
+parked_count         7      reg     from the parking buffer, valid entries (0 to 64)
+flush_discard_valid  1      reg     from the parking buffer, pulse for each parked entry
+                                    that the flush walk discards
 flush_discard_bank   1      reg     its bank
 ===================  =====  ======  ======================================================
 
@@ -189,8 +189,8 @@ m_bank         1      reg     bank whose read data the lanes register
 m_line         7      reg     line (to the scoreboard for the hazard check)
 a1_valid       1      reg     an update is in A1
 a1_zero        1      reg     operand is +0 in every lane
-a1_forward     2      reg     operand source: 0 read data, 1 W (distance 3), 2 P1 (4),
-                              3 P2 (5)
+a1_forward     2      reg     operand source (0 read data, 1 W at distance 3, 2 P1 at
+                              4, 3 P2 at 5)
 a1_store       1      reg     store
 a1_mask        16     reg     lane mask
 a2_valid       1      reg     an update is in A2
@@ -200,7 +200,7 @@ w_bank         1      reg     its bank
 w_line         7      reg     its line
 w_mask         16     reg     lanes written, already ORed with the line's zero
 p1_valid       1      reg     the W result moves to P1
-w_result       512    reg     lanes to banks: the W register of every lane
+w_result       512    reg     from the lanes, the W register of every lane
 =============  =====  ======  ==========================================================
 
 The scoreboard also takes ``r_valid``, ``r_bank``, ``r_line``, ``m_valid``, ``m_bank``
@@ -214,10 +214,10 @@ signal         width  timing  meaning
 =============  =====  ======  ==========================================================
 zero_flags0    128    reg     ZERO flag per line of bank 0 (set reads as +0.0)
 zero_flags1    128    reg     the same for bank 1
-seq_clear      [1:0]  reg     pulse at the bank's close: the scoreboard clears the
-                              bank's expected table to 0 at the end of this cycle
-flushed        [1:0]  reg     the epoch that is accumulating in the bank is marked
-                              flushed
+seq_clear      [1:0]  reg     pulse at the bank's close, at the end of which the
+                              scoreboard clears the bank's expected table to 0
+flushed        [1:0]  reg     the epoch that is open in the bank is marked flushed
+                              (a closed bank is never marked)
 read_data0     512    macro   bank 0 read data, valid in the cycle after the read
 read_data1     512    macro   the same for bank 1
 =============  =====  ======  ==========================================================
@@ -242,18 +242,17 @@ starts.
 signal            width  timing  meaning
 ================  =====  ======  =====================================================
 bank_closed       [1:0]  reg     the bank has closed and waits for the drain
-drain_start       [1:0]  comb    drain to bank: pulse, the drain of this bank starts
-                                 at the end of this cycle (bank goes DRAINING, flit
-                                 count and epoch counts restart)
-drain_done        [1:0]  reg     drain to bank: pulse, the completion record has been
-                                 accepted (bank leaves DRAINING)
-drain_read        1      comb    drain to bank: read request for ``drain_line``
-drain_bank        1      reg     bank being drained
-drain_line        7      reg     line to read
-drain_grant       [1:0]  comb    bank to drain: the read port takes the request this
-                                 cycle (no update read in the same bank)
-drain_zero        [1:0]  comb    bank to drain: ZERO flag of ``drain_line`` before the
-                                 read sets it
+drain_start       [1:0]  comb    from the drain, pulse in the cycle at whose end the
+                                 drain of this bank starts (the bank goes DRAINING,
+                                 and its flit and epoch counts restart)
+drain_done        [1:0]  reg     from the drain, pulse after the completion record has
+                                 been accepted (the bank leaves DRAINING)
+drain_read        1      comb    from the drain, read request for ``drain_line``
+drain_bank        1      reg     from the drain, bank being drained
+drain_line        7      reg     from the drain, line to read
+drain_grant       [1:0]  comb    the read port takes the request this cycle (no update
+                                 reads the same bank)
+drain_zero        [1:0]  comb    ZERO flag of ``drain_line`` before the read sets it
 epoch_flits0      16     reg     bank 0 flits of the epoch (F)
 epoch_dropped0    16     reg     bank 0 elements dropped in the epoch, saturating
 epoch_discarded0  16     reg     bank 0 updates discarded in the epoch, saturating
@@ -272,15 +271,15 @@ Registers and the core
 ================  =====  ======  =====================================================
 signal            width  timing  meaning
 ================  =====  ======  =====================================================
-flits             16     reg     registers to banks: the FLITS register (1 to 65535)
-drain_base        26     reg     registers to drain: drain address bits 39:14
-flush             1      reg     registers to banks and parking: pulse, CTRL.FLUSH
-                                 written with 1
-bank_state0       2      reg     bank 0 to registers: 0 ACCUM, 1 CLOSING, 2 DRAINING
-bank_state1       2      reg     the same for bank 1
-overrun           1      reg     ingress to registers: pulse, a flit was dropped with
-                                 the FIFO full
-record_done       1      reg     drain to registers: pulse, a completion record was
+flits             16     reg     FLITS register (1 to 65535), to the banks
+drain_base        26     reg     drain address bits 39:14, to the drain
+flush             1      reg     pulse after CTRL.FLUSH is written with 1, to the banks
+                                 and the parking buffer
+bank_state0       2      reg     from bank 0, state (0 ACCUM, 1 CLOSING, 2 DRAINING)
+bank_state1       2      reg     from bank 1, the same
+overrun           1      reg     from the ingress, pulse for a flit dropped with the
+                                 FIFO full
+record_done       1      reg     from the drain, pulse after a completion record was
                                  accepted (same cycle as ``drain_done``)
 ================  =====  ======  =====================================================
 
