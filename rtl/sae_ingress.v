@@ -1,9 +1,7 @@
 // Link input register, eight-flit FIFO and credit return. Every rx_* input lands in the I0
-// register first, and a valid flit is written into the FIFO entry at the write pointer. A flit
-// that arrives with the FIFO full is dropped and reported as an overrun. After the core reset
-// releases, the credit counter waits CREDIT_DELAY cycles, then owes eight credits, and every
-// pop owes one more. One owed credit leaves per cycle on rx_credit. The last line of each flit and
-// its count of out-of-range elements are worked out between I0 and the FIFO, to keep them off X1.
+// register, and a valid flit is written into the FIFO entry at the write pointer unless the FIFO
+// is full, which is an overrun. After the core reset releases, the credit counter waits
+// CREDIT_DELAY cycles, then owes eight credits and one more for every pop, and sends one a cycle.
 module sae_ingress (
   input          clk,
   input          reset_n,
@@ -67,7 +65,7 @@ module sae_ingress (
     input_epoch <= rx_epoch;
   end
 
-  // Last in-range element of the flit. ~base is 2047 - base, the room left in the tile.
+  // Last in-range element, worked out here to keep the adder off X1. ~base is 2047 - base.
   wire [10:0] base = {input_row, input_col};
   wire [4:0]  last_index = input_op[0] ? 5'd31 : 5'd15;
   wire [10:0] room_elements = (~base) >> input_stride;
