@@ -62,10 +62,37 @@ proc macro_size {inst} {
   list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
 }
 
-# Macros snap to the M4 tracks of their pins, which can lift a macro on the north edge past the
-# core. Such a macro goes down by one M4 pitch.
+# Macro pins sit on the M4 tracks by place_macro. Across, each pin edge is put a fixed way off
+# the M5 tracks, so that the router lands its V4 cut just outside the pin edge and keeps the
+# pin's wire clear of the macro's M4 supply bars, which start 0.048 um inside the edge.
+set m5_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_step
+set m5_origin [expr {double($m5_origin) / $dbu}]
+set m5_step [expr {double($m5_step) / $dbu}]
+
+# A pin edge facing west lies the offset east of a track, one facing east the offset west of it.
+# Edges move towards the macro, so no macro leaves the core.
+proc pin_edge_on_track {edge side} {
+  global m5_origin m5_step macro_pin_track_offset
+  if {$side eq "west"} {
+    set tracks [expr {floor(($edge - $m5_origin - $macro_pin_track_offset) / $m5_step)}]
+    set offset $macro_pin_track_offset
+  } else {
+    set tracks [expr {ceil(($edge - $m5_origin + $macro_pin_track_offset) / $m5_step)}]
+    set offset [expr {-$macro_pin_track_offset}]
+  }
+  expr {$m5_origin + $tracks * $m5_step + $offset}
+}
+
+# A macro on the north edge that its M4 snap lifts past the core goes down by one M4 pitch.
 proc put_macro {inst x y orientation} {
   global core_y1
+  lassign [macro_size $inst] width height
+  if {$orientation eq "MY"} {
+    set x [expr {[pin_edge_on_track [expr {$x + $width}] east] - $width}]
+  } else {
+    set x [pin_edge_on_track $x west]
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   set dbu [[ord::get_db_block] getDefUnits]
   if {double([[$inst getBBox] yMax]) / $dbu > $core_y1 + 1e-6} {

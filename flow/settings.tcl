@@ -28,6 +28,7 @@ set parking_channel 10.0
 set tag_gap 0.96
 set bank_channel_least 5.0
 set macro_grid 0.432
+set macro_pin_track_offset 0.016
 set macro_halo 1.0
 set tap_distance 25.0
 set pin_edge_margin 2.0
