@@ -30,13 +30,25 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grids
 # The macros bring their supply on M4 bars across their whole width. Dense M5 straps over each
-# macro pick them up and reach the M6 straps of the core grid.
-define_pdn_grid -name macros -macro -cells [concat $stage_macros $parking_data_macro $parking_tag_macro] \
-  -voltage_domains CORE -halo [lrepeat 4 $grid_halo]
+# macro pick them up and reach the M6 straps of the core grid. The grid's halo keeps the core
+# grid's M5 straps a micron off the pin edges, and the macro's own straps start a micron inside
+# them, so that no strap stands where the router lands the pins' cuts. Mirrored macros have their
+# pins on the east edge and take the strap offset from that side.
+set macro_cells [concat $stage_macros $parking_data_macro $parking_tag_macro]
 lassign $macro_m5_strap width spacing pitch offset
+foreach {name orientations} {macros {R0 MX} mirrored {MY R180}} {
+  define_pdn_grid -name $name -macro -cells $macro_cells -orient $orientations \
+    -voltage_domains CORE -halo [lrepeat 4 $grid_halo]
+}
 add_pdn_stripe -grid macros -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+set park_width [expr {double([[[ord::get_db] findMaster $parking_data_macro] getWidth]) / [[ord::get_db_block] getDefUnits]}]
+set straps [expr {floor(($park_width - 2 * $offset - $width - $spacing) / $pitch)}]
+set mirrored_offset [expr {$park_width - $offset - $width - $spacing - $straps * $pitch}]
+add_pdn_stripe -grid mirrored -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $mirrored_offset
+foreach name {macros mirrored} {
+  add_pdn_connect -grid $name -layers {M4 M5}
+  add_pdn_connect -grid $name -layers {M5 M6}
+}
 
 pdngen
 check_power_grid -net VDD

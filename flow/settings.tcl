@@ -40,8 +40,8 @@ set m6_strap {0.288 0.096 5.4 0.513}
 set m7_strap {0.544 0.544 21.6 2.0}
 set m8_strap {1.6 1.6 21.6 4.0}
 set m9_strap {1.6 1.6 21.6 8.0}
-set macro_m5_strap {0.12 0.072 2.16 0.6}
-set grid_halo 0.5
+set macro_m5_strap {0.12 0.072 2.16 1.0}
+set grid_halo 1.0
 
 # Routing layers
 set signal_layers M2-M7
