@@ -61,6 +61,7 @@ module sae_drain_sink
   longint unsigned beats = 0;
   longint unsigned records = 0;
   longint unsigned record_cycles[$];
+  longint unsigned burst_cycles[$];
   longint unsigned drain_valid_cycles = 0;
 
   initial begin
@@ -142,6 +143,7 @@ module sae_drain_sink
       if (cycle > base_settle_cycle && base_allowed.size() > 1)
         base_allowed = base_allowed[0:0];
       in_burst = 1;
+      burst_cycles.push_back(cycle);
       burst_bank = bank;
       next_line = 0;
     end

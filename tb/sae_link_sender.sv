@@ -39,6 +39,7 @@ module sae_link_sender
   longint unsigned first_send_cycle = 0;
   longint unsigned last_send_cycle = 0;
   longint unsigned last_return_cycle = 0;
+  longint unsigned credit_wait_cycles = 0;
   bit record_returns = 0;
   longint unsigned return_cycles[$];
 
@@ -118,6 +119,8 @@ module sae_link_sender
         idle_left = queue[0].idle_before;
         idle_done = 1;
       end
+      if (!counter_in_reset && credits == 0 && !queue[0].overrun)
+        credit_wait_cycles++;
       if (idle_left > 0)
         idle_left--;
       else if ((queue[0].overrun || (!counter_in_reset && credits > 0))

@@ -276,6 +276,16 @@ module sae_tb;
     model_regs.id = id;
   endtask
 
+  task automatic wait_parked_empty(string what);
+    logic [31:0] status;
+    for (int poll = 0; poll < 20; poll++) begin
+      reg_read(REG_STATUS, status);
+      if (status[10:4] == 0)
+        return;
+    end
+    bench_fail($sformatf("%s: STATUS %h still shows parked entries", what, status));
+  endtask
+
   // Value of a register at rest, as the model knows it
   function automatic logic [31:0] idle_value(logic [7:0] address);
     model_regs.epochs = int'(sink.records - records_at_reset);
@@ -404,6 +414,11 @@ module sae_tb;
     $display("single-pass epochs: %0d lines in %0d cycles between records, %0d cycles from the first flit",
              LINES * (SINGLE_PASS - 2), last_record - first_record,
              last_record - link.first_send_cycle);
+    $display("sender waited %0d cycles for credits in all", link.credit_wait_cycles);
+    for (int index = 1; index < SINGLE_PASS; index++)
+      $display("epoch %0d: drain starts %0d cycles after the previous record, takes %0d cycles",
+               index, sink.burst_cycles[index] - sink.record_cycles[index - 1],
+               sink.record_cycles[index] - sink.burst_cycles[index]);
     $display("FIGURE line_rate_pct %0.1f", rate);
     $display("line rate from the first flit to the last record %0.1f%%", whole);
     if (rate < 95.0)
@@ -474,6 +489,20 @@ module sae_tb;
       queue_flits(merged);
     end
     wait_until_idle(8000, "in the hazard streams");
+
+    // Distances made of idle cycles instead of other lines
+    epoch = traffic.new_epoch();
+    while (epoch.flits < LINES) begin
+      int line = $urandom_range(LINES - 1);
+      sae_flit flit;
+      for (int gap = 0; gap < 7 && epoch.flits < LINES; gap++) begin
+        flit = traffic.line_flit(line, OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL));
+        flit.idle_before = gap;
+        epoch.add_flit(flit);
+      end
+    end
+    commit_and_queue(epoch);
+    wait_until_idle(4000, "in the idle distances");
     check_idle_registers("after the hot line");
   endtask
 
@@ -632,27 +661,32 @@ module sae_tb;
     end
     wait_until_idle(8000, "in the reordered epochs");
 
-    // L#1 parked, then L#0, fillers and L#2, with zero to four fillers
+    // L#1 parked, then L#0, fillers and L#2, with zero to four fillers. The last two variants
+    // send L#1, L#0, K#0, L#2 back to back and then with an idle cycle in place of K#0.
     epoch = traffic.new_epoch();
     order.delete();
-    for (int fillers_between = 0; fillers_between < 5; fillers_between++) begin
+    for (int variant = 0; variant < 7; variant++) begin
       sae_flit update[4];
-      line = 8 * fillers_between;
+      int fillers_between = variant < 5 ? variant : (variant == 5 ? 1 : 0);
+      line = 8 * variant;
       for (int number = 0; number < 4; number++) begin
         update[number] = traffic.line_flit(line, number == 1 ? OP_FP32_STORE : OP_FP32_ADD,
-                                   traffic.random_data(OP_FP32_ADD, STYLE_NORMAL));
+                                           traffic.random_data(OP_FP32_ADD, STYLE_NORMAL));
         epoch.add_flit(update[number]);
       end
       order.push_back(update[1]);
-      update[0].idle_before = 12;
+      update[0].idle_before = variant < 5 ? 12 : 0;
       order.push_back(update[0]);
       for (int filler = 0; filler < fillers_between; filler++) begin
-        flit = traffic.line_flit(line + 1 + filler, OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL));
+        flit = traffic.line_flit(line + 1 + filler, OP_FP32_ADD,
+                                 traffic.random_data(OP_FP32_ADD, STYLE_NORMAL));
         epoch.add_flit(flit);
         order.push_back(flit);
       end
+      update[2].idle_before = variant == 6 ? 1 : 0;
       order.push_back(update[2]);
       order.push_back(update[3]);
+      update[1].idle_before = 12;
     end
 
     // A chain of six parked updates, woken amid new traffic
@@ -735,6 +769,8 @@ module sae_tb;
   // Each broken sender rule and its documented outcome
   task automatic test_flush();
     sae_epoch epoch;
+    sae_epoch other;
+    sae_epoch following;
     sae_flit early[$];
     sae_flit flit;
     sae_flit second;
@@ -744,11 +780,12 @@ module sae_tb;
     int waited;
     int line;
 
-    // Rule 2: 65 updates ahead fill the buffer and stall the link
+    // Rule 2: 65 updates ahead, spread over both banks, fill the buffer and stall the link
     epoch = traffic.new_epoch();
+    other = traffic.new_epoch();
     for (int index = 0; index < 96; index++) begin
-      flit = traffic.line_flit(index, OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL));
-      flit.bank = epoch.bank;
+      flit = traffic.line_flit(index / 2, OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL));
+      flit.bank = index % 2 == 0 ? epoch.bank : other.bank;
       flit.seq = 6'd1;
       flit.number = 1;
       early.push_back(flit);
@@ -778,22 +815,29 @@ module sae_tb;
     reg_expect(REG_STATUS, status_word(BANK_ACCUM, BANK_ACCUM, 64, 1, 1, model_regs.range_error,
                                        model_regs.flushed), "stuck with the buffer full");
 
-    // FLUSH discards every early update, then the rest of the epoch comes in order
-    epoch.flits = sent;
-    epoch.discarded = sent;
+    // FLUSH discards every early update, then the rest of both epochs comes in order
+    epoch.flits = (sent + 1) / 2;
+    epoch.discarded = epoch.flits;
+    other.flits = sent / 2;
+    other.discarded = other.flits;
     commit_epoch(epoch);
+    commit_epoch(other);
     reg_write(REG_CTRL, CTRL_FLUSH);
     clocks(100);
     reg_expect(REG_STATUS, status_word(BANK_ACCUM, BANK_ACCUM, 0, 0, 1, model_regs.range_error,
                                        1), "after the flush");
-    line = 0;
-    while (epoch.flits < LINES) begin
-      epoch.add_flit(traffic.line_flit(line, OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL)));
+    for (line = 0; epoch.flits < LINES; line++) begin
+      epoch.add_flit(traffic.line_flit(line, OP_FP32_ADD,
+                                       traffic.random_data(OP_FP32_ADD, STYLE_NORMAL)));
       link.push(epoch.sent[epoch.sent.size() - 1]);
-      line++;
+    end
+    for (line = 0; other.flits < LINES; line++) begin
+      other.add_flit(traffic.line_flit(line, OP_FP32_ADD,
+                                       traffic.random_data(OP_FP32_ADD, STYLE_NORMAL)));
+      link.push(other.sent[other.sent.size() - 1]);
     end
 
-    // The other bank's open epoch was marked as well, and the marks end with their records
+    // The marks end with the records of the flushed epochs
     commit_and_queue(traffic.single_pass_epoch(STYLE_NORMAL));
     commit_and_queue(traffic.single_pass_epoch(STYLE_NORMAL));
     wait_until_idle(4000, "after the flush");
@@ -862,6 +906,43 @@ module sae_tb;
       commit_and_queue(traffic.single_pass_epoch(STYLE_NORMAL));
     end
     wait_until_idle(4000, "with an update 64 ahead");
+    reg_write(REG_CTRL, CTRL_CLEAR);
+
+    // FLUSH while a bank drains marks its next epoch and the other bank's, not the draining one
+    reg_write(REG_FLITS, 2);
+    sink.drain_ready_percent = 0;
+    epoch = traffic.new_epoch();
+    epoch.add_flit(traffic.line_flit(5, OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL)));
+    epoch.add_flit(traffic.line_flit(6, OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL)));
+    other = traffic.new_epoch();
+    other.add_flit(traffic.line_flit(0, OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL)));
+    other.add_flit(traffic.line_flit(1, OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL)));
+    following = traffic.new_epoch();
+    flit = traffic.line_flit(0, OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL));
+    following.add_flit(flit);
+    second = traffic.line_flit(0, OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL));
+    second.discarded = 1;
+    following.add_flit(second);
+    commit_epoch(epoch);
+    commit_epoch(other);
+    commit_epoch(following);
+    queue_flits(epoch.sent);
+    link.push(second);
+    wait_link_drained(2000, "sending an early update behind a held drain");
+    clocks(40);
+    reg_expect(REG_STATUS, epoch.bank ? status_word(BANK_ACCUM, BANK_DRAINING, 1, 0, 0, 0, 0)
+                                      : status_word(BANK_DRAINING, BANK_ACCUM, 1, 0, 0, 0, 0),
+               "with an update parked behind a drain");
+    reg_write(REG_CTRL, CTRL_FLUSH);
+
+    // An entry that falls due during the flush walk may be applied or discarded, so the due
+    // update goes out only once the walk has emptied the buffer
+    wait_parked_empty("after a flush during a drain");
+    link.push(flit);
+    queue_flits(other.sent);
+    sink.drain_ready_percent = 100;
+    wait_until_idle(4000, "after a flush during a drain");
+    reg_write(REG_FLITS, 128);
     reg_write(REG_CTRL, CTRL_CLEAR);
 
     // FLUSH with nothing parked marks both open epochs with no discards
@@ -1267,6 +1348,28 @@ module sae_tb;
     // One, two and three flits per epoch
     for (int flits = 1; flits <= 3; flits++) begin
       reg_write(REG_FLITS, flits);
+      if (flits == 2) begin
+        // A next-epoch update of line 0 follows the close of its bank at once
+        first = traffic.new_epoch();
+        second = traffic.new_epoch();
+        third = traffic.new_epoch();
+        first.add_flit(traffic.line_flit(1, OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL)));
+        first.add_flit(traffic.line_flit(1, OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL)));
+        second.add_flit(traffic.line_flit(0, OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL)));
+        second.add_flit(traffic.line_flit(2, OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL)));
+        third.add_flit(traffic.line_flit(0, OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL)));
+        third.add_flit(traffic.line_flit(0, OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL)));
+        commit_epoch(first);
+        commit_epoch(second);
+        commit_epoch(third);
+        link.push(second.sent[0]);
+        link.push(first.sent[1]);
+        link.push(first.sent[0]);
+        link.push(third.sent[0]);
+        link.push(second.sent[1]);
+        link.push(third.sent[1]);
+        wait_until_idle(4000, "with a next-epoch update behind a close");
+      end
       for (int index = 0; index < 4; index++)
         commit_and_queue(traffic.mixed_epoch(flits, STYLE_NORMAL));
       wait_until_idle(4000, $sformatf("with %0d flits per epoch", flits));
