@@ -138,8 +138,9 @@ foreach bank {0 1} y [list [expr {$core_y1 - $stage_height}] $core_y0] {
 # Parking buffer
 # The two data macros sit on the south edge of the west zone, the first one mirrored, so that
 # both pin edges face one channel that opens north towards the scoreboard and the issue. The
-# tag macro stands just above the second data macro with its pins on the same line. The gap
-# between them holds no row, and keeps wires to the tag's lowest pins off the data macro.
+# tag macro stands on the west edge above the first data macro, mirrored so that its pins face
+# the scoreboard, which leaves the channel's mouth open for the data wires. The gap between the
+# two macros holds no row.
 set parking [macros_of $parking_data_macro]
 lassign [macro_size [lindex $parking 0]] park_width park_height
 set park_right [expr {$core_x0 + $park_width + $parking_channel}]
@@ -147,7 +148,9 @@ put_macro [lindex $parking 0] $core_x0 $core_y0 MY
 put_macro [lindex $parking 1] $park_right $core_y0 R0
 lappend channels [list [expr {$core_x0 + $park_width}] $core_y0 $park_right [expr {$core_y0 + $park_height}]]
 set tag [lindex [macros_of $parking_tag_macro] 0]
-put_macro $tag $park_right [expr {$core_y0 + $park_height + $tag_gap}] R0
+put_macro $tag $core_x0 [expr {$core_y0 + $park_height + $tag_gap}] MY
+lassign [macro_size $tag] tag_width tag_height
+set west_pins_from [expr {$core_y0 + $park_height + $tag_gap + $tag_height + $pin_edge_margin}]
 
 # Rows and taps
 # Taps stand at the kit's distance well inside sign-off's 30 um, and every row piece left
@@ -197,7 +200,7 @@ proc place_edge {bits edge from to layers} {
 set west_bits [port_bits {rx_valid rx_op rx_row rx_col rx_stride rx_seq rx_epoch rx_credit rx_data}]
 set east_bits [port_bits {cpl_valid cpl_ready cpl_data drain_valid drain_ready drain_addr drain_data}]
 set north_bits [port_bits {cfg_req cfg_write cfg_addr cfg_wdata cfg_ack cfg_rdata reg_clk reg_rst_n clk rst_n scan_en scan_in scan_out}]
-place_edge [lreverse $west_bits] west [expr {$core_y0 + $park_height + $pin_edge_margin}] [expr {$core_y1 - $pin_edge_margin}] {M4 M6}
+place_edge [lreverse $west_bits] west $west_pins_from [expr {$core_y1 - $pin_edge_margin}] {M4 M6}
 place_edge [lreverse $east_bits] east [expr {$core_y0 + $stage_height + $pin_edge_margin}] [expr {$core_y1 - $stage_height - $pin_edge_margin}] {M4 M6}
 place_edge $north_bits north [expr {$core_x0 + $pin_edge_margin}] [expr {$core_x1 - $pin_edge_margin}] {M5 M7}
 set placed [llength [concat $west_bits $east_bits $north_bits]]

@@ -66,6 +66,7 @@ set cts_macro_buffer BUFx8_ASAP7_75t_L
 set cts_max_skew 30
 set hold_margin 10
 set hold_buffer_percent 40
+set routed_hold_margin 5
 
 # Global route
 set groute_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
