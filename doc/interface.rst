@@ -484,8 +484,9 @@ later epochs. A flit is counted when its last line update has been made.
        the epoch has been written or discarded. It then closes, its sequence
        numbers restart at 0, and it waits for the drain port.
    * - DRAINING
-     - The bank is sent out on the drain port, then its completion record. It
-       returns to ACCUM when the record has been taken.
+     - The bank is read out to the drain port. It returns to ACCUM once the
+       drain has read its last line, and its completion record follows after
+       the last beat has been taken.
 
 A flit whose bank is in CLOSING waits at the head of the FIFO, and the flits
 behind it wait too, including those of the other bank. While a bank is in
@@ -523,8 +524,10 @@ Completion port
 
 After the 128th beat of a bank has been taken, the engine offers one 64-bit
 completion record under the same valid/ready rules, with ``cpl_valid``,
-``cpl_data`` and ``cpl_ready``. The next drain starts only after the record has
-been taken.
+``cpl_data`` and ``cpl_ready``. The drain of the other bank may start as soon as
+the last line of this one has been read, so its first beats can be taken before
+this record. A bank's own next drain starts only after its previous record has
+been taken, so the beats of one bank and its records never overtake each other.
 
 .. list-table:: Completion record
    :header-rows: 1

@@ -1,8 +1,9 @@
-// Drains one closed bank at a time to the drain port and then sends its completion record. The
-// drain reads lines 0 to 127 whenever the bank's read port is free and fewer than four beats are
-// held, registers the read data with the ZERO flag applied, and passes it through a two-entry skid
-// buffer to the output register. The read data register, the skid buffer and the output register
-// together hold the four beats that can be in flight, so drain_ready never reaches the read logic.
+// Drains closed banks to the drain port, one bank's reads at a time, and sends each bank's
+// completion record once its last beat has been taken. The drain reads lines 0 to 127 whenever the
+// bank's read port is free and fewer than four beats are held, registers the read data with the
+// ZERO flag applied, and passes it through a two-entry skid buffer to the output register. The next
+// closed bank starts as soon as the last line of the previous one is read, so beats of two banks
+// can be in flight together and each beat carries its bank.
 module sae_drain (
   input              clk,
   input              reset_n,
@@ -41,29 +42,36 @@ module sae_drain (
   input              cpl_ready
 );
 
-  localparam IDLE = 2'd0;
-  localparam READ = 2'd1;
-  localparam RECORD = 2'd2;
+  localparam IDLE = 1'b0;
+  localparam READ = 1'b1;
 
-  localparam WORD_BITS = 7 + 512;
+  localparam WORD_BITS = 1 + 7 + 512;
   localparam GROUP_BITS = 64;
   localparam GROUPS = (WORD_BITS + GROUP_BITS - 1) / GROUP_BITS;
 
   // Drain sequencer
-  reg [1:0] drain_state;
+  reg       drain_state;
   reg [7:0] lines_read;
   reg [2:0] beats_held;
   reg       last_bank;
+  reg       record_pending;
+  reg       record_bank;
+  reg       record_beats_done;
+  reg [63:0] record;
 
   wire pick = (bank_closed[0] & bank_closed[1]) ? ~last_bank : bank_closed[1];
-  wire start = (drain_state == IDLE) & (bank_closed != 2'b00);
+  wire record_waits = (record_pending & (record_bank == pick)) | (cpl_valid & (record[48] == pick));
+  wire start = (drain_state == IDLE) & (bank_closed != 2'b00) & ~record_waits;
   wire granted = drain_read & drain_grant[drain_bank];
+  wire last_granted = granted & (lines_read[6:0] == 7'd127);
   wire accepted = drain_valid & drain_ready;
-  wire record_load = (drain_state == READ) & lines_read[7] & (beats_held == 3'd0);
-  wire record_sent = (drain_state == RECORD) & ~cpl_valid;
+
+  // The last line of a bank waits while the previous bank's record is still pending, so that one
+  // record register serves both banks.
+  wire last_blocked = (lines_read[6:0] == 7'd127) & record_pending;
 
   assign drain_start = {start & pick, start & ~pick};
-  assign drain_read = (drain_state == READ) & ~lines_read[7] & (beats_held != 3'd4);
+  assign drain_read = (drain_state == READ) & ~lines_read[7] & (beats_held != 3'd4) & ~last_blocked;
   assign drain_line = lines_read[6:0];
   assign drain_lines = lines_read;
 
@@ -82,14 +90,10 @@ module sae_drain (
             lines_read <= 8'd0;
           end
         end
-        READ: begin
+        default: begin
           if (granted)
             lines_read <= lines_read + 8'd1;
-          if (record_load)
-            drain_state <= RECORD;
-        end
-        default: begin
-          if (record_sent) begin
+          if (last_granted) begin
             drain_state <= IDLE;
             last_bank <= drain_bank;
           end
@@ -107,22 +111,53 @@ module sae_drain (
       beats_held <= beats_held + {2'd0, granted} - {2'd0, accepted};
   end
 
-  // Record fields, taken when the drain starts
-  reg [25:0] base_q;
-  reg [15:0] flits_q;
-  reg [15:0] dropped_q;
-  reg [15:0] discarded_q;
-  reg        flushed_q;
+  // Record fields, taken for each bank when its drain starts
+  reg [25:0] base_q [0:1];
+  reg [15:0] flits_q [0:1];
+  reg [15:0] dropped_q [0:1];
+  reg [15:0] discarded_q [0:1];
+  reg        flushed_q [0:1];
   reg [13:0] serial;
 
   always @(posedge clk) begin
     if (start) begin
-      base_q <= drain_base;
-      flits_q <= pick ? epoch_flits1 : epoch_flits0;
-      dropped_q <= pick ? epoch_dropped1 : epoch_dropped0;
-      discarded_q <= pick ? epoch_discarded1 : epoch_discarded0;
-      flushed_q <= pick ? epoch_flushed1 : epoch_flushed0;
+      base_q[pick] <= drain_base;
+      flits_q[pick] <= pick ? epoch_flits1 : epoch_flits0;
+      dropped_q[pick] <= pick ? epoch_dropped1 : epoch_dropped0;
+      discarded_q[pick] <= pick ? epoch_discarded1 : epoch_discarded0;
+      flushed_q[pick] <= pick ? epoch_flushed1 : epoch_flushed0;
     end
+  end
+
+  // Completion record
+  wire [WORD_BITS-1:0] output_word;
+  wire output_bank = output_word[519];
+  wire output_last = output_word[518:512] == 7'd127;
+  wire record_load = record_pending & record_beats_done & ~cpl_valid;
+  wire record_sent = cpl_valid & cpl_ready;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      record_pending <= 1'b0;
+      record_bank <= 1'b0;
+      record_beats_done <= 1'b0;
+    end else begin
+      if (last_granted) begin
+        record_pending <= 1'b1;
+        record_bank <= drain_bank;
+        record_beats_done <= 1'b0;
+      end else begin
+        if (record_load)
+          record_pending <= 1'b0;
+        if (accepted & output_last & (output_bank == record_bank))
+          record_beats_done <= 1'b1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (record_load)
+      record <= {serial, flushed_q[record_bank], record_bank, discarded_q[record_bank], dropped_q[record_bank], flits_q[record_bank]};
   end
 
   always @(posedge clk) begin
@@ -135,15 +170,16 @@ module sae_drain (
       cpl_valid <= record_load | (cpl_valid & ~cpl_ready);
       if (record_sent)
         serial <= serial + 14'd1;
-      drain_done <= {record_sent & drain_bank, record_sent & ~drain_bank};
+      drain_done <= {last_granted & drain_bank, last_granted & ~drain_bank};
       record_done <= record_sent;
     end
   end
 
-  assign cpl_data = {serial, flushed_q, drain_bank, discarded_q, dropped_q, flits_q};
+  assign cpl_data = record;
 
   // Read stage
   reg       read_pending;
+  reg       read_bank_q;
   reg [6:0] read_line_q;
   reg       read_zero_q;
 
@@ -156,13 +192,14 @@ module sae_drain (
 
   always @(posedge clk) begin
     if (granted) begin
+      read_bank_q <= drain_bank;
       read_line_q <= drain_line;
       read_zero_q <= drain_zero[drain_bank];
     end
   end
 
-  wire [511:0]         bank_data = drain_bank ? read_data1 : read_data0;
-  wire [WORD_BITS-1:0] read_word = {read_line_q, read_zero_q ? 512'd0 : bank_data};
+  wire [511:0]         bank_data = read_bank_q ? read_data1 : read_data0;
+  wire [WORD_BITS-1:0] read_word = {read_bank_q, read_line_q, read_zero_q ? 512'd0 : bank_data};
 
   // Skid control, driven by drain_ready
   reg       data_valid;
@@ -199,7 +236,6 @@ module sae_drain (
   wire [WORD_BITS-1:0] data_word;
   wire [WORD_BITS-1:0] skid_word0;
   wire [WORD_BITS-1:0] skid_word1;
-  wire [WORD_BITS-1:0] output_word;
 
   wire [WORD_BITS-1:0] skid_head = skid_read_pointer ? skid_word1 : skid_word0;
   wire [WORD_BITS-1:0] output_next = (skid_count != 2'd0) ? skid_head : data_word;
@@ -270,6 +306,6 @@ module sae_drain (
   endgenerate
 
   assign drain_data = output_word[511:0];
-  assign drain_addr = {base_q, drain_bank, output_word[518:512], 6'd0};
+  assign drain_addr = {base_q[output_bank], output_bank, output_word[518:512], 6'd0};
 
 endmodule

@@ -45,6 +45,7 @@ module sae_drain_sink
   int next_line = 0;
   bit waiting_record = 0;
   bit record_bank = 0;
+  bit record_banks[$];
   int serial = 0;
 
   // Previous sample, for the valid/ready rules
@@ -129,8 +130,6 @@ module sae_drain_sink
     bit bank;
     logic [511:0] want;
 
-    if (waiting_record)
-      bench_fail("drain beat before the completion record of the previous drain");
     line = int'(drain_addr[12:6]);
     bank = drain_addr[13];
     if (drain_addr[5:0] !== 6'b0)
@@ -140,6 +139,9 @@ module sae_drain_sink
         bench_fail($sformatf("drain of bank %0d starts at line %0d", bank, line));
       if (expected[bank].size() == 0)
         bench_fail($sformatf("drain of bank %0d with no epoch of that bank complete", bank));
+      foreach (record_banks[index])
+        if (record_banks[index] == bank)
+          bench_fail($sformatf("drain of bank %0d before the record of its previous drain", bank));
       if (cycle > base_settle_cycle && base_allowed.size() > 1)
         base_allowed = base_allowed[0:0];
       in_burst = 1;
@@ -167,8 +169,9 @@ module sae_drain_sink
     next_line++;
     if (next_line == LINES) begin
       in_burst = 0;
+      record_banks.push_back(bank);
       waiting_record = 1;
-      record_bank = bank;
+      record_bank = record_banks[0];
     end
   endfunction
 
@@ -190,13 +193,17 @@ module sae_drain_sink
     serial = (serial + 1) % (1 << 14);
     records++;
     record_cycles.push_back(cycle);
-    waiting_record = 0;
+    void'(record_banks.pop_front());
+    waiting_record = record_banks.size() != 0;
+    if (waiting_record)
+      record_bank = record_banks[0];
   endfunction
 
   always @(posedge clk) begin
     if (rst_n !== 1'b1) begin
       in_burst = 0;
       waiting_record = 0;
+      record_banks.delete();
       serial = 0;
     end else if (armed && last_rst_n) begin
       if (drain_valid !== 1'b0 && drain_valid !== 1'b1)
