@@ -152,7 +152,6 @@ module sae_tb;
   sae_registers model_regs = new();
   sae_plan traffic = new();
   longint unsigned records_at_reset = 0;
-  int core_resets = 0;
 
   // The expected drain is registered when the epoch is planned, before its flits go out
   function automatic void commit_epoch(sae_epoch epoch);
@@ -294,11 +293,10 @@ module sae_tb;
 
   // Registers whose value at rest the model knows
   task automatic check_idle_registers(string what);
-    model_regs.epochs = int'(sink.records - records_at_reset);
-    reg_expect(REG_STATUS, model_regs.idle_read(REG_STATUS), {what, ", STATUS"});
-    reg_expect(REG_DROPPED, model_regs.idle_read(REG_DROPPED), {what, ", DROPPED"});
-    reg_expect(REG_EPOCHS, model_regs.idle_read(REG_EPOCHS), {what, ", EPOCHS"});
-    reg_expect(REG_FLITS, model_regs.idle_read(REG_FLITS), {what, ", FLITS"});
+    reg_expect(REG_STATUS, idle_value(REG_STATUS), {what, ", STATUS"});
+    reg_expect(REG_DROPPED, idle_value(REG_DROPPED), {what, ", DROPPED"});
+    reg_expect(REG_EPOCHS, idle_value(REG_EPOCHS), {what, ", EPOCHS"});
+    reg_expect(REG_FLITS, idle_value(REG_FLITS), {what, ", FLITS"});
   endtask
 
   // A flush marks the current epoch of each bank
@@ -324,7 +322,6 @@ module sae_tb;
     traffic.next_bank = 0;
     traffic.flush_mark[0] = 0;
     traffic.flush_mark[1] = 0;
-    core_resets++;
   endfunction
 
   task automatic random_core_phase();
@@ -392,7 +389,6 @@ module sae_tb;
   // Sustained workload: back-to-back single-pass epochs, then mixed independent traffic
   task automatic test_workload();
     localparam int SINGLE_PASS = 10;
-    sae_epoch epoch;
     longint unsigned first_record;
     longint unsigned last_record;
     real rate;
@@ -411,7 +407,7 @@ module sae_tb;
     last_record = sink.record_cycles[SINGLE_PASS - 1];
     rate = 100.0 * (LINES * (SINGLE_PASS - 2)) / real'(last_record - first_record) / peak;
     whole = 100.0 * (LINES * SINGLE_PASS) / real'(last_record - link.first_send_cycle) / peak;
-    $display("single-pass epochs: %0d lines in %0d cycles between records, %0d cycles from the first flit",
+    $display("single-pass epochs: %0d lines in %0d cycles between records, %0d from the first flit",
              LINES * (SINGLE_PASS - 2), last_record - first_record,
              last_record - link.first_send_cycle);
     $display("sender waited %0d cycles for credits in all", link.credit_wait_cycles);
@@ -441,7 +437,7 @@ module sae_tb;
     hot_line = $urandom_range(LINES - 1);
     epoch = traffic.new_epoch();
     for (int index = 0; index < LINES; index++)
-      epoch.add_flit(traffic.line_flit(hot_line, OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL)));
+      epoch.add_flit(traffic.fp32_line(hot_line));
     link.return_cycles.delete();
     link.record_returns = 1;
     commit_and_queue(epoch);
@@ -466,12 +462,12 @@ module sae_tb;
           int distance = 1 + $urandom_range(6);
           int line = $urandom_range(LINES - 1);
           logic [1:0] op = $urandom_range(3) == 0 ? OP_FP32_STORE : OP_FP32_ADD;
-          target.add_flit(traffic.line_flit(line, OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL)));
+          target.add_flit(traffic.fp32_line(line));
           for (int filler = 1; filler < distance && target.flits < LINES - 1; filler++)
             target.add_flit(traffic.line_flit((line + 1 + $urandom_range(LINES - 2)) % LINES,
                                       OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL)));
           if (target.flits < LINES)
-            target.add_flit(traffic.line_flit(line, op, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL)));
+            target.add_flit(traffic.fp32_line(line, op));
           // BF16 pairs update two lines back to back
           if (target.flits < LINES && $urandom_range(3) == 0) begin
             sae_flit pair = traffic.make_flit(OP_BF16_ADD, line >> 2, (line & 2) * 16, 0,
@@ -496,7 +492,7 @@ module sae_tb;
       int line = $urandom_range(LINES - 1);
       sae_flit flit;
       for (int gap = 0; gap < 7 && epoch.flits < LINES; gap++) begin
-        flit = traffic.line_flit(line, OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL));
+        flit = traffic.fp32_line(line);
         flit.idle_before = gap;
         epoch.add_flit(flit);
       end
@@ -542,6 +538,7 @@ module sae_tb;
   // FP special values through the adders
   task automatic test_fpspecial();
     localparam int FLITS_PER_EPOCH = 64;
+    logic [95:0] examples[$];
     logic [63:0] pairs[$];
     logic [31:0] fresh[$];
     logic [511:0] stored;
@@ -584,6 +581,25 @@ module sae_tb;
       {32'h4B80_0000, 32'hBF80_0000}, {32'h4B80_0000, 32'hBF00_0000},
       {32'hCB80_0000, 32'h3F00_0000}, {32'h3F7F_FFFF, 32'h3380_0000}
     };
+
+    // The interface page's examples hold in the model
+    examples = '{
+      {32'h3F80_0000, 32'h4000_0000, 32'h4040_0000}, {32'h4B80_0000, 32'h3F80_0000, 32'h4B80_0000},
+      {32'h3F80_0000, 32'hBF80_0000, 32'h0000_0000}, {32'h8000_0000, 32'h8000_0000, 32'h8000_0000},
+      {32'h0080_0000, 32'h0000_0001, 32'h0080_0000}, {32'h0000_0001, 32'h8000_0000, 32'h0000_0000},
+      {32'h0080_0001, 32'h8080_0000, 32'h0000_0000}, {32'h8080_0001, 32'h0080_0000, 32'h8000_0000},
+      {32'h7F7F_FFFF, 32'h7F7F_FFFF, 32'h7F80_0000}, {32'h7F80_0000, 32'h3F80_0000, 32'h7F80_0000},
+      {32'h7F80_0000, 32'hFF80_0000, 32'h7FC0_0000}, {32'h7F80_0001, 32'h3F80_0000, 32'h7FC0_0000},
+      {32'hFFC0_0000, 32'h7F80_0000, 32'h7FC0_0000}
+    };
+    foreach (examples[index]) begin
+      logic [31:0] result = fp32_add(examples[index][95:64], examples[index][63:32]);
+      if (result !== examples[index][31:0])
+        bench_fail($sformatf("model gives %h + %h = %h, the interface gives %h",
+                             examples[index][95:64], examples[index][63:32], result,
+                             examples[index][31:0]));
+      pairs.push_back(examples[index][95:32]);
+    end
 
     // Elements that meet a line still at +0
     fresh = '{32'h8000_0000, 32'h0000_0005, 32'h8000_0005, 32'h7F80_0001, 32'h7F80_0000,
@@ -634,6 +650,21 @@ module sae_tb;
       end
       commit_and_queue(epoch);
     end
+    // Cancellation: lane l of line k leaves a difference of 2^j units, j = (k + l) mod 24, so
+    // every lane sees every normalization shift
+    epoch = traffic.new_epoch();
+    for (line = 0; line < 32; line++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        int shift = (line + lane) % 24;
+        logic [31:0] value = {1'($urandom()), 8'(100 + $urandom_range(50)), 23'($urandom())};
+        logic [30:0] difference = (31'd1 << shift) | (31'($urandom()) & ((31'd1 << shift) - 1));
+        stored[32*lane +: 32] = value;
+        added[32*lane +: 32] = {~value[31], value[30:0] - difference};
+      end
+      epoch.add_flit(traffic.line_flit(line, OP_FP32_STORE, stored));
+      epoch.add_flit(traffic.line_flit(line, OP_FP32_ADD, added));
+    end
+    commit_and_queue(epoch);
     wait_until_idle(8000, "in the special values");
     check_idle_registers("after the special values");
     reg_write(REG_FLITS, 128);
@@ -678,8 +709,7 @@ module sae_tb;
       update[0].idle_before = variant < 5 ? 12 : 0;
       order.push_back(update[0]);
       for (int filler = 0; filler < fillers_between; filler++) begin
-        flit = traffic.line_flit(line + 1 + filler, OP_FP32_ADD,
-                                 traffic.random_data(OP_FP32_ADD, STYLE_NORMAL));
+        flit = traffic.fp32_line(line + 1 + filler);
         epoch.add_flit(flit);
         order.push_back(flit);
       end
@@ -687,6 +717,21 @@ module sae_tb;
       order.push_back(update[2]);
       order.push_back(update[3]);
       update[1].idle_before = 12;
+    end
+
+    // 2^24, 1.0 and -2^24 in sequence order end at +0, sent as 1.0, -2^24, 2^24
+    begin
+      sae_flit update[3];
+      logic [31:0] addend[3];
+      addend = '{32'h4B80_0000, 32'h3F80_0000, 32'hCB80_0000};
+      for (int number = 0; number < 3; number++) begin
+        update[number] = traffic.line_flit(60, OP_FP32_ADD, {16{addend[number]}});
+        epoch.add_flit(update[number]);
+      end
+      update[1].idle_before = 12;
+      order.push_back(update[1]);
+      order.push_back(update[2]);
+      order.push_back(update[0]);
     end
 
     // A chain of six parked updates, woken amid new traffic
@@ -702,7 +747,7 @@ module sae_tb;
     chain[0].idle_before = 10;
     order.push_back(chain[0]);
     for (int index = 0; index < 6; index++) begin
-      flit = traffic.line_flit(65 + index, OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL));
+      flit = traffic.fp32_line(65 + index);
       epoch.add_flit(flit);
       order.push_back(flit);
       if (index == 1)
@@ -711,7 +756,7 @@ module sae_tb;
         order.push_back(chain[8]);
     end
     while (epoch.flits < LINES) begin
-      flit = traffic.line_flit(80 + $urandom_range(47), OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL));
+      flit = traffic.fp32_line(80 + $urandom_range(47));
       epoch.add_flit(flit);
       order.push_back(flit);
     end
@@ -731,8 +776,8 @@ module sae_tb;
       epoch.add_flit(chain[number]);
     end
     fillers.delete();
-    fillers.push_back(traffic.line_flit(other, OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL)));
-    fillers.push_back(traffic.line_flit(other, OP_FP32_STORE, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL)));
+    fillers.push_back(traffic.fp32_line(other));
+    fillers.push_back(traffic.fp32_line(other, OP_FP32_STORE));
     epoch.add_flit(fillers[0]);
     epoch.add_flit(fillers[1]);
     order.delete();
@@ -754,7 +799,7 @@ module sae_tb;
       int line_index = $urandom_range(LINES - 1);
       if (line_index == line || line_index == other)
         continue;
-      flit = traffic.line_flit(line_index, OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL));
+      flit = traffic.fp32_line(line_index);
       epoch.add_flit(flit);
       order.push_back(flit);
     end
@@ -784,7 +829,7 @@ module sae_tb;
     epoch = traffic.new_epoch();
     other = traffic.new_epoch();
     for (int index = 0; index < 96; index++) begin
-      flit = traffic.line_flit(index / 2, OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL));
+      flit = traffic.fp32_line(index / 2);
       flit.bank = index % 2 == 0 ? epoch.bank : other.bank;
       flit.seq = 6'd1;
       flit.number = 1;
@@ -806,7 +851,7 @@ module sae_tb;
       bench_fail($sformatf("the link stopped after %0d early updates", sent));
 
     // Rule 5: one flit without a credit into the full FIFO is dropped
-    flit = traffic.line_flit(120, OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL));
+    flit = traffic.fp32_line(120);
     flit.bank = epoch.bank;
     flit.overrun = 1;
     link.push(flit);
@@ -827,13 +872,11 @@ module sae_tb;
     reg_expect(REG_STATUS, status_word(BANK_ACCUM, BANK_ACCUM, 0, 0, 1, model_regs.range_error,
                                        1), "after the flush");
     for (line = 0; epoch.flits < LINES; line++) begin
-      epoch.add_flit(traffic.line_flit(line, OP_FP32_ADD,
-                                       traffic.random_data(OP_FP32_ADD, STYLE_NORMAL)));
+      epoch.add_flit(traffic.fp32_line(line));
       link.push(epoch.sent[epoch.sent.size() - 1]);
     end
     for (line = 0; other.flits < LINES; line++) begin
-      other.add_flit(traffic.line_flit(line, OP_FP32_ADD,
-                                       traffic.random_data(OP_FP32_ADD, STYLE_NORMAL)));
+      other.add_flit(traffic.fp32_line(line));
       link.push(other.sent[other.sent.size() - 1]);
     end
 
@@ -849,7 +892,8 @@ module sae_tb;
     epoch = traffic.new_epoch();
     flit = traffic.make_flit(OP_FP32_ADD, 0, 8, 0, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL));
     epoch.add_flit(flit);
-    second = traffic.make_flit(OP_FP32_ADD, 0, 24, 0, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL));
+    second = traffic.make_flit(OP_FP32_ADD, 0, 24, 0,
+                               traffic.random_data(OP_FP32_ADD, STYLE_NORMAL));
     second.bank = epoch.bank;
     second.seq = 6'd0;
     epoch.flits++;
@@ -857,7 +901,7 @@ module sae_tb;
     epoch.apply(second, 1);
     epoch.sent.push_back(second);
     for (line = 3; epoch.flits < LINES; line++)
-      epoch.add_flit(traffic.line_flit(line % LINES, OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL)));
+      epoch.add_flit(traffic.fp32_line(line % LINES));
     commit_and_queue(epoch);
     wait_link_drained(2000, "sending a flit that repeats a number");
     clocks(60);
@@ -877,7 +921,7 @@ module sae_tb;
     line = $urandom_range(LINES - 1);
     order.delete();
     for (int number = 0; number <= 64; number++) begin
-      flit = traffic.line_flit(line, OP_FP32_STORE, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL));
+      flit = traffic.fp32_line(line, OP_FP32_STORE);
       epoch.number_flit(flit);
       order.push_back(flit);
     end
@@ -887,7 +931,7 @@ module sae_tb;
       int line_index = $urandom_range(LINES - 1);
       if (line_index == line)
         continue;
-      flit = traffic.line_flit(line_index, OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL));
+      flit = traffic.fp32_line(line_index);
       epoch.add_flit(flit);
       order.push_back(flit);
     end
@@ -912,15 +956,15 @@ module sae_tb;
     reg_write(REG_FLITS, 2);
     sink.drain_ready_percent = 0;
     epoch = traffic.new_epoch();
-    epoch.add_flit(traffic.line_flit(5, OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL)));
-    epoch.add_flit(traffic.line_flit(6, OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL)));
+    epoch.add_flit(traffic.fp32_line(5));
+    epoch.add_flit(traffic.fp32_line(6));
     other = traffic.new_epoch();
-    other.add_flit(traffic.line_flit(0, OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL)));
-    other.add_flit(traffic.line_flit(1, OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL)));
+    other.add_flit(traffic.fp32_line(0));
+    other.add_flit(traffic.fp32_line(1));
     following = traffic.new_epoch();
-    flit = traffic.line_flit(0, OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL));
+    flit = traffic.fp32_line(0);
     following.add_flit(flit);
-    second = traffic.line_flit(0, OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL));
+    second = traffic.fp32_line(0);
     second.discarded = 1;
     following.add_flit(second);
     commit_epoch(epoch);
@@ -1073,9 +1117,10 @@ module sae_tb;
 
     // A range error, then CLEAR
     epoch = traffic.new_epoch();
-    epoch.add_flit(traffic.make_flit(OP_BF16_ADD, 31, 63, 7, traffic.random_data(OP_BF16_ADD, STYLE_NORMAL)));
+    epoch.add_flit(traffic.make_flit(OP_BF16_ADD, 31, 63, 7,
+                                     traffic.random_data(OP_BF16_ADD, STYLE_NORMAL)));
     while (epoch.flits < LINES)
-      epoch.add_flit(traffic.line_flit(epoch.flits, OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL)));
+      epoch.add_flit(traffic.fp32_line(epoch.flits));
     commit_and_queue(epoch);
     wait_until_idle(4000, "with a range error");
     check_idle_registers("after a range error");
@@ -1135,7 +1180,7 @@ module sae_tb;
     // During parking, with a register read the reset cuts across
     epoch = traffic.new_epoch();
     for (int index = 0; index < 20; index++) begin
-      flit = traffic.line_flit(3 * index, OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL));
+      flit = traffic.fp32_line(3 * index);
       flit.bank = epoch.bank;
       flit.seq = 6'd2;
       link.push(flit);
@@ -1333,7 +1378,7 @@ module sae_tb;
     second = traffic.mixed_epoch(128, STYLE_NORMAL);
     third = traffic.new_epoch();
     for (int line = LINES - 1; line >= 0; line--)
-      third.add_flit(traffic.line_flit(line, OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL)));
+      third.add_flit(traffic.fp32_line(line));
     commit_epoch(first);
     commit_epoch(second);
     commit_epoch(third);
@@ -1353,12 +1398,12 @@ module sae_tb;
         first = traffic.new_epoch();
         second = traffic.new_epoch();
         third = traffic.new_epoch();
-        first.add_flit(traffic.line_flit(1, OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL)));
-        first.add_flit(traffic.line_flit(1, OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL)));
-        second.add_flit(traffic.line_flit(0, OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL)));
-        second.add_flit(traffic.line_flit(2, OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL)));
-        third.add_flit(traffic.line_flit(0, OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL)));
-        third.add_flit(traffic.line_flit(0, OP_FP32_ADD, traffic.random_data(OP_FP32_ADD, STYLE_NORMAL)));
+        first.add_flit(traffic.fp32_line(1));
+        first.add_flit(traffic.fp32_line(1));
+        second.add_flit(traffic.fp32_line(0));
+        second.add_flit(traffic.fp32_line(2));
+        third.add_flit(traffic.fp32_line(0));
+        third.add_flit(traffic.fp32_line(0));
         commit_epoch(first);
         commit_epoch(second);
         commit_epoch(third);

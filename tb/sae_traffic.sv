@@ -91,6 +91,11 @@ package sae_traffic;
       return make_flit(op, line >> 2, (line & 3) * 16, 0, data);
     endfunction
 
+    // One-line FP32 flit with ordinary values
+    function sae_flit fp32_line(int line, logic [1:0] op = OP_FP32_ADD);
+      return line_flit(line, op, random_data(OP_FP32_ADD, STYLE_NORMAL));
+    endfunction
+
     function sae_flit random_flit(sae_epoch epoch, logic [1:0] op, int stride_log,
                                             int style);
       sae_flit flit;
