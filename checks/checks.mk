@@ -86,7 +86,7 @@ check-bad-inputs:
 	@$(EXPECT_FAILURE) $(BAD)/vt.log 'SLVT [0-9.]+% over' \
 	  $(MAKE) --no-print-directory check-vt VT_NETLIST=$(BAD)/slvt.def
 	@$(EXPECT_FAILURE) $(BAD)/clock.log 'tree pins over' \
-	  env CLOCK_EXTRA_SDC=$(CASES)/clock_slew_limit.sdc $(MAKE) --no-print-directory check-clock CHECKS_DIR=$(BAD)
+	  env CLOCK_EXTRA_SDC=$(CASES)/clock_slew_limit.sdc $(MAKE) --no-print-directory check-clock CHECKS_DIR=$(BAD) PLACED_DEF=
 	@$(EXPECT_FAILURE) $(BAD)/reset_x.log 'rx_credit unknown' \
 	  $(MAKE) --no-print-directory check-reset-x CHECKS_DIR=$(BAD) \
 	  RESET_X_SOURCES="$(filter-out rtl/sae_ingress.v,$(RESET_X_SOURCES)) $(CASES)/sae_ingress_credit_unreset.v"
