@@ -11,8 +11,9 @@ file mkdir $dir
 detailed_route -output_drc $dir/drc_first.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
 # Extracted wires read later than the global-route estimate on short hold paths, so hold is
-# repaired once more on the routed design, and only the nets it touched are routed again.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# repaired once more on the routed design, and only the nets it touched are routed again. The
+# first route may leave a few violations for the second, so extraction takes them as they are.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
 global_route -start_incremental
 repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent $hold_buffer_percent
 repair_timing -setup

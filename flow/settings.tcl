@@ -38,6 +38,8 @@ set rail_width 0.018
 set m5_strap {0.12 0.072 5.4 0.300}
 set m6_strap {0.288 0.096 5.4 0.513}
 set m7_strap {0.544 0.544 21.6 2.0}
+set m7_inset 2.5
+set pin_edge_gap {0.9 0.6}
 set m8_strap {1.6 1.6 21.6 4.0}
 set m9_strap {1.6 1.6 21.6 8.0}
 set macro_m5_strap {0.12 0.072 2.16 1.0}
