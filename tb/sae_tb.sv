@@ -505,6 +505,7 @@ module sae_tb;
   // Every opcode and stride, unaligned columns and out-of-range elements
   task automatic test_opcodes();
     localparam int FLITS_PER_EPOCH = 48;
+    localparam int SATURATING_FLITS = 2120;
     sae_epoch epoch;
     sae_flit flit;
     int combination = 0;
@@ -532,6 +533,21 @@ module sae_tb;
     // CLEAR takes the sticky bits, and the counters stay
     reg_write(REG_CTRL, CTRL_CLEAR);
     check_idle_registers("after CLEAR");
+
+    // The record's dropped count saturates: each flit keeps one element of 32 in the last
+    // eight lines, which also keeps them apart enough not to stall
+    reg_write(REG_FLITS, SATURATING_FLITS);
+    epoch = traffic.new_epoch();
+    for (int index = 0; index < SATURATING_FLITS; index++) begin
+      int base = 1920 + 16 * (index % 8) + $urandom_range(15);
+      epoch.add_flit(traffic.make_flit(OP_BF16_ADD, base >> 6, base & 63, 7,
+                                       traffic.random_data(OP_BF16_ADD, STYLE_NORMAL)));
+    end
+    if (epoch.dropped <= 16'hFFFF)
+      bench_fail("bench plan: the saturating epoch drops too few elements");
+    commit_and_queue(epoch);
+    wait_until_idle(6000, "in the saturating epoch");
+    check_idle_registers("after the saturating epoch");
     reg_write(REG_FLITS, 128);
   endtask
 
