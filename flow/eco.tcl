@@ -1,24 +1,30 @@
 # ECO on the routed database
 #
-# Each patch in eco_patches is a script of edits on the loaded design. After the edits the
-# touched nets are routed again incrementally, and timing is read from a new extraction.
+# The routed design is timed afresh on extracted wires, as sign-off times it. Hold and setup
+# are repaired there, then each patch in eco_patches runs as a script of edits. The cells that
+# changed are legalized and only the nets they touched are routed again.
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 open_stage droute 1
 
+set dir $flow_dir/eco
+file mkdir $dir
 set_routing_layers -signal $signal_layers -clock $clock_layers
-if {[llength $eco_patches]} {
-  global_route -start_incremental
-  foreach patch $eco_patches {
-    source $patch
-  }
-  detailed_placement
-  global_route -end_incremental
-  detailed_route -output_drc $flow_dir/eco/drc.rpt
+lassign [split $signal_layers -] bottom_layer top_layer
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+
+global_route -start_incremental
+repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -setup
+foreach patch $eco_patches {
+  source $patch
 }
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $dir/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 puts "eco: [llength $eco_patches] patches"
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_stage eco
 save_stage eco
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_stage eco

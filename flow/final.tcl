@@ -19,4 +19,5 @@ write_verilog -remove_cells [concat $filler_cells $tap_cell] $dir/${design_top}_
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $dir/$design_top.spef
+read_spef $dir/$design_top.spef
 report_stage final
