@@ -1,10 +1,15 @@
 include = "signoff/sae.limits.toml"
 design = "design.json"
 
+# Run folders; a sign-off of a saved layout gives -D synth=... -D layout=...
+[vars]
+synth = "build/synth"
+layout = "build/flow/final"
+
 [files]
-synth = "build/synth/sae.v"
-def = "build/flow/final/sae.def"
-gds = "build/flow/final/sae.gds"
+synth = "$synth/sae.v"
+def = "$layout/sae.def"
+gds = "$layout/sae.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -13,7 +13,7 @@ PLACED_DEF := $(FLOW_DIR)/place/$(DESIGN_TOP).def
 # Function checks on the sources alone
 ci-function:
 	$(SIGNOFF) lock
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
 
 # Constraints and taps on the placed design
 ci-early: place
@@ -21,12 +21,14 @@ ci-early: place
 
 # Full-size flow through detailed routing, then its own gates
 ci-flow: route
+	$(MAKE) check-floorplan check-flow
 
 ci: ci-function ci-flow ci-early
 
 # Whole sign-off from a clean build
 signoff: final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sae
+	$(MAKE) checks
 
 # Protocol models, outside CI
 .PHONY: model
