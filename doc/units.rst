@@ -233,10 +233,11 @@ Banks and drain
 ---------------
 
 A bank closes when its epoch has F flits and nothing of it is in flight. The drain
-unit serves one closed bank at a time. It reads line 0 to 127 whenever the bank's
-read port is free, and after the last beat has been accepted it sends the
-completion record. The record's counts are taken from the bank when the drain
-starts.
+unit reads one closed bank at a time. It reads line 0 to 127 whenever the bank's
+read port is free, and the bank leaves DRAINING once its last line is read, so the
+other bank's drain can start while the last beats are still on their way. The
+completion record follows after the last beat has been accepted. The record's
+counts are taken from the bank when the drain starts.
 
 ================  =====  ======  =====================================================
 signal            width  timing  meaning
@@ -245,8 +246,8 @@ bank_closed       [1:0]  reg     the bank has closed and waits for the drain
 drain_start       [1:0]  comb    from the drain, pulse in the cycle at whose end the
                                  drain of this bank starts (the bank goes DRAINING,
                                  and its flit and epoch counts restart)
-drain_done        [1:0]  reg     from the drain, pulse after the completion record has
-                                 been accepted (the bank leaves DRAINING)
+drain_done        [1:0]  reg     from the drain, pulse after the last line of the bank
+                                 has been read (the bank leaves DRAINING)
 drain_read        1      comb    from the drain, read request for ``drain_line``
 drain_bank        1      reg     from the drain, bank being drained
 drain_line        7      reg     from the drain, line to read
@@ -280,7 +281,7 @@ bank_state1       2      reg     from bank 1, the same
 overrun           1      reg     from the ingress, pulse for a flit dropped with the
                                  FIFO full
 record_done       1      reg     from the drain, pulse after a completion record was
-                                 accepted (same cycle as ``drain_done``)
+                                 accepted
 ================  =====  ======  =====================================================
 
 The registers also take ``flit_done``, ``flit_dropped``, ``parked_count`` and ``stuck``
