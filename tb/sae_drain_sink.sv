@@ -43,9 +43,8 @@ module sae_drain_sink
   bit in_burst = 0;
   bit burst_bank = 0;
   int next_line = 0;
-  bit waiting_record = 0;
-  bit record_bank = 0;
-  bit record_banks[$];
+  // Banks whose drain has ended and whose record is still due, in drain order
+  bit record_due[$];
   int serial = 0;
 
   // Previous sample, for the valid/ready rules
@@ -63,6 +62,7 @@ module sae_drain_sink
   longint unsigned records = 0;
   longint unsigned record_cycles[$];
   longint unsigned burst_cycles[$];
+  longint unsigned burst_end_cycles[$];
   longint unsigned drain_valid_cycles = 0;
 
   initial begin
@@ -79,12 +79,20 @@ module sae_drain_sink
     expected[0].delete();
     expected[1].delete();
     in_burst = 0;
-    waiting_record = 0;
+    record_due.delete();
     serial = 0;
   endfunction
 
   function bit done();
-    return expected[0].size() == 0 && expected[1].size() == 0 && !in_burst && !waiting_record;
+    return expected[0].size() == 0 && expected[1].size() == 0 && !in_burst
+           && record_due.size() == 0;
+  endfunction
+
+  function bit record_due_for(bit bank);
+    foreach (record_due[index])
+      if (record_due[index] == bank)
+        return 1;
+    return 0;
   endfunction
 
   function int pending();
@@ -139,9 +147,8 @@ module sae_drain_sink
         bench_fail($sformatf("drain of bank %0d starts at line %0d", bank, line));
       if (expected[bank].size() == 0)
         bench_fail($sformatf("drain of bank %0d with no epoch of that bank complete", bank));
-      foreach (record_banks[index])
-        if (record_banks[index] == bank)
-          bench_fail($sformatf("drain of bank %0d before the record of its previous drain", bank));
+      if (record_due_for(bank))
+        bench_fail($sformatf("drain of bank %0d before the record of its previous drain", bank));
       if (cycle > base_settle_cycle && base_allowed.size() > 1)
         base_allowed = base_allowed[0:0];
       in_burst = 1;
@@ -169,17 +176,18 @@ module sae_drain_sink
     next_line++;
     if (next_line == LINES) begin
       in_burst = 0;
-      record_banks.push_back(bank);
-      waiting_record = 1;
-      record_bank = record_banks[0];
+      record_due.push_back(bank);
+      burst_end_cycles.push_back(cycle);
     end
   endfunction
 
   function void check_record();
     sae_epoch epoch;
     logic [63:0] want;
-    if (!waiting_record)
+    bit record_bank;
+    if (record_due.size() == 0)
       bench_fail("completion record without a finished drain");
+    record_bank = record_due.pop_front();
     epoch = expected[record_bank][0];
     want = epoch.record(serial);
     if ((cpl_data & epoch.record_mask()) !== (want & epoch.record_mask()))
@@ -193,17 +201,11 @@ module sae_drain_sink
     serial = (serial + 1) % (1 << 14);
     records++;
     record_cycles.push_back(cycle);
-    void'(record_banks.pop_front());
-    waiting_record = record_banks.size() != 0;
-    if (waiting_record)
-      record_bank = record_banks[0];
   endfunction
 
   always @(posedge clk) begin
     if (rst_n !== 1'b1) begin
       in_burst = 0;
-      waiting_record = 0;
-      record_banks.delete();
       serial = 0;
     end else if (armed && last_rst_n) begin
       if (drain_valid !== 1'b0 && drain_valid !== 1'b1)
@@ -226,7 +228,7 @@ module sae_drain_sink
       end
 
       // The record may not be offered before the last beat is taken
-      if (cpl_valid === 1'b1 && !waiting_record)
+      if (cpl_valid === 1'b1 && record_due.size() == 0)
         bench_fail("cpl_valid high before the drain's last beat was accepted");
 
       if (drain_valid === 1'b1)

@@ -198,7 +198,7 @@ module sae_tb;
         bench_fail($sformatf({"timed out %s: %0d flits unsent, %0d credits, %0d drains due, ",
                               "drain line %0d, record due %0d"},
                              what, link.queue.size(), link.credits, sink.pending(),
-                             sink.in_burst ? sink.next_line : -1, sink.waiting_record));
+                             sink.in_burst ? sink.next_line : -1, sink.record_due.size()));
     end
     clocks(4);
   endtask
@@ -412,9 +412,9 @@ module sae_tb;
              last_record - link.first_send_cycle);
     $display("sender waited %0d cycles for credits in all", link.credit_wait_cycles);
     for (int index = 1; index < SINGLE_PASS; index++)
-      $display("epoch %0d: drain starts %0d cycles after the previous record, takes %0d cycles",
-               index, sink.burst_cycles[index] - sink.record_cycles[index - 1],
-               sink.record_cycles[index] - sink.burst_cycles[index]);
+      $display("epoch %0d: drain starts %0d cycles after the previous last beat, takes %0d cycles",
+               index, sink.burst_cycles[index] - sink.burst_end_cycles[index - 1],
+               sink.burst_end_cycles[index] - sink.burst_cycles[index]);
     $display("FIGURE line_rate_pct %0.1f", rate);
     $display("line rate from the first flit to the last record %0.1f%%", whole);
     if (rate < 95.0)
