@@ -80,7 +80,12 @@ final: $(FLOW_DIR)/final/$(DESIGN_TOP).odb
 # The final layout is streamed with the kit's layer map, and the cells take their own GDS.
 FINAL_GDS := $(FLOW_DIR)/final/$(DESIGN_TOP).gds
 
-$(FINAL_GDS): $(FLOW_DIR)/final/$(DESIGN_TOP).odb flow/gds_merge.py
+$(FLOW_DIR)/final/gds.sha: $(FLOW_DIR)/final/$(DESIGN_TOP).def flow/gds_merge.py FORCE
+	$(call stamp,$(FLOW_DIR)/final/$(DESIGN_TOP).def flow/gds_merge.py)
+
+$(FLOW_DIR)/final/$(DESIGN_TOP).def: $(FLOW_DIR)/final/$(DESIGN_TOP).odb
+
+$(FINAL_GDS): $(FLOW_DIR)/final/gds.sha
 	python3 flow/gds_merge.py $(FLOW_DIR)/final/$(DESIGN_TOP).def $@ > $(FLOW_DIR)/final/gds.log 2>&1 || { cat $(FLOW_DIR)/final/gds.log; exit 1; }
 
 final: $(FINAL_GDS)
@@ -90,8 +95,14 @@ final: $(FINAL_GDS)
 VIEW_CORNERS := SS TT FF
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/$(DESIGN_TOP)_$(corner).lib)
 
-$(FLOW_DIR)/views/$(DESIGN_TOP)_%.lib: flow/views.tcl $(FLOW_DIR)/final/$(DESIGN_TOP).odb
-	@mkdir -p $(@D)
+VIEWS_INPUTS := flow/views.tcl $(FLOW_DIR)/final/$(DESIGN_TOP).odb $(FLOW_DIR)/final/$(DESIGN_TOP).spef $(FLOW_COMMON)
+
+$(FLOW_DIR)/views/inputs.sha: $(VIEWS_INPUTS) FORCE
+	$(call stamp,$(VIEWS_INPUTS))
+
+$(FLOW_DIR)/final/$(DESIGN_TOP).spef: $(FLOW_DIR)/final/$(DESIGN_TOP).odb
+
+$(FLOW_DIR)/views/$(DESIGN_TOP)_%.lib: $(FLOW_DIR)/views/inputs.sha
 	VIEW_CORNER=$* $(call layout,flow/views.tcl,$(FLOW_DIR)/views/views_$*.log)
 
 views: $(VIEW_LIBS) $(FINAL_GDS)
