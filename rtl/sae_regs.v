@@ -120,7 +120,20 @@ module sae_regs #(
     .q(request_sync)
   );
 
-  wire access = request_sync & ~acknowledge_level;
+  // The request flop is unknown until the register port has seen a clock edge in reset, which
+  // can come after the core leaves its own reset, so the core side ignores the request level until
+  // the port's synchronized reset has been seen released.
+  wire port_alive;
+
+  sae_sync #(
+    .WIDTH(1)
+  ) u_port_alive_sync (
+    .clk(clk),
+    .d(reg_reset_n),
+    .q(port_alive)
+  );
+
+  wire access = request_sync & ~acknowledge_level & port_alive;
   wire write_access = access & command_write;
   reg [31:0] read_value;
 
