@@ -45,7 +45,7 @@ module sae_drain (
   localparam IDLE = 1'b0;
   localparam READ = 1'b1;
 
-  localparam WORD_BITS = 1 + 7 + 512;
+  localparam WORD_BITS = 26 + 1 + 7 + 512;
   localparam GROUP_BITS = 64;
   localparam GROUPS = (WORD_BITS + GROUP_BITS - 1) / GROUP_BITS;
 
@@ -199,7 +199,7 @@ module sae_drain (
   end
 
   wire [511:0]         bank_data = read_bank_q ? read_data1 : read_data0;
-  wire [WORD_BITS-1:0] read_word = {read_bank_q, read_line_q, read_zero_q ? 512'd0 : bank_data};
+  wire [WORD_BITS-1:0] read_word = {base_q[read_bank_q], read_bank_q, read_line_q, read_zero_q ? 512'd0 : bank_data};
 
   // Skid control, driven by drain_ready
   reg       data_valid;
@@ -306,6 +306,7 @@ module sae_drain (
   endgenerate
 
   assign drain_data = output_word[511:0];
-  assign drain_addr = {base_q[output_bank], output_bank, output_word[518:512], 6'd0};
+  // Each beat carries its own base, so the address pins come straight from the output register
+  assign drain_addr = {output_word[545:519], output_word[518:512], 6'd0};
 
 endmodule
