@@ -39,3 +39,44 @@ reason = "scan flops are swapped in and stitched by the layout flow; the RTL tie
 
 [power]
 workload = "test=workload"
+
+# Clock-domain crossings of the register port and the resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset.first_stage", "u_reg_reset.second_stage"]
+modes = ["func"]
+reason = "the register port reset is asserted asynchronously and released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_level", "u_regs.acknowledge_level", "u_reg_reset.second_stage"]
+reason = "the four-phase request and acknowledge levels, and the register port's synchronized reset, each cross through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.command_write", "u_regs.command_index", "u_regs.command_wdata"]
+reason = "the command is held stable from before the request level rises until the acknowledge has been seen, and the core samples it only on an access that follows the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata"]
+reason = "read data is loaded with the acknowledge level and held until the request falls, and the port samples it only after the synchronized acknowledge"
+
+# Tie-offs and unused address bits
+[[allow]]
+what = "constant_output"
+names = ["drain_addr[0]", "drain_addr[1]", "drain_addr[2]", "drain_addr[3]", "drain_addr[4]", "drain_addr[5]"]
+reason = "a drain beat is one 64-byte line, so the low six address bits are always zero"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "registers are 32-bit words at byte addresses, and the two low address bits are ignored"
