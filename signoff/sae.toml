@@ -40,6 +40,50 @@ reason = "scan flops are swapped in and stitched by the layout flow; the RTL tie
 [power]
 workload = "test=workload"
 
+# Ports that the locked limits leave without a budget in a mode. In func the scan ports are
+# timed like the core's fastest edge interface (the port-register chain like the register port),
+# and in shift every other port gets the scan ports' 2 ns on the 10 ns shift clock.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rx_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Clocks and resets carry no budget, only their driver
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "reg_clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "reg_rst_n"
+driver = "BUFx4_ASAP7_75t_R"
+
 # Clock-domain crossings of the register port and the resets
 [[crossing]]
 scheme = "reset"

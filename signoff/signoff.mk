@@ -7,6 +7,7 @@ SIGNOFF_CORES ?= 8
 PLACED_DEF := $(FLOW_DIR)/place/$(DESIGN_TOP).def
 
 -include checks/checks.mk
+include tools/equiv.mk
 
 .PHONY: ci ci-function ci-flow ci-early signoff signoff-function
 
@@ -21,7 +22,7 @@ ci-early: place
 
 # Full-size flow through detailed routing, then its own gates
 ci-flow: route
-	$(MAKE) check-floorplan check-flow
+	$(MAKE) check-floorplan check-flow equiv-route
 
 ci: ci-function ci-flow ci-early
 
