@@ -32,3 +32,9 @@ set_false_path -hold -from [get_cells u_regs.acknowledge_level*] -to [get_pins u
 # port takes it into cfg_rdata once the synchronized acknowledge is seen.
 set_max_delay -ignore_clock_latency -from [get_cells u_regs.core_rdata*] -to [get_clocks reg_clk] 851
 set_false_path -hold -from [get_cells u_regs.core_rdata*] -to [get_clocks reg_clk]
+
+# The register port's synchronized reset enters the core domain through its own synchronizer,
+# so that the core ignores the request level until the port has left reset.
+set_max_delay -ignore_clock_latency -from [get_cells u_reg_reset.second_stage*] \
+  -to [get_pins u_regs.u_port_alive_sync.first_stage*/D] 851
+set_false_path -hold -from [get_cells u_reg_reset.second_stage*] -to [get_pins u_regs.u_port_alive_sync.first_stage*/D]
