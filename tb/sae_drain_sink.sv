@@ -62,6 +62,7 @@ module sae_drain_sink
   longint unsigned records = 0;
   longint unsigned record_cycles[$];
   longint unsigned burst_cycles[$];
+  bit burst_banks[$];
   longint unsigned burst_end_cycles[$];
   longint unsigned drain_valid_cycles = 0;
 
@@ -153,6 +154,7 @@ module sae_drain_sink
         base_allowed = base_allowed[0:0];
       in_burst = 1;
       burst_cycles.push_back(cycle);
+      burst_banks.push_back(bank);
       burst_bank = bank;
       next_line = 0;
     end

@@ -1435,6 +1435,53 @@ module sae_tb;
         commit_and_queue(traffic.mixed_epoch(flits, STYLE_NORMAL));
       wait_until_idle(4000, $sformatf("with %0d flits per epoch", flits));
     end
+
+    // Both banks closed behind a held completion port drain in the order they closed, with
+    // either bank closing first
+    reg_write(REG_FLITS, 1);
+    for (int first_bank = 0; first_bank < 2; first_bank++) begin
+      sae_epoch held[4];
+      int waited = 0;
+      int drains;
+
+      if (traffic.next_bank != first_bank) begin
+        commit_and_queue(traffic.mixed_epoch(1, STYLE_NORMAL));
+        wait_until_idle(2000, "before the held records");
+      end
+      sink.cpl_ready_percent = 0;
+      foreach (held[index]) begin
+        held[index] = traffic.new_epoch();
+        held[index].add_flit(traffic.fp32_line($urandom_range(LINES - 1)));
+        commit_epoch(held[index]);
+      end
+      queue_flits(held[0].sent);
+      queue_flits(held[1].sent);
+      while (!sink.record_due_for(first_bank)) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 2000)
+          bench_fail($sformatf("bank %0d did not drain against a held completion port", first_bank));
+      end
+
+      // The other bank's flit goes out long after this bank's update was written, so the two
+      // banks close at different edges. It waits for the other drain to end too, because only
+      // then can both banks wait closed behind the records.
+      queue_flits(held[2].sent);
+      wait_link_drained(2000, "sending the first bank to close");
+      clocks(40);
+      for (waited = 0; waited < 1000 && !sink.record_due_for(!first_bank); waited++)
+        @(posedge clk);
+      queue_flits(held[3].sent);
+      wait_link_drained(2000, "sending the second bank to close");
+      clocks(40);
+      sink.cpl_ready_percent = 100;
+      wait_until_idle(4000, "after the held records");
+      drains = sink.burst_banks.size();
+      if (sink.burst_banks[drains - 2] != first_bank || sink.burst_banks[drains - 1] == first_bank)
+        bench_fail($sformatf("bank %0d closed first, but the drains came from bank %0d then %0d",
+                             first_bank, sink.burst_banks[drains - 2],
+                             sink.burst_banks[drains - 1]));
+    end
     check_idle_registers("after short epochs");
     reg_write(REG_FLITS, 128);
   endtask
