@@ -74,6 +74,12 @@ after 8 the handshake is idle on both sides. A core reset is shorter than that
 round trip, which is why the front end itself keeps an interrupted access in
 order. What each reset does at the ports is specified in the interface.
 
+The core ignores the register port's request level until it has seen the
+port's synchronized reset released. After power-up the request flop is
+unknown until the register port has had a clock edge in reset, and the core
+can leave its own reset before that, so it could otherwise start an access on
+an unknown request.
+
 Units
 =====
 
@@ -267,34 +273,44 @@ Distance 5 is the case that is easy to miss. The write of U happens at the edge
 that ends its W cycle, t+5, and the read of V at the edge that ends its R
 cycle, which is the same edge.
 
+The A1 operand select tries W, then P1, then P2, then the read data. Only one
+of them can hold the same line, because updates to one line enter R at least
+three cycles apart.
+
 Parking and replay
 ------------------
 
 An update whose sequence number is not due parks. When an update issues, its
 line's expected number advances, and the parked entry with the next number, if
-there is one, is woken by the flop match. The woken entry is read from the
-parking macros and enters R exactly three cycles after its predecessor, so it
-takes the W forward like any dependent update. A chain of parked updates to one
-line therefore replays at one update every three cycles.
+there is one, is woken by the flop match. Let the predecessor be in R in cycle
+t. The wake compares the update in R with the match flops (bank, line and the
+number plus one) in cycle t, and the matched entry's valid bit clears at the
+end of t. The parking macros are read in t+1, the entry is offered to the issue
+in t+2 straight from the macro outputs, and it is in R in t+3. It therefore
+takes the W forward like any dependent update, and a chain of parked updates to
+one line replays at one update every three cycles.
 
 A wake is treated as a same-line hazard, because the woken entry always depends
-on the update that has just issued. The stall covers the cycle of its parking
-read, so nothing parks into the single-port parking macros in that cycle, and
-its issue slot, so no new update is lost. The full-buffer stall is set only
-when the update that will enter S must park and the buffer will be full. It
-does not stop replay, and each replay frees an entry.
+on the update that has just issued. The stall is set for t+1, so nothing parks
+into the single-port parking macros during the read, and for t+2, the replay's
+issue slot, so no new update is lost. The full-buffer stall is set only when
+the update that will enter S must park and the buffer will be full. It does not
+stop replay, and each replay frees an entry. A wake in the same cycle is left
+out of the count, since it stalls the front anyway.
 
 The due decision held in S
 --------------------------
 
-An update held in S re-evaluates its due or park decision in every held cycle,
-against the expected number as updated by the update that issues in that same
-cycle, new or replayed. The hazard and full-buffer stalls use the refreshed
-decision. Without this, an update can park on a decision that went stale while
-it was held and then never be woken.
+An update held in S re-evaluates its due or park decision in every held cycle.
+It becomes due when the update entering R in that cycle has the same bank and
+line and the number one below its own. While S is held, only a replay can enter
+R, so the check is made against the replay. The hazard and full-buffer stalls
+use the refreshed decision. Without it, an update can park on a decision that
+went stale while it was held and then never be woken.
 
 Take a line L whose update L#1 has already parked, followed on the link by L#0,
-K#0 and L#2 (K is another line). Here t is the cycle in which L#0 is in R.
+K#0 and L#2, one a cycle (K is another line). Here t is the cycle in which L#0
+is in R.
 
 .. list-table::
    :header-rows: 1
@@ -307,23 +323,28 @@ K#0 and L#2 (K is another line). Here t is the cycle in which L#0 is in R.
    * - t-1
      - L#0 issues
      -
-     - The wake finds L#1
+     -
    * - t
-     - K#0 held
-     - L#0
-     - Parking read of L#1, so the front holds
-   * - t+1
      - K#0 issues
-     -
-     -
-   * - t+2
+     - L#0
+     - The wake finds L#1. L#2 is looked up in X2 against the expected number
+       1, bypassed from R, and its first decision is to park
+   * - t+1
      - L#2 held
      - K#0
-     - L#1 takes the issue slot and the expected number of L becomes 2
+     - Parking read of L#1, so the front holds
+   * - t+2
+     - L#2 held
+     -
+     - L#1 takes the issue slot with number 1, so L#2 becomes due
    * - t+3
      - L#2 held
      - L#1
-     - L#2 is now due and waits as a same-line hazard
+     - L#2 waits as a same-line hazard
+   * - t+4
+     - L#2 held
+     -
+     - L#1 is in M
    * - t+5
      - L#2 issues
      -
@@ -333,9 +354,10 @@ K#0 and L#2 (K is another line). Here t is the cycle in which L#0 is in R.
      - L#2
      - Three cycles after L#1
 
-L#2 was looked up in X2 while L's expected number was still 1, so its first
-decision was to park. Had it parked in t+3, the wake sent by L#1 in t+2 would
-already have missed it, and nothing would ever wake it.
+Had L#2 kept its first decision, the stall would have dropped in t+3 and L#2
+would have parked at the end of that cycle. The wake made while L#1 is in R,
+also in t+3, sees only the entries parked before it, so it would have missed
+L#2 and nothing would ever wake it.
 
 ZERO flags
 ----------
@@ -353,34 +375,70 @@ matter how far the drain has got.
 An update whose line has ZERO set does not read the SRAM. Its operand is +0 in
 every lane, and it writes all 16 lanes, masked lanes with the result of the
 operation on +0 and the others with +0. An update whose flag is clear reads
-the SRAM (or takes a forward) and writes only its masked lanes. The flag is
-looked up in S, bypassed from R, and carried through the pipe.
+the SRAM (or takes a forward) and writes only its masked lanes.
+
+The flag is read in S for the update that issues, carried in R as ``r_zero``,
+and cleared at the edge that ends R. It needs no bypass. The previous update of
+the same line was in R at least two cycles before the one in S issues, so its
+clear has already landed. A replay always finds the flag clear, because its
+predecessor cleared it three cycles earlier.
 
 Banks, drain and completion
 ===========================
 
 A bank goes through ACCUM, CLOSING and DRAINING as the interface describes. It
 closes when its epoch has FLITS flits and no update of it is in flight (X2
-onward, parked, or R to W). At the close its expected table is cleared. The
-drain unit serves one closed bank at a time. It reads lines 0 to 127 whenever
-the bank's read port is free and the output has room, sets each line's ZERO
-flag at its read, and sends the completion record after the last beat has
-been taken.
+onward, parked, or R to W). At the close it clears its expected table, and it
+keeps its flushed mark and discard count for the record. Its flit count
+restarts when its drain starts, and that is also when the drain takes the
+record's counts and the drain base for the bank.
 
-Flits of the bank's next epoch may follow the last flit of the current one at
-once, because the engine tells the epochs apart by the flit count. While the
-bank drains, each line update of the next epoch waits at the expander only
-until the drain has read its line. The two can never meet in the SRAM, since
-such an update reaches R at least three cycles after the read, finds its ZERO
-flag set and does not read at all.
+A flit waits at the FIFO head while its bank has counted every flit of the
+epoch it is taking. That holds from the F-th flit of an epoch until the drain
+of that epoch starts, so it covers a flit for a closing bank. It also covers a
+bank that has counted all flits of its next epoch while it still drains, and
+the first flit of its third epoch then waits until the next epoch's drain
+starts.
 
-The overlap is what keeps back-to-back single-pass epochs at full rate. Take
-epochs of 128 one-line flits each, alternating banks. Epoch e finishes its
-flits at the start of epoch e+1, and its last write lands about 10 cycles
+The drain reads one bank at a time, lines 0 to 127, whenever the bank's read
+port is free and fewer than four beats are held between the read and the port.
+It sets each line's ZERO flag at its read, registers the data with the flag
+applied, and passes the beat through a two-entry skid buffer to the output
+register. Every beat carries its bank, its line and the drain base, so
+``drain_addr`` comes straight from the output register with no select behind
+it.
+
+Drain overlap
+-------------
+
+Two overlaps keep back-to-back epochs close to the full line rate. The first
+lets a bank take its next epoch while it drains. Flits of the bank's next epoch
+may follow the last flit of the current one at once, because the engine tells
+the epochs apart by the flit count. While the bank drains, each line update of
+the next epoch waits at the expander only until the drain has read its line.
+The two can never meet in the SRAM, since such an update reaches R at least
+three cycles after the read, finds its ZERO flag set and does not read at all.
+
+The second lets the drains of the two banks follow each other without a gap. A
+bank leaves DRAINING as soon as its last line is read, and the drain can start
+the other bank in the next cycle while the last beats are still on their way.
+The completion record waits in a pending slot until the bank's last beat has
+been taken. One record register serves both banks, so the last read of the
+next drain waits while a record is still pending, and a bank's own next drain
+waits until its previous record has been taken. Records therefore leave in the
+order of the drains, and the beats and records of one bank never overtake each
+other. When both banks have closed and may start, the one that did not drain
+last goes first.
+
+Take epochs of 128 one-line flits each, alternating banks. Epoch e finishes
+its flits at the start of epoch e+1, and its last write lands about 10 cycles
 later, so the drain of e reads line k about 10+k cycles into epoch e+1. Epoch
 e+2 uses the same bank but only reaches line k at 128+k cycles, so none of its
 updates waits. If e+2 had to wait for the whole drain of e, about 140 cycles,
-each epoch would take 140 cycles for 128 lines, which is 91% of the line rate.
+each epoch would take 140 cycles for 128 lines, which is 91% of the line rate
+(estimate). With only the first overlap, the drain of one bank waited for its
+record before it read the other, and each epoch took 135 cycles (94.8%). With
+both, the workload run measures 99.2% of the lanes' peak line rate.
 
 Read port arbitration
 ---------------------
@@ -390,6 +448,78 @@ Otherwise the drain may read that bank. The update always wins and the drain
 retries in the next cycle. Writes come only from W. Since the other bank takes
 the new traffic during most of a drain, the drain usually has the port to
 itself.
+
+Rules settled by the models
+===========================
+
+Several points of the ordering and replay protocol were open when the
+pipeline was first laid out. The two protocol models take them as below, and
+the RTL does the same except where the next section says otherwise. The wake
+timing, the refreshed decision in S, the ZERO flag timing, the forward
+priority, the flit wait and the choice between two closed banks, given in the
+sections above, were settled the same way.
+
+#. The expected table is written at the edge that ends R. X2 looks it up in
+   every cycle, also while it is held, with a bypass from R, and from S when
+   S issues in that cycle. The parking side needs no bypass, because a
+   replay's issue slot is stalled, so X2 never moves into S in that cycle.
+#. The hazard stall is set only for an update that will issue. An update that
+   will park never waits for a hazard. The full-buffer stall is set when the
+   update that will be in S must park and the count after this edge, with
+   this cycle's park, equals 64.
+#. The full-buffer stall never asserts while the sender keeps the global rule.
+   An update that must park into a full buffer would be the 65th update ahead
+   of its due number, because a parked entry that turns due is freed by its
+   wake in that same cycle. The stall only guards against a broken rule. It
+   then clears when a wake frees an entry, or ends in STATUS.stuck, from which
+   FLUSH recovers.
+#. The global rule counts a line update from the cycle its flit is sent on the
+   link until it issues or is discarded.
+#. STATUS.stuck means that the update in S must park, its epoch is not
+   flushed, the buffer is full and no parked entry is due.
+#. FLUSH marks the epoch that each bank is accumulating, which for a draining
+   bank is its next epoch. The record's flushed bit says that its epoch was
+   marked.
+#. The flush walk discards only the entries that were parked when FLUSH was
+   written. A marked entry that is woken before the walk reaches it is
+   replayed and is not counted as discarded.
+#. The staging data of a flushed epoch is undefined, and only its record's
+   counts and flags are meaningful. A line that lost an update to the flush
+   keeps its due number, so in a long epoch an update numbered 64 later would
+   match it and be applied.
+#. Completion records of the two banks can leave out of epoch order, since
+   bank 1 can close and drain epoch 1 before bank 0 has received the last
+   update of epoch 0. The records of one bank stay in epoch order, and the bank
+   field tells the epochs apart.
+#. A core reset also drops the flits on the link, with the rest of the reset
+   epoch's traffic. After the release the engine grants the full 8 credits.
+
+The models found no fault in the design at their sizes, and every fault
+variant stopped on the error expected.
+
+What the models leave out
+-------------------------
+
+The models are small, so some of the design is checked only by the bench.
+
+* Values in the models are counts of adds. Lane masks, stores, BF16 widening
+  and the FP32 arithmetic do not change which operand A1 selects.
+* The pipeline model has one bank, one epoch and no drain. The message model
+  has no cycle timing, so the drain's use of the staging read port and the
+  drain backpressure are not in either.
+* The message model keeps the drain busy until the record has been taken,
+  and its bank leaves DRAINING at the record. The overlap of the two banks'
+  drains, the pending record slot and a bank leaving DRAINING at its last read
+  are therefore covered by the bench alone.
+* On a FLUSH the message model also marks the next epoch of a bank that has
+  closed and waits for the drain. The RTL marks nothing in such a bank, since
+  it has no open epoch, and no model run has checked that.
+* Sequence wrap is checked only in the pipeline model, because two flits per
+  epoch never wrap modulo 4 in the message model.
+* The five-epoch message run has no FLUSH and no reset, and the runs with
+  FLUSH or reset have three epochs. No run has both.
+* Eight lanes, the register port, its clock crossing and its reset are in
+  neither model.
 
 Timing budgets
 ==============
@@ -419,9 +549,11 @@ Timing budgets
 The ready inputs cannot be registered. Under valid/ready the output register
 must know at the same edge whether its word was taken, or it would load the
 next line before knowing and lose or repeat one. Each ready therefore drives
-the hold of its output register and skid buffer directly. These registers are
-built behind clock gates of up to 64 flops, so the ready net reaches about
-thirty gate enables rather than some 1,600 flops (estimate).
+the hold of its output register and skid buffer directly. The drain's output
+register and its two skid entries are built behind clock gates of 64 bits, so
+``drain_ready`` reaches 27 gate enables and a few control flops rather than
+some 1,600 flops. ``cpl_ready`` reaches control flops only, because the record
+register loads only while ``cpl_valid`` is low.
 
 With the read in A1, the 240 ps clock to output plus operand select, exponent
 difference and alignment come to 770 to 860 ps against 851, so the read data
@@ -437,7 +569,8 @@ register's line index, bank and opcode fan out to all lanes and to all sixteen
 staging macros. At 66% with nineteen macros placed, both cross the block, and
 both must close in one cycle with no timing exception. The flow may clone
 either register by location, and the timing reports cover every copy. Sign-off
-reports the worst slack on both.
+must report the worst slack on both. The first sign-off run (r1) did not, so
+no figure is given here yet.
 
 The adder loop is the other tight path, since the add, the rounding and the
 forwarding select must fit in three cycles with no slack to borrow from the
@@ -446,10 +579,16 @@ rest of the pipe.
 Sizing
 ======
 
-``LANES`` is 16, and 8 is accepted. At 8 a line takes two cycles through the
-lanes, which halves the independent line rate and removes roughly a third of
-the logic. The RTL supports both, and the first synthesis sets the value that
-comes nearest 82,000 placed cells.
+``LANES`` is 16, and the RTL is built, laid out and signed off at that size.
+The sizing range goes down to 8 lanes, where a line would take two cycles
+through the lanes, halving the independent line rate and removing roughly a
+third of the logic (estimate). That two-beat path is not implemented and 8
+lanes are not supported. The top elaborates with ``LANES`` = 8, but the issue
+still sends each update through the lanes once, and the top repeats the eight
+lane results on both halves of the write data, so the upper eight lanes of
+every line would take the results of the lower eight. At 16 lanes the first
+layout already has fewer placed cells than the 82,000 of the estimate, so
+fewer lanes would only move the size further from it.
 
 .. list-table:: First estimate at 16 lanes
    :header-rows: 1
@@ -476,14 +615,61 @@ The macro area is 16 x 280.9 um2 for the staging macros, 2 x 1,556 um2 for the
 parking data and 87.8 um2 for the tags. The remaining flops are in the
 expander, issue, parking match, drain and registers.
 
+Results of the first layout
+---------------------------
+
+The first layout of the full-size RTL went through the whole flow to GDS and
+was signed off as a saved snapshot in run r1, in both modes at SS, TT and FF.
+Timing closed at every corner. The static IR drop is more than three times the
+limit and is open, and the electrical check found ports with no buffer between
+the pin and the logic. The run record (r1, first full sign-off of the routed
+block) lists every item that failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 34 30
+
+   * - Figure
+     - Plan or limit
+     - r1
+   * - Synthesized cells
+     -
+     - 59,052
+   * - Placed cells, without taps and fill
+     - About 82,000 (estimate)
+     - 71,616
+   * - Cell area
+     - 10,500 to 11,500 um2 (estimate)
+     - 12,143 um2
+   * - Core
+     - 204 x 136 um (estimate)
+     - 205.0 x 136.6 um
+   * - Utilization
+     - 66% at the floorplan
+     - 71.5% placed
+   * - Setup slack, SS, func
+     - 0 or more
+     - +20.4 ps
+   * - Hold slack, FF, func
+     - 0 or more
+     - +9.3 ps
+   * - Power, sustained workload at TT
+     -
+     - 206.9 mW
+   * - Static IR drop
+     - 3% per rail
+     - 9.2%, open
+
 Floorplan
 =========
 
 The outline is a rectangle of about 3:2 at a starting utilization of 66%, fixed
 at RTL freeze. With the lower cell estimate, cells and macros come to about
 18,200 um2, so the core is about 27,600 um2. At 3:2 that gives 204 x 136 um as
-the first cut (27,744 um2). If synthesis lands at the upper estimate, the
-outline grows to keep 66%.
+the first cut (27,744 um2). The floorplan stage derives the core from the
+synthesized cell and macro area at 66%, so the outline follows synthesis. The
+cells added in placement and repair then raise the utilization, as the results
+above show.
 
 Data flows from west to east.
 
@@ -562,7 +748,9 @@ The grid uses M1 and M2 rails, straps on M5 and M6, and a mesh on M8 and M9.
 The block's supply pins are on M9. The macros' supply pins are M4 stripes, which
 the M5 straps cross. Static IR drop must stay within the specification's 3%
 per rail at the sustained workload's power, counting 2.5 mW per SRAM macro
-(47.5 mW for the nineteen). Signals use M1 to M7.
+(47.5 mW for the nineteen). Signals use M1 to M7. The grid does not meet the
+limit yet. The worst drop in r1 was at the parking tag macro, which sits in a
+corner that the M8 and M9 mesh reaches through few vias.
 
 Scan
 ====
@@ -582,61 +770,45 @@ The reference model works at the level of flits, line updates, records and
 registers, and applies the rules of the interface bit for bit. The
 self-checking testbench drives the ports from protocol models of the receive
 layer, the NoC stop and the register requester, and compares every drain beat,
-record and register read with the model.
+record and register read with the model. It has twelve runs, each chosen with
+``+test=NAME`` and described in the testbench notes (Testbench, section Runs),
+and all twelve pass. Two of them measure the throughput targets.
 
-.. list-table:: Bench runs (planned)
+.. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 34 26 18 22
 
-   * - Run
-     - Covers
-   * - ``+test=opcode``
-     - The four opcodes, BF16 widening, raw stores, and the FP32 corner cases
-       (flush, tiny sums, zero signs, overflow, NaN and infinity)
-   * - ``+test=walk``
-     - Every stride, aligned and unaligned columns, BF16 flits, out-of-range
-       elements and their counts
-   * - ``+test=hazard``
-     - L, L, M and L, M, L streams, a hot line at one update every three cycles,
-       every forwarding distance, with an assertion that two updates to one line
-       never enter R less than three cycles apart
-   * - ``+test=park``
-     - Random arrival order per line, chains of parked updates amid new traffic,
-       64 early updates then the due one, and the stale-decision stream of the
-       due decision held in S
-   * - ``+test=flush``
-     - Each broken sender rule and its documented outcome, STATUS.stuck, FLUSH
-       and the records that follow
-   * - ``+test=backpressure``
-     - Random and long stalls on ``drain_ready`` and ``cpl_ready``, checking that
-       no line is lost or repeated
-   * - ``+test=epoch``
-     - Three and more back-to-back epochs, a new epoch overlapping a drain,
-       flits waiting on a closing bank, FLITS changes
-   * - ``+test=credit``
-     - Initial grant and its delay, credit return, an overrun
-   * - ``+test=regs``
-     - Register map and reset values, CLEAR against a sticky event, FLITS
-       written while flits arrive
-   * - ``+test=reset``
-     - Each reset alone and both together, at the minimum length, in
-       mid-traffic and in each cycle of a register transfer, from a random
-       start state with arbitrary SRAM contents, a sender whose reset release
-       is delayed, and an access in the first cycle after each reset
-   * - ``+test=workload``
-     - The sustained workload, including back-to-back single-pass epochs. It
-       prints the line rate as a share of the lanes' peak (FIGURE
-       line_rate_pct), which must be at least 95%, and gives the activity for
-       power
+   * - Figure
+     - Target
+     - Measured
+     - Run
+   * - Line rate of back-to-back single-pass epochs, share of the lanes' peak
+     - 95% or more
+     - 99.2%
+     - ``+test=workload``
+   * - Hot line, cycles per update
+     - 3
+     - 3.00
+     - ``+test=hotline``
 
-Two small Murphi models check the ordering and replay rules before the
-scoreboard's RTL is written. The message model holds the sender, credits,
-FIFO, parking buffer, sequence tables and epochs at the level of line updates,
-and checks that each line's updates are applied in order, that it is free of
-deadlock under the sender rules, and that it reports stuck when the global rule
-is broken. The pipeline model runs S to P2 cycle by cycle with the expected
-tables, the stall, the wake, the ZERO flags and the forwarding paths as stated
-here and nothing more, and checks that every operand is the right one and that
-no update is lost. Both run at the smallest size at which requests collide,
-two lines and a parking buffer of a few entries. Neither has been run yet, and
-each counterexample they give will become a bench run.
+The workload run also gives the activity for the power figure.
+
+The ordering and replay rules were checked in two Murphi models before the
+scoreboard's RTL was written (Protocol models). The message model follows
+flits, credits and line updates as messages from the sender to the completion
+record, and a message that its receiver's state does not expect is an error.
+The pipeline model follows one bank cycle by cycle from X2 to P2, with the
+expected table, the ZERO flags, the parking match, the staging macro and the
+stall, and only the stalls, bypasses and forwards stated here. They run at the
+smallest size at which requests collide, with two or three lines, two parking
+entries and sequence numbers modulo 4. ``make model`` runs them outside CI,
+and all seventeen runs meet their expected outcome. Each counterexample of a
+fault variant is kept as a test case with its stream and expected outcome,
+and the bench sends each of those streams in ``+test=park``,
+``+test=hotline``, ``+test=flush``, ``+test=reset_core`` or ``+test=epochs``.
+
+The block's own checks cover what sign-off does not measure: a scan shift
+through every chain, a four-state reset run in which no control output is
+unknown, the SLVT share, the clock-tree slew and the floorplan targets
+(Checks). The synthesized and routed netlists are proved equal to the RTL
+(Equivalence checks).
