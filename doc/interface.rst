@@ -320,10 +320,11 @@ and the peers behind it) must keep.
    each line at most once per epoch. An unaligned stride-1 stream from one
    peer must therefore be split or aligned.
 2. At any time at most 64 line updates ahead of their due number may be in the
-   engine, summed over all lines of both banks. An update counts while it is
-   in the engine and its line's due number has not reached it, and a flit
-   counts once for every line it touches. The parking buffer is shared, so a
-   bound per line would not prevent a deadlock.
+   engine, summed over all lines of both banks. An update counts from the
+   cycle its flit is sent on the link until it is applied or discarded, for as
+   long as its line's due number has not reached it, and a flit counts once
+   for every line it touches. The parking buffer is shared, so a bound per
+   line would not prevent a deadlock.
 3. No update may reach the engine 64 or more ahead of its own line's due
    number, because the 6-bit numbers would alias.
 4. Each epoch carries exactly FLITS flits. Epoch e uses bank e mod 2, and the
@@ -344,9 +345,9 @@ and the peers behind it) must keep.
    * - 1
      - The line receives one number twice. The second copy parks as if it were
        63 ahead and is normally never due, so the epoch cannot close.
-     - The bank stays in CLOSING with a parked entry. FLUSH discards the entry,
-       the epoch completes with its flushed bit set, and that line misses an
-       update.
+     - The bank stays in CLOSING with a parked entry. FLUSH discards the entry
+       and the epoch completes with its flushed bit set. Its drained data is
+       undefined.
    * - 2
      - The buffer fills with no entry due while the next update must park. The
        engine stalls with the link held (no credits return).
@@ -484,9 +485,10 @@ later epochs. A flit is counted when its last line update has been made.
        the epoch has been written or discarded. It then closes, its sequence
        numbers restart at 0, and it waits for the drain port.
    * - DRAINING
-     - The bank is read out to the drain port. It returns to ACCUM once the
-       drain has read its last line, and its completion record follows after
-       the last beat has been taken.
+     - The bank is read out to the drain port. It leaves DRAINING once the
+       drain has read its last line, for ACCUM, or for CLOSING when every flit
+       of its next epoch has already been counted. Its completion record
+       follows after the last beat has been taken.
 
 A flit whose bank is in CLOSING waits at the head of the FIFO, and the flits
 behind it wait too, including those of the other bank. While a bank is in
@@ -494,10 +496,15 @@ DRAINING, flits of its next epoch are accepted and counted, and each of their
 line updates waits only until the drain has read that line. Take epoch e+2
 writing line 5 while epoch e drains. The update goes ahead once the drain has
 read line 5, and it adds to +0. Line 5 of epoch e is drained with its own
-values only.
+values only. If all FLITS flits of epoch e+2 are counted while epoch e still
+drains, a flit of epoch e+4 waits at the head of the FIFO as it would for a
+bank in CLOSING, until the drain of e+2 starts.
 
-Banks drain one at a time, in the order in which they closed. Two banks that
-close at the same edge may drain in either order.
+Banks drain one at a time. A bank's drain does not start before the record of
+its previous drain has been taken. When both banks have closed and may start,
+the bank that did not drain last goes first. That is the order in which they
+closed, except when a bank closes again while the record of its previous drain
+is still waiting. The other bank, closing later, may then drain first.
 
 Drain port
 ==========
@@ -509,7 +516,8 @@ beat carries one line as 16 FP32 values, and its address is
 
 so a bank occupies 8 KiB and the base is aligned to 16 KiB. For example, with
 DRAIN_BASE_HI = 0x12 and DRAIN_BASE_LO = 0x3456C000, line 5 of bank 1 goes to
-0x123456E140.
+0x123456E140. The base is taken when the bank's drain starts, and every beat
+of that drain carries it.
 
 A beat is taken at a rising edge of ``clk`` at which ``drain_valid`` and
 ``drain_ready`` are both high. Once ``drain_valid`` is high it stays high, with
@@ -524,10 +532,20 @@ Completion port
 
 After the 128th beat of a bank has been taken, the engine offers one 64-bit
 completion record under the same valid/ready rules, with ``cpl_valid``,
-``cpl_data`` and ``cpl_ready``. The drain of the other bank may start as soon as
-the last line of this one has been read, so its first beats can be taken before
-this record. A bank's own next drain starts only after its previous record has
-been taken, so the beats of one bank and its records never overtake each other.
+``cpl_data`` and ``cpl_ready``.
+
+The drains themselves never interleave at the drain port, and the records
+leave in the order of the drains. The drain of the other bank may start as
+soon as the last line of this one has been read, so the record of a drain may
+be taken before, during or after the beats of the next drain, which belongs to
+the other bank. It is always taken before that drain's own record. A bank's
+own next drain starts only after its previous record has been taken, so the
+beats and records of one bank never overtake each other.
+
+Across banks the records need not follow epoch order. Bank 1 can close and
+drain epoch 1 before bank 0 has received the last update of epoch 0, and its
+record then comes first. The bank field says which epoch a record belongs to,
+since the records of one bank always come in epoch order.
 
 .. list-table:: Completion record
    :header-rows: 1
@@ -582,7 +600,7 @@ Register map
      - ID
      - RO
      - 0x5AE10010
-     - [31:8] 0x5AE100, [7:0] lanes (16, or 8 in the smaller build)
+     - [31:8] 0x5AE100, [7:0] lanes (16)
    * - 0x04
      - CTRL
      - WO
@@ -659,23 +677,32 @@ cleared only by a core reset.
 Flushing an epoch
 -----------------
 
-Writing 1 to CTRL.FLUSH marks every epoch that has not yet closed as flushed,
-in both banks, and discards every parked entry, one per cycle. Each discarded
-entry counts as a discarded update of its epoch. While an epoch is marked, an
-update of it that is not due is discarded instead of parked, and counted the
-same way. Due updates are still applied. The mark ends when the epoch's
-completion record has been taken, and bit 49 of that record is set.
+Writing 1 to CTRL.FLUSH marks the epoch that each bank is accumulating as
+flushed. For a bank in DRAINING that is its next epoch. A bank that has closed
+and waits for the drain port has no such epoch, and nothing of it is marked.
+The flush also discards the entries that are parked at that moment, walking
+the 64 entries in 64 cycles, and each discarded entry counts as a discarded
+update of its epoch. While an epoch is marked, an update of it that is not due
+is discarded instead of parked, and counted the same way. Due updates are still
+applied. The record of a marked epoch has bit 49 set.
 
 A flush is how software leaves a stall caused by a broken sender rule. Once the
 parked entries are gone, the update that waited to park is discarded, the stall
-clears and the link moves again. The values of a flushed epoch are only those
-of the updates that were applied.
+clears and the link moves again.
+
+The drained data of a flushed epoch is undefined, and only the counts and
+flags of its record are meaningful. A line that lost an update to the flush
+keeps its due number, so a later update of that line in the same epoch can be
+applied under a number that was meant for another.
 
 Resets
 ======
 
 Each domain has its own reset, asserted asynchronously and released through a
-synchronizer in its own domain. Both clocks must run during any reset.
+synchronizer in its own domain. Both clocks must run during any reset, and
+both resets must be applied after power-up. The core ignores ``cfg_req`` until
+it has seen the register port's reset released, so that a request flop that
+has not yet been reset cannot start an access.
 
 .. list-table::
    :header-rows: 1
@@ -788,8 +815,11 @@ Where requests meet
    * - FLUSH during a stall on a full buffer
      - The stall clears once the entries are gone (see `Flushing an epoch`_).
    * - FLUSH with nothing parked
-     - Every open epoch is still marked, and its record carries the flushed bit
-       with a discard count of 0.
+     - The epoch that each bank accumulates is still marked, and its record
+       carries the flushed bit with a discard count of 0.
+   * - FLUSH while a bank drains or waits for the drain port
+     - The epoch being drained, or waiting, is not marked by it. A draining
+       bank's next epoch is marked.
    * - A register read while the value changes
      - Returns the value at one ``clk`` edge, old or new.
    * - A register write during a core reset
@@ -799,3 +829,12 @@ Where requests meet
    * - Both banks close at the same edge
      - They drain one after the other, in either order. The records say which
        bank they belong to.
+   * - A completion record and the next drain, of the other bank
+     - The record may be taken before, during or after that drain's beats, and
+       always before that drain's own record (see `Completion port`_).
+   * - DRAIN_BASE written around the start of a drain
+     - A drain keeps the base that it started with, and a drain that starts
+       after the write has taken effect uses the new one. A drain that starts
+       between the writes of DRAIN_BASE_LO and DRAIN_BASE_HI uses the new half
+       with the old, so software should change the base only while no bank can
+       close.
