@@ -4,8 +4,8 @@ Bluetail-SAE integration notes
 
 The scatter-add engine is delivered as one hard macro, ``sae``, placed once per
 scale-up port between the link's receive layer on its west side and a NoC stop
-on its east side. The first-cut outline is 204 x 136 um (an estimate until RTL
-freeze, when it is fixed). The block holds its own clock trees and power grid
+on its east side. The core of the first routed layout (run r1) is 205.0 x
+136.6 um, and the outline is fixed at RTL freeze. The block holds its own clock trees and power grid
 up to M9. The hand-off views are the GDS, the LEF abstract, Liberty views at
 each sign-off corner, the scan-inserted netlist, SPEF and SDC, all built by the
 repository's make.
@@ -49,7 +49,8 @@ Resets
 ``rst_n`` resets the core and ``reg_rst_n`` the register port front end. Both
 are asserted asynchronously, must stay low for at least 8 cycles of their own
 clock, and may be released at any time, since the block synchronizes the
-release. Either can be used alone. What each does at the ports is given in the
+release. Both must be applied after power-up, and after that either can be used
+alone. What each does at the ports is given in the
 Bluetail-SAE interface, section Resets.
 
 The core reset must also reset the receive layer's credit counter, so that a
@@ -71,9 +72,9 @@ receive layer and the peers behind it they mean the following.
 * With one sequence number per peer, each peer writes each line at most once
   per epoch. An unaligned stride-1 stream from one peer is split or aligned
   before it reaches the link.
-* The lead limit counts early updates from all peers together, so the receive
-  layer must hold back a peer that runs too far ahead of the others. A limit
-  per peer is not enough.
+* The lead limit counts early updates from all peers together, from the cycle
+  they are sent, so the receive layer must hold back a peer that runs too far
+  ahead of the others. A limit per peer is not enough.
 * Every epoch carries exactly the programmed flit count, and epochs alternate
   banks. A flit of the next epoch of a bank may follow the last flit of the
   current one at once.
@@ -82,6 +83,17 @@ receive layer and the peers behind it they mean the following.
 The interface gives the outcome of each broken rule. Three of them show in STATUS
 and are recovered by a flush or a core reset, and the others are not detected
 by the block.
+
+NoC stop
+========
+
+The drains of the two banks never interleave at the drain port, and the
+records leave in the order of the drains. A record can arrive before, during or
+after the beats of the next drain, which belongs to the other bank, so a record
+does not mark the end of the beats in front of it. The records of the two banks
+need not follow epoch order either, and the bank field of each record names its
+bank. Within one bank, beats and records always come in order. The drained data of an epoch that a flush hit is undefined, so
+software should use only the counts and flags of its record.
 
 I/O budgets
 ===========
@@ -120,5 +132,7 @@ The block's supply pins are on M9, where the chip grid connects to them. Inside,
 and rails on M1 and M2. The static IR drop within the block is held to the
 specification's limit per rail at the power of the sustained workload. The
 drops of the block and the chip grid add, so the chip must leave the block its
-share. That share is the drop which sign-off measures for the block, and it is
-not yet available.
+share. That share is the drop which sign-off measures for the block. The first
+sign-off (r1) measured 9.2% at 206.9 mW of sustained workload at TT, against
+the specification's 3%, so the share is not settled until the block's grid
+meets that limit.
