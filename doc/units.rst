@@ -125,7 +125,7 @@ s_bank         1      reg     bank of the update in S
 s_line         7      reg     line
 s_seq          6      reg     sequence number (parking only)
 s_store        1      reg     store
-s_zero         1      comb    the line reads as zero (ZERO flag, with bypass from R)
+s_zero         1      comb    the line reads as zero (ZERO flag, no bypass needed)
 s_mask         16     reg     lane mask
 s_data         512    reg     lane data
 discard_valid  1      comb    pulse when the update in S is discarded (flushed epoch,
@@ -134,22 +134,23 @@ discard_bank   1      comb    its bank
 stuck          1      reg     full-buffer stall asserted with no replay in progress
 =============  =====  ======  ==========================================================
 
-The wake lookup is made in the cycle before an update enters R (t-1), for a new
-update from S as well as for a replay. The parking buffer answers in the same
-cycle, reads the woken entry in cycle t and presents it to the issue in cycle t+2,
-so that it is in R in cycle t+3. The parking macros are single port, so the
-scoreboard must keep ``s_park`` low in cycle t. It must also keep ``s_issue`` low in
-cycle t+2, because the replay takes that issue slot. The stall that does this is
-the scoreboard's.
+The wake is made while the update is in R (cycle t), for a new update from S as
+well as for a replay, from the scoreboard's own copy of R. The parking buffer
+answers in the same cycle and clears the woken entry's valid bit at its end,
+reads the entry in cycle t+1 and presents it to the issue in cycle t+2, so that
+it is in R in cycle t+3. The parking macros are single port, so the scoreboard
+must keep ``s_park`` low in cycle t+1. It must also keep ``s_issue`` low in cycle
+t+2, because the replay takes that issue slot. The stall that does this is the
+scoreboard's.
 
 ===================  =====  ======  ======================================================
 signal               width  timing  meaning
 ===================  =====  ======  ======================================================
-wake_valid           1      comb    an update to (``wake_bank``, ``wake_line``) enters R at
-                                    the end of this cycle
-wake_bank            1      comb    its bank
-wake_line            7      comb    its line
-wake_seq             6      comb    the sequence number to wake (issuing number + 1)
+wake_valid           1      reg     an update to (``wake_bank``, ``wake_line``) is in R
+                                    this cycle (cycle t)
+wake_bank            1      reg     its bank
+wake_line            7      reg     its line
+wake_seq             6      reg     the sequence number to wake (its number + 1)
 wake_hit             1      comb    from the parking buffer, a parked entry matches
 replay_valid         1      reg     from the parking buffer, the woken entry enters R at
                                     the end of this cycle (cycle t+2)
@@ -203,8 +204,10 @@ p1_valid       1      reg     the W result moves to P1
 w_result       512    reg     from the lanes, the W register of every lane
 =============  =====  ======  ==========================================================
 
-The scoreboard also takes ``r_valid``, ``r_bank``, ``r_line``, ``m_valid``, ``m_bank``
-and ``m_line`` for its hazard check.
+The scoreboard takes ``r_valid``, ``r_bank``, ``r_line``, ``m_valid``, ``m_bank`` and
+``m_line`` on its port list but does not use them. It keeps its own copy of R,
+loaded from ``s_issue`` and ``replay_valid``, for the table write, the wake and
+the hazard check, and what will be in M is what is in that copy now.
 
 Banks to scoreboard and lanes
 -----------------------------
@@ -224,8 +227,8 @@ read_data1     512    macro   the same for bank 1
 
 A bank reads for the update in R when ``r_valid``, ``r_bank`` = b and not ``r_zero``.
 It clears the ZERO flag of ``r_line`` at the end of every R cycle with ``r_valid`` and
-``r_bank`` = b, so an update in S in that cycle still sees the flag set and needs
-the bypass. The bank writes ``w_result`` at the end of a W cycle with ``w_valid`` and
+``r_bank`` = b. An update of the same line never issues from S in that cycle or
+the next, because of the three-cycle spacing, so ``s_zero`` needs no bypass. The bank writes ``w_result`` at the end of a W cycle with ``w_valid`` and
 ``w_bank`` = b, under ``w_mask``. Every W write and every discard (``discard_*`` and
 ``flush_discard_*``) counts its bank's in-flight number down.
 
