@@ -225,10 +225,11 @@ read_data0     512    macro   bank 0 read data, valid in the cycle after the rea
 read_data1     512    macro   the same for bank 1
 =============  =====  ======  ==========================================================
 
-A bank reads for the update in R when ``r_valid``, ``r_bank`` = b and not ``r_zero``.
-It clears the ZERO flag of ``r_line`` at the end of every R cycle with ``r_valid`` and
-``r_bank`` = b. An update of the same line never issues from S in that cycle or
-the next, because of the three-cycle spacing, so ``s_zero`` needs no bypass. The bank writes ``w_result`` at the end of a W cycle with ``w_valid`` and
+A bank reads for the update in R when ``r_valid``, ``r_bank`` = b and not
+``r_zero``. It clears the ZERO flag of ``r_line`` at the end of every R cycle with
+``r_valid`` and ``r_bank`` = b. An update of the same line never issues from S in
+that cycle or the next, because of the three-cycle spacing, so ``s_zero`` needs no
+bypass. The bank writes ``w_result`` at the end of a W cycle with ``w_valid`` and
 ``w_bank`` = b, under ``w_mask``. Every W write and every discard (``discard_*`` and
 ``flush_discard_*``) counts its bank's in-flight number down.
 
