@@ -72,7 +72,7 @@ receive layer and the peers behind it they mean the following.
 * With one sequence number per peer, each peer writes each line at most once
   per epoch. An unaligned stride-1 stream from one peer is split or aligned
   before it reaches the link.
-* The lead limit counts early updates from all peers together, from the cycle
+* The limit on early updates counts those of all peers together, from the cycle
   they are sent, so the receive layer must hold back a peer that runs too far
   ahead of the others. A limit per peer is not enough.
 * Every epoch carries exactly the programmed flit count, and epochs alternate
