@@ -10,6 +10,9 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 set scan_record $flow_dir/place/scan_chains.txt
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# Every port that switches meets a buffer of its own before any logic.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 # scan_en is held by case analysis in the functional constraints, and still needs its tree.
 repair_design -case_ports
