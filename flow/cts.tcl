@@ -98,7 +98,7 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # The constraints are read again so that port budgets count from the built tree's mean arrival.
 read_constraints 1
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports -slew_margin $slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement

@@ -1,7 +1,7 @@
 # ECO on the routed database
 #
-# The routed design is timed afresh on extracted wires, as sign-off times it. Hold and setup
-# are repaired there, then each patch in eco_patches runs as a script of edits. The cells that
+# The routed design is timed afresh on extracted wires, as sign-off times it. Slew, hold and
+# setup are repaired there, then each patch in eco_patches runs as a script of edits. The cells that
 # changed are legalized and only the nets they touched are routed again.
 
 source [file join [file dirname [info script]] common.tcl]
@@ -15,6 +15,7 @@ lassign [split $signal_layers -] bottom_layer top_layer
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 
 global_route -start_incremental
+repair_design -case_ports -slew_margin $slew_margin
 repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent $hold_buffer_percent
 repair_timing -setup
 foreach patch $eco_patches {

@@ -15,7 +15,7 @@ buffer_ports -inputs -outputs
 
 estimate_parasitics -placement
 # scan_en is held by case analysis in the functional constraints, and still needs its tree.
-repair_design -case_ports
+repair_design -case_ports -slew_margin $slew_margin
 repair_timing -setup
 detailed_placement
 check_placement

@@ -78,6 +78,20 @@ dict set chains [lindex $scan_port_chains 0] [chain_order $port_flops]
 # Stitching
 # SDFH has only QN, so each stage shifts the inverse of the one before; the shift test reads the
 # chain with that in mind.
+# A port buffer stays between the chain and its port: the chain starts behind the buffer of its
+# scan input and ends on the input of its scan output's buffer.
+proc port_buffer {net side} {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    if {$side eq "input" && [$iterm isInputSignal]} { lappend buffers $inst }
+    if {$side eq "output" && [$iterm isOutputSignal]} { lappend buffers $inst }
+  }
+  if {[llength [$net getITerms]] == 1 && [llength $buffers] == 1} { return [lindex $buffers 0] }
+  return ""
+}
+
 proc port_net {block name} {
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} { error "scan_stitch: no port $name" }
@@ -86,6 +100,8 @@ proc port_net {block name} {
     set net [odb::dbNet_create $block "${name}_net"]
     $bterm connect $net
   }
+  set buffer [port_buffer $net input]
+  if {$buffer ne ""} { return [[$buffer findITerm Y] getNet] }
   return $net
 }
 
@@ -103,12 +119,18 @@ dict for {chain flops} $chains {
   }
   set out_port [$block findBTerm "scan_out\[$chain\]"]
   set tied [$out_port getNet]
-  $out_port disconnect
-  $out_port connect $previous
-  if {$tied ne "NULL" && ![llength [$tied getBTerms]] && [llength [$tied getITerms]] == 1} {
-    set driver [[lindex [$tied getITerms] 0] getInst]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $tied
+  set buffer [expr {$tied eq "NULL" ? "" : [port_buffer $tied output]}]
+  if {$buffer ne ""} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $previous
+  } else {
+    $out_port disconnect
+    $out_port connect $previous
+    if {$tied ne "NULL" && ![llength [$tied getBTerms]] && [llength [$tied getITerms]] == 1} {
+      set driver [[lindex [$tied getITerms] 0] getInst]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $tied
+    }
   }
   set clock [expr {$chain in $scan_port_chains ? "reg_clk" : "clk"}]
   puts $record "$chain\t$clock\t[llength $flops]\t[[lindex $flops 0 0] getName]\t[[lindex $flops end 0] getName]"

@@ -56,6 +56,8 @@ set scan_chains 16
 set scan_port_chains {15}
 
 # Placement
+# Repairs keep a tenth of each slew limit in hand, since routed wires read slower.
+set slew_margin 10
 set place_density 0.72
 set place_seed 1
 set stall_pattern *stall*
