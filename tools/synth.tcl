@@ -6,7 +6,7 @@ set libs $::env(PLATFORM_DIR)/lib/NLDM
 file mkdir $out
 set_thread_count $::env(SYNTH_THREADS)
 
-# Libraries: LVT first, so its units and its flops lead, then SLVT. RVT serves only for the
+# Libraries: LVT first, so that it sets the units and gives the flops, then SLVT. RVT serves only for the
 # instantiated clock gates and the port driver of the constraints. Macros come last, in ns.
 foreach vt {LVT SLVT RVT} {
   foreach group {SEQ INVBUF SIMPLE AO OA} {
