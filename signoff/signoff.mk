@@ -20,9 +20,10 @@ ci-function:
 ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/ci-early
 
-# Full-size flow through detailed routing, then its own gates
-ci-flow: route
-	$(MAKE) check-floorplan check-flow equiv-route
+# Full-size flow through detailed routing and the ECO stage on the routed database, then its
+# own gates on the ECO stage's reports
+ci-flow: eco
+	$(MAKE) check-floorplan check-flow equiv-route FLOW_GATE_STAGE=eco FLOW_GATE_PREVIOUS=droute EQUIV_STAGE=eco
 
 ci: ci-function ci-flow ci-early
 
