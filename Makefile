@@ -19,7 +19,7 @@ include tools/tools.mk
 -include models/model.mk
 -include signoff/signoff.mk
 
-.PHONY: all synth floorplan place cts route eco final views picture clean FORCE
+.PHONY: all synth floorplan place cts route eco final views picture readme-picture clean FORCE
 all: final
 
 # Content stamps
@@ -114,6 +114,12 @@ PICTURE_DEF ?= $(lastword $(wildcard $(FLOW_DIR)/place/$(DESIGN_TOP).def $(FLOW_
 picture:
 	PICTURE_DEF=$(PICTURE_DEF) QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) \
 	  $(VIEWER) -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+# The README's small picture of the final layout, committed under runs/
+readme-picture: final
+	PICTURE_DEF=$(FLOW_DIR)/final/$(DESIGN_TOP).def PICTURE_PNG=runs/sae_layout.png PICTURE_WIDTH=640 \
+	  QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) \
+	  $(VIEWER) -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture_readme.log 2>&1
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

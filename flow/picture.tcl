@@ -25,4 +25,9 @@ foreach net [$block getNets] {
 set die [$block getDieArea]
 set dbu [$block getDefUnits]
 set area [list [expr {[$die xMin] / $dbu}] [expr {[$die yMin] / $dbu}] [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
-save_image -area $area -width 1600 [file normalize [file rootname $def].png]
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+set image [file rootname $def].png
+if {[info exists ::env(PICTURE_PNG)]} {
+  set image $::env(PICTURE_PNG)
+}
+save_image -area $area -width $width [file normalize $image]
