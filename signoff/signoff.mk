@@ -7,6 +7,7 @@ SIGNOFF_CORES ?= 8
 PLACED_DEF := $(FLOW_DIR)/place/$(DESIGN_TOP).def
 
 -include checks/checks.mk
+include checks/risk.mk
 include tools/equiv.mk
 
 .PHONY: ci ci-function ci-flow ci-early signoff signoff-function
@@ -30,7 +31,7 @@ ci: ci-function ci-flow ci-early
 # Whole sign-off from a clean build
 signoff: final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sae
-	$(MAKE) checks
+	$(MAKE) checks check-risk-paths
 
 # Protocol models, outside CI
 .PHONY: model
