@@ -28,9 +28,9 @@ SLVT_LIMIT_PCT := 35
 CLOCK_MODES := func constraints/sae_func.sdc shift constraints/sae_shift.sdc
 RESET_X_SOURCES = $(RTL) $(sort $(wildcard rtl/macros/*.v))
 
-# Flow gate: the stage after detailed routing and the one before it
-FLOW_GATE_STAGE ?= droute
-FLOW_GATE_PREVIOUS ?= groute
+# Flow gate: the ECO stage on the routed database, which holds the hold repair, and the stage before it
+FLOW_GATE_STAGE ?= eco
+FLOW_GATE_PREVIOUS ?= droute
 PENDING ?= signoff/pending
 
 .PHONY: checks check-floorplan check-vt check-clock check-reset-x check-scan check-flow check-bad-inputs

@@ -24,7 +24,7 @@ ci-early: place
 # Full-size flow through detailed routing and the ECO stage on the routed database, then its
 # own gates on the ECO stage's reports
 ci-flow: eco
-	$(MAKE) check-floorplan check-flow equiv-route FLOW_GATE_STAGE=eco FLOW_GATE_PREVIOUS=droute EQUIV_STAGE=eco
+	$(MAKE) check-floorplan check-flow equiv-route EQUIV_STAGE=eco
 
 ci: ci-function ci-flow ci-early
 
