@@ -9,14 +9,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Standard cell grid
-# Rails on M1 and M2 follow the rows, M5 and M6 carry the supply across the cells, M7 joins them
-# to the mesh on M8 and M9, and the block pins are the M9 straps.
-define_pdn_grid -name core -voltage_domains CORE -pins M9
-add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-# M7 takes the bank pitch, with a pair of straps over each bank macro's body, so that the M6
-# pieces left between the pin edge gaps below still reach the mesh.
+# Bank pitch
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core_x0 [expr {double([[$block getCoreArea] xMin]) / $dbu}]
@@ -28,12 +21,44 @@ foreach inst [$block getInsts] {
 }
 set bank_x [lsort -real -unique $bank_x]
 set bank_pitch [expr {[lindex $bank_x 1] - [lindex $bank_x 0]}]
-lset m7_strap 2 $bank_pitch
-lset m7_strap 3 [expr {fmod([lindex $bank_x 0] + $m7_inset - $core_x0, $bank_pitch)}]
-foreach layer {M5 M6 M7 M8 M9} {
-  lassign [set [string tolower $layer]_strap] width spacing pitch offset
-  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+
+# Standard cell grid
+# Rails on M1 and M2 follow the rows, and M5 and M6 straps carry the supply across the cells. M8
+# runs over every M6 strap and M9 over every M7 strap, so that each M6 crossing of M7 has a full
+# via stack up to the block pins, which are the M9 straps.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+
+lassign $m5_strap width spacing pitch offset
+add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+
+lassign $m6_strap width pitch offset
+foreach layer {M6 M8} width [list $width $m8_width] {
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing [expr {$pitch / 2 - $width}] \
+    -pitch $pitch -offset $offset -starts_with GROUND
 }
+
+# M7 and M9 straps stand four to a bank pitch. The first of each bank is centred in the room that
+# the pin edge gaps leave, so that no M7 strap lies over a bank pin edge.
+set step [expr {$bank_pitch / 4}]
+lassign $pin_edge_gap gap_outside gap_inside
+set lowest [expr {$gap_inside + $m7_width / 2}]
+set highest [expr {$bank_pitch - $gap_outside - 3 * $step - $m7_width / 2}]
+if {$highest <= $lowest} {
+  error "grid: no room for four M7 straps between bank pin edges at a [format %.3f $bank_pitch] um pitch"
+}
+set offset [expr {fmod([lindex $bank_x 0] + ($lowest + $highest) / 2 - $core_x0, 2 * $step)}]
+set first GROUND
+if {$offset >= $step} {
+  set offset [expr {$offset - $step}]
+  set first POWER
+}
+foreach layer {M7 M9} width [list $m7_width $m9_width] {
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing [expr {$step - $width}] \
+    -pitch [expr {2 * $step}] -offset $offset -starts_with $first
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -49,35 +74,63 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # grid's M5 straps a micron off the pin edges, and the macro's own straps start a micron inside
 # them, so that no strap stands where the router lands the pins' cuts. Mirrored macros have their
 # pins on the east edge and take the strap offset from that side.
-set macro_cells [concat $stage_macros $parking_data_macro $parking_tag_macro]
+proc mirrored_offset {master_name} {
+  global macro_m5_strap
+  lassign $macro_m5_strap width spacing pitch offset
+  set master [[ord::get_db] findMaster $master_name]
+  set macro_width [expr {double([$master getWidth]) / [[ord::get_db_block] getDefUnits]}]
+  set straps [expr {floor(($macro_width - 2 * $offset - $width - $spacing) / $pitch)}]
+  expr {$macro_width - $offset - $width - $spacing - $straps * $pitch}
+}
+
+set macro_cells [concat $stage_macros $parking_data_macro]
 lassign $macro_m5_strap width spacing pitch offset
 foreach {name orientations} {macros {R0 MX} mirrored {MY R180}} {
   define_pdn_grid -name $name -macro -cells $macro_cells -orient $orientations \
     -voltage_domains CORE -halo [lrepeat 4 $grid_halo]
 }
 add_pdn_stripe -grid macros -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
-set park_width [expr {double([[[ord::get_db] findMaster $parking_data_macro] getWidth]) / [[ord::get_db_block] getDefUnits]}]
-set straps [expr {floor(($park_width - 2 * $offset - $width - $spacing) / $pitch)}]
-set mirrored_offset [expr {$park_width - $offset - $width - $spacing - $straps * $pitch}]
-add_pdn_stripe -grid mirrored -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $mirrored_offset
+add_pdn_stripe -grid mirrored -layer M5 -width $width -spacing $spacing -pitch $pitch \
+  -offset [mirrored_offset $parking_data_macro]
 foreach name {macros mirrored} {
   add_pdn_connect -grid $name -layers {M4 M5}
   add_pdn_connect -grid $name -layers {M5 M6}
 }
 
+# The tag macro is only 6 um tall, so a single M6 strap of each net of the core grid would cross
+# it and carry its whole current sideways to the next M7 strap. It gets M6 straps of its own,
+# which meet the M7 straps above it. The floorplan mirrors it. Its halo is only half a micron above
+# and below, so that the core grid's M5 straps still reach the rail of the first row above it.
+define_pdn_grid -name tag -macro -cells $parking_tag_macro -voltage_domains CORE \
+  -halo [concat $tag_grid_halo $tag_grid_halo]
+add_pdn_stripe -grid tag -layer M5 -width $width -spacing $spacing -pitch $pitch \
+  -offset [mirrored_offset $parking_tag_macro]
+lassign $tag_m6_strap width pitch offset
+add_pdn_stripe -grid tag -layer M6 -width $width -spacing [expr {$pitch / 2 - $width}] -pitch $pitch -offset $offset
+add_pdn_connect -grid tag -layers {M4 M5}
+add_pdn_connect -grid tag -layers {M5 M6}
+add_pdn_connect -grid tag -layers {M6 M7} -cut_pitch 0.078
+
 pdngen
 
 # Pin edge gaps
-# An M6 strap over a bank macro's pin edge leaves the pins below it no way up, and the router
-# stalls there. Each M6 strap is cut for a short stretch at every bank pin edge, over the
-# macro's height, with no via inside the gap.
+# An M6 strap over a bank or tag macro's pin edge leaves the pins below it no way up, and the
+# router stalls there. Each M6 strap is cut for a short stretch at those pin edges, over the
+# macro's height, with no via inside the gap. Mirrored macros have the pin edge on the east.
 set gaps {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $stage_macros} continue
+  if {[[$inst getMaster] getName] ni [concat $stage_macros $parking_tag_macro]} continue
   set box [$inst getBBox]
-  set x [expr {double([$box xMin]) / $dbu}]
-  lappend gaps [list [expr {round(($x - [lindex $pin_edge_gap 0]) * $dbu)}] [$box yMin] \
-    [expr {round(($x + [lindex $pin_edge_gap 1]) * $dbu)}] [$box yMax]]
+  if {[$inst getOrient] in {MY R180}} {
+    set x [expr {double([$box xMax]) / $dbu}]
+    set from [expr {$x - $gap_inside}]
+    set to [expr {$x + $gap_outside}]
+  } else {
+    set x [expr {double([$box xMin]) / $dbu}]
+    set from [expr {$x - $gap_outside}]
+    set to [expr {$x + $gap_inside}]
+  }
+  lappend gaps [list [expr {round($from * $dbu)}] [$box yMin] [expr {round($to * $dbu)}] [$box yMax]]
 }
 set m6 [[[ord::get_db] getTech] findLayer M6]
 set cut 0
@@ -112,7 +165,7 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
     }
   }
 }
-puts "grid: $cut M6 straps cut at [llength $gaps] bank pin edges"
+puts "grid: $cut M6 straps cut at [llength $gaps] macro pin edges"
 
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -34,15 +34,18 @@ set tap_distance 25.0
 set pin_edge_margin 2.0
 
 # Power grid
+# Strap lists give width, spacing, pitch and offset in um, or width, pitch and offset where VSS
+# and VDD alternate evenly. M8 follows the M6 straps, and M7 and M9 stand four to a bank pitch.
 set rail_width 0.018
 set m5_strap {0.12 0.072 5.4 0.300}
-set m6_strap {0.288 0.096 5.4 0.513}
-set m7_strap {0.544 0.544 21.6 2.0}
-set m7_inset 2.5
+set m6_strap {0.288 5.4 0.513}
+set m7_width 0.544
+set m8_width 1.6
+set m9_width 1.6
 set pin_edge_gap {0.9 0.6}
-set m8_strap {1.6 1.6 21.6 4.0}
-set m9_strap {1.6 1.6 21.6 8.0}
 set macro_m5_strap {0.12 0.072 2.16 1.0}
+set tag_m6_strap {0.288 1.5 0.6}
+set tag_grid_halo {1.0 0.5}
 set grid_halo 1.0
 
 # Routing layers
