@@ -132,7 +132,7 @@ The block's supply pins are on M9, where the chip grid connects to them. Inside,
 and rails on M1 and M2. The static IR drop within the block is held to the
 specification's limit per rail at the power of the sustained workload. The
 drops of the block and the chip grid add, so the chip must leave the block its
-share. That share is the drop which sign-off measures for the block. The first
-sign-off (r1) measured 9.2% at 206.9 mW of sustained workload at TT, against
-the specification's 3%, so the share is not settled until the block's grid
-meets that limit.
+share. That share is the drop which sign-off measures for the block: 1.0% on VDD
+and 1.2% on VSS at about 207 mW of sustained workload at TT, fed over the 29 VDD
+and 28 VSS pins on M9 (runs/ir-grid.rst). The chip grid may therefore take up to
+about 1.8% of the supply at the block's pins on the worse rail.

@@ -748,9 +748,16 @@ The grid uses M1 and M2 rails, straps on M5 and M6, and a mesh on M8 and M9.
 The block's supply pins are on M9. The macros' supply pins are M4 stripes, which
 the M5 straps cross. Static IR drop must stay within the specification's 3%
 per rail at the sustained workload's power, counting 2.5 mW per SRAM macro
-(47.5 mW for the nineteen). Signals use M1 to M7. The grid does not meet the
-limit yet. The worst drop in r1 was at the parking tag macro, which sits in a
-corner that the M8 and M9 mesh reaches through few vias.
+(47.5 mW for the nineteen). Signals use M1 to M7.
+
+The macros draw most of the power (161 of about 207 mW at TT), so the grid is
+built around their supply bars. M7 and M9 straps stand four to a bank pitch with
+the two nets alternating, every M9 strap lies over an M7 strap, M8 lies over every
+M6 strap, and every M6 to M7 crossing has a full via stack up to a block pin. The
+block has 29 VDD and 28 VSS pins on M9. The parking tag macro is only 6 um tall,
+so it has its own grid of four M6 straps per net. The first grid dropped 9.2% at
+that macro in r1, because its current ran along a single M6 strap. The grid as
+built drops 1.0% on VDD and 1.2% on VSS (runs/ir-grid.rst).
 
 Scan
 ====
