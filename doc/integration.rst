@@ -134,5 +134,5 @@ specification's limit per rail at the power of the sustained workload. The
 drops of the block and the chip grid add, so the chip must leave the block its
 share. That share is the drop which sign-off measures for the block: 1.0% on VDD
 and 1.2% on VSS at about 207 mW of sustained workload at TT, fed over the 29 VDD
-and 28 VSS pins on M9 (runs/ir-grid.rst). The chip grid may therefore take up to
+and 28 VSS pins on M9 (run record "ir-grid"). The chip grid may therefore take up to
 about 1.8% of the supply at the block's pins on the worse rail.

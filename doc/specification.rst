@@ -757,7 +757,7 @@ M6 strap, and every M6 to M7 crossing has a full via stack up to a block pin. Th
 block has 29 VDD and 28 VSS pins on M9. The parking tag macro is only 6 um tall,
 so it has its own grid of four M6 straps per net. The first grid dropped 9.2% at
 that macro in r1, because its current ran along a single M6 strap. The grid as
-built drops 1.0% on VDD and 1.2% on VSS (runs/ir-grid.rst).
+built drops 1.0% on VDD and 1.2% on VSS (run record "ir-grid").
 
 Scan
 ====
