@@ -197,8 +197,8 @@ first full sign-off of the routed block.
        no buffer.
      - medium
      - Each beat carries the drain base in the output register (commit
-       05c9537). The buffers on the other ports are still open in the flow.
-     - The sign-off electrical check. Open until the next whole sign-off run
+       05c9537), and the flow buffers every port (commit 0a09541).
+     - The sign-off electrical check, which passed in r2
 
 The first review also recomputed and found sound the pin counts against the
 edges, the macro area, the east zone's macro rows and lane columns, the room
