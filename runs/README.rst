@@ -45,3 +45,21 @@ reports and the diagnosis.
      - 284 tracks at the parking channel, free tracks on every edge
      - 0 router, 0 KLayout
      - 12,304 um2 / 28,120 um2
+   * - ir-grid, grid rebuilt around the macros (``ir-grid.rst``)
+     - 7ffb91e
+     - GDS, power, IR, routing and slack checks
+     - +28.9 ps
+     - 0
+     - +9.8 ps
+     - not recorded
+     - 0 router, 0 KLayout on its sampled windows
+     - IR drop 9.85% to 1.19%
+   * - r3, third sign-off (``r3-third-signoff.rst``)
+     - 9ee896f
+     - GDS and whole sign-off, recorded
+     - +28.9 ps
+     - 0
+     - +9.8 ps
+     - 177 to 318 tracks at the parking channel, 0 edges short of tracks
+     - 0 router, 0 KLayout
+     - 12,198 um2 / 28,120 um2
