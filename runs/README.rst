@@ -63,3 +63,12 @@ reports and the diagnosis.
      - 177 to 318 tracks at the parking channel, 0 edges short of tracks
      - 0 router, 0 KLayout
      - 12,198 um2 / 28,120 um2
+   * - r4, sign-off pass (``r4-signoff-pass.rst``)
+     - 55c6db4
+     - whole sign-off of the r3 layout: SIGNOFF PASS
+     - +28.9 ps
+     - 0
+     - +9.8 ps
+     - as r3
+     - 0 router, 0 KLayout
+     - as r3

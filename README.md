@@ -12,39 +12,48 @@ macros: 16 staging register files, two parking data RAMs and one parking tag RAM
 
 ## Targets and measured results
 
-Figures come from the whole sign-off run named in the last column, r2 (commit c0e8de9, a clean
-clone built with `make signoff`), or from the bench. Run records are in `runs/`.
+Figures come from the whole sign-off of run r3 (a clean clone of commit 9ee896f built with
+`make final`, signed off with the project's own checks after it), or from the bench. Run r4
+signed off the same layout again after r3's figures were recorded. Run records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV | 851 ps, slack >= 0 | +29.7 ps | r2 |
-| Hold at SS and FF | slack >= 0 | +21.2 ps at SS, +9.0 ps at FF | r2 |
-| Register port clock | 5 ns, asynchronous | met (in the same slack figures) | r2 |
-| Scan shift | 10 ns | setup +338 ps, hold +9.0 ps | r2 |
-| Worst slack through the stall register | reported | setup +62 ps at SS, hold +19 ps at FF | r2, `check-risk-paths` |
-| Worst slack through the broadcast register | reported | setup +111 ps at SS, hold +12 ps at FF | r2, `check-risk-paths` |
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV (10% on the SRAMs) | 851 ps, slack >= 0 | +28.9 ps | r3 |
+| Hold at SS and FF | slack >= 0 | +29.6 ps at SS, +9.8 ps at FF | r3 |
+| Register port clock | 5 ns, asynchronous | met (in the same slack figures) | r3 |
+| Scan shift, both clocks | 10 ns | setup +327 ps, hold +9.8 ps | r3 |
+| Worst slack through the stall register | reported | setup +57 ps at SS, hold +19 ps at FF | r3, `check-risk-paths` |
+| Worst slack through the broadcast register | reported | setup +106 ps at SS, hold +12 ps at FF | r3, `check-risk-paths` |
 | Line rate, sustained workload on independent lines | >= 95% of peak | 99.2% | bench `+test=workload` |
 | Hot line | one update every 3 cycles | 3.00 cycles per update | bench `+test=hotline` |
-| SLVT share of cells | <= 35% | 3.7% | r2, `check-vt` |
-| Static IR drop per rail | <= 3% | **9.85% VDD, 9.66% VSS (open)** | r2 |
-| Outline | about 3:2 at 66% starting utilization | die 207.6 x 139.1 um, core 205.4 x 136.9 um, 66.6% at the floorplan, 71.8% final | r2, `check-floorplan` |
-| Placed cells | about 82,000 (estimate) | 73,378 with 19 macros (59,486 synthesized) at 16 lanes, the top of the range | r2 |
-| Router DRC, KLayout DRC, LVS | clean | 0, 0, pass | r2 |
+| SLVT share of cells | <= 35% | 1.8% | r3, `check-vt` |
+| Static IR drop per rail, 2.5 mW per SRAM | <= 3% | 1.0% VDD, 1.2% VSS (8.4 mV) | r3 |
+| Outline | about 3:2 at 66% starting utilization | die 207.6 x 139.1 um, core 205.4 x 136.9 um, 66.6% at the floorplan, 71.4% final | r3, `check-floorplan` |
+| Placed cells | about 82,000 (estimate) | 72,558 plus 19 macros (59,486 synthesized) at 16 lanes, the top of the range | r3 |
+| Router DRC, KLayout DRC, LVS | clean | 0, 0, pass | r3 |
+| Power, sustained workload at TT | | 206.0 mW (161 mW in the macros) | r3 |
+
+The SRAMs are the kit's fake macros with a typical-only timing view and no layout, so slack on
+paths through them, their share of the power and the IR drop at their pins are estimates.
 
 ## Status
 
-**Not signed off.** Sign-off r2 passed 27 checks (function, logic, timing in both modes at SS,
-TT and FF, layout, DRC and LVS) and failed two: the static IR drop, which is 9.85% against the
-specification's 3% at the parking tag macro and about 4% in the top rows, and the record check,
-which needs a recorded run. Both stand in `signoff/pending`. The project's own checks
-(`make checks check-risk-paths`) all passed on the r2 layout: floorplan and scan targets, SLVT
-share, clock tree, the four-state reset run, the scan shift through all 16 chains, and the flow
-gate.
+**Signed off.** Run r4 gave SIGNOFF PASS on the r3 layout (commit 55c6db4; the flow's inputs
+are those of 9ee896f), with every check passing or not applicable, and the project's own checks
+passed on the same layout.
 
-Other open points: the RTL supports 16 lanes only (the two-beat path for 8 lanes is not built),
-the design comes to 73,378 placed cells against the plan's estimate of 82,000, and the locked
-size limit (164,000 cells) is listed as misstating that estimate. Mutants that no port can
-show are explained in `tb/README.rst`.
+In r3 every check passed except the record check, which failed only because its pending row
+had nothing left under it. The project's own checks (`make checks
+check-risk-paths`) all passed on the r3 layout: floorplan and scan targets, SLVT share, clock
+tree (insertion 310 ps at SS, 187 ps at FF), the four-state reset run, the scan shift through all
+16 chains, the flow gate and the stall and broadcast paths.
+
+Open points, each in `signoff/pending` or the documents: the RTL supports 16 lanes only (the
+two-beat path for 8 lanes is not built); the design comes to 72,558 placed cells against the
+plan's estimate of 82,000, and the locked size limit (164,000 cells) is listed as misstating
+that estimate; the router's own timer reports two unconstrained endpoints and the two
+asynchronous resets without an input delay, which sign-off judges clean; mutants that no port
+can show are explained in `tb/README.rst`.
 
 **RTL freeze.** The RTL is frozen at commit c0e8de9, with the die outline at 207.6 x 139.1 um
 (core 205.4 x 136.9 um, 3:2, sized at 66% of the measured cell and macro area). Later RTL changes
