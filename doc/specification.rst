@@ -580,6 +580,12 @@ Sizing
 ======
 
 ``LANES`` is 16, and the RTL is built, laid out and signed off at that size.
+The planned size at 16 lanes, the top of the range, is about 73,000 placed
+cells (59,500 synthesized) plus the 19 macros. That is what the design came to
+in its first layouts, and it replaces the first estimate of 82,000 placed
+cells below, which counted more flops and logic outside the lanes than were
+built. The size limit of sign-off is a ceiling at twice the planned size,
+because synthesis settings alone can move the count by about half.
 The sizing range goes down to 8 lanes, where a line would take two cycles
 through the lanes, halving the independent line rate and removing roughly a
 third of the logic (estimate). That two-beat path is not implemented and 8

@@ -1,7 +1,7 @@
 # Bluetail-SAE scatter-add engine: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 164000
+cells = 146000
 
 [limits]
 ir_drop_pct = 3
@@ -83,3 +83,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_line_rate_pct"
 min = 95
+
+# outline fixed at RTL freeze: 207.6 um x 139.1 um die
+[[goal]]
+figure = "die_area_um2"
+max = 28878

@@ -29,7 +29,7 @@ signed off the same layout again after r3's figures were recorded. Run records a
 | SLVT share of cells | <= 35% | 1.8% | r3, `check-vt` |
 | Static IR drop per rail, 2.5 mW per SRAM | <= 3% | 1.0% VDD, 1.2% VSS (8.4 mV) | r3 |
 | Outline | about 3:2 at 66% starting utilization | die 207.6 x 139.1 um, core 205.4 x 136.9 um, 66.6% at the floorplan, 71.4% final | r3, `check-floorplan` |
-| Placed cells | about 82,000 (estimate) | 72,558 plus 19 macros (59,486 synthesized) at 16 lanes, the top of the range | r3 |
+| Placed cells | about 73,000 (plan) | 72,558 plus 19 macros (59,486 synthesized) at 16 lanes, the top of the range | r3 |
 | Router DRC, KLayout DRC, LVS | clean | 0, 0, pass | r3 |
 | Power, sustained workload at TT | | 206.0 mW (161 mW in the macros) | r3 |
 
@@ -49,9 +49,7 @@ tree (insertion 310 ps at SS, 187 ps at FF), the four-state reset run, the scan 
 16 chains, the flow gate and the stall and broadcast paths.
 
 Open points, each in `signoff/pending` or the documents: the RTL supports 16 lanes only (the
-two-beat path for 8 lanes is not built); the design comes to 72,558 placed cells against the
-plan's estimate of 82,000, and the locked size limit (164,000 cells) is listed as misstating
-that estimate; the router's own timer reports two unconstrained endpoints and the two
+two-beat path for 8 lanes is not built); the router's own timer reports two unconstrained endpoints and the two
 asynchronous resets without an input delay, which sign-off judges clean; mutants that no port
 can show are explained in `tb/README.rst`.
 
