@@ -90,22 +90,49 @@ $(FINAL_GDS): $(FLOW_DIR)/final/gds.sha
 
 final: $(FINAL_GDS)
 
-# Hand-off views: Liberty at each corner, LEF abstract and SDC, beside the final GDS,
-# netlist and parasitics
+# Hand-off views
+# Each Liberty view is written in a session of its own with one corner's libraries, and each
+# mode's constraints in another. The GDS, the netlist without fillers and taps and the SPEF are
+# copies of the final ones, and the manifest is written afresh on every call. The folder holds
+# the views alone, and their logs stay with the flow.
+VIEWS_DIR := $(BUILD)/views
+VIEWS_RUN := $(FLOW_DIR)/views
 VIEW_CORNERS := SS TT FF
-VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/$(DESIGN_TOP)_$(corner).lib)
+VIEW_MODES := func shift
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib)
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode).sdc)
+VIEW_COPIES := $(foreach suffix,gds v spef,$(VIEWS_DIR)/$(DESIGN_TOP).$(suffix))
+VIEW_FILES := $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_COPIES)
 
 VIEWS_INPUTS := flow/views.tcl $(FLOW_DIR)/final/$(DESIGN_TOP).odb $(FLOW_DIR)/final/$(DESIGN_TOP).spef $(FLOW_COMMON)
 
-$(FLOW_DIR)/views/inputs.sha: $(VIEWS_INPUTS) FORCE
+$(VIEWS_RUN)/inputs.sha: $(VIEWS_INPUTS) FORCE
 	$(call stamp,$(VIEWS_INPUTS))
 
-$(FLOW_DIR)/final/$(DESIGN_TOP).spef: $(FLOW_DIR)/final/$(DESIGN_TOP).odb
+$(FLOW_DIR)/final/$(DESIGN_TOP).spef $(FLOW_DIR)/final/$(DESIGN_TOP)_logic.v: $(FLOW_DIR)/final/$(DESIGN_TOP).odb
 
-$(FLOW_DIR)/views/$(DESIGN_TOP)_%.lib: $(FLOW_DIR)/views/inputs.sha
-	VIEW_CORNER=$* $(call layout,flow/views.tcl,$(FLOW_DIR)/views/views_$*.log)
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(VIEWS_RUN)/inputs.sha
+	VIEW=$* VIEWS_DIR=$(VIEWS_DIR) $(call layout,flow/views.tcl,$(VIEWS_RUN)/views_$*.log)
 
-views: $(VIEW_LIBS) $(FINAL_GDS)
+$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(VIEWS_DIR)/$(DESIGN_TOP)_SS.lib
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(VIEWS_RUN)/inputs.sha
+	VIEW=$* VIEW_SDC=constraints/$(DESIGN_TOP)_$*.sdc VIEWS_DIR=$(VIEWS_DIR) $(call layout,flow/views.tcl,$(VIEWS_RUN)/views_$*.log)
+
+$(VIEWS_DIR)/$(DESIGN_TOP).gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN_TOP).v: $(FLOW_DIR)/final/$(DESIGN_TOP)_logic.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN_TOP).spef: $(FLOW_DIR)/final/$(DESIGN_TOP).spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(VIEW_FILES)
+	tclsh flow/views_manifest.tcl $(VIEWS_DIR) $(VIEW_FILES)
 
 # Pictures of the placed and the final layout
 VIEWER ?= openroad
@@ -122,4 +149,4 @@ readme-picture: final
 	  $(VIEWER) -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture_readme.log 2>&1
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR)

@@ -1,35 +1,57 @@
-# Hand-off views of one corner: Liberty timing model, and at the slow corner the LEF abstract
-#
-# Each corner is written in a session of its own, with that corner's libraries alone, so that the
-# fast view never takes the slow clock-to-output. The constraints are read without port drivers,
-# which the timing model would count into every arc.
+# Hand-off views of the final layout: a corner's timing model, or a mode's constraints
 
 source [file join [file dirname [info script]] common.tcl]
 
-set corner $::env(VIEW_CORNER)
-set dir $flow_dir/views
+set view $::env(VIEW)
+set dir $::env(VIEWS_DIR)
+set corner [expr {$view in {SS TT FF} ? $view : "SS"}]
 file mkdir $dir
 
+# Libraries of one corner
+# The cells' libraries are read ahead of the macros' so that the session takes their ps and fF.
+# With a macro's library first, every SDC figure would be read in ns and pF.
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt $vt_flavours {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro [concat $stage_macros $parking_data_macro $parking_tag_macro] {
-  read_lef $platform/lef/$macro.lef
-  read_liberty $platform/lib/NLDM/$macro.lib
 }
 foreach vt {LVT SLVT RVT} {
   foreach group {SEQ INVBUF SIMPLE AO OA} {
     read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] 0]
   }
 }
+foreach macro [concat $stage_macros $parking_data_macro $parking_tag_macro] {
+  read_lef $platform/lef/$macro.lef
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
 read_db $flow_dir/final/$design_top.odb
-set ::abstract_view 1
-read_constraints 1
-read_spef $flow_dir/final/$design_top.spef
 
-write_timing_model -library_name ${design_top}_$corner $dir/${design_top}_$corner.lib
-if {$corner eq "SS"} {
+# Constraints and parasitics
+# The port budgets are placed against clock arrivals with wires, and the loads that the
+# constraints set are timed only once the parasitics are read after them, so the SPEF is read twice.
+# The timing model is written without port drivers, because a model writer may count the clock
+# port's driver into every arc, and the chip then counts its own driver on top.
+set spef $flow_dir/final/$design_top.spef
+read_spef $spef
+set ::clock_tree_built 1
+if {$view in {SS TT FF}} {
+  set ::abstract_view 1
+  read_sdc $func_sdc
+} else {
+  read_sdc $::env(VIEW_SDC)
+}
+read_spef $spef
+
+# Timing model of one corner
+if {$view in {SS TT FF}} {
+  write_timing_model -library_name ${design_top}_$corner $dir/${design_top}_$corner.lib
+}
+
+# Abstract, once
+if {$view eq "SS"} {
   write_abstract_lef $dir/$design_top.lef
-  write_sdc $dir/$design_top.sdc
+}
+
+# Constraints of one mode, as signed off
+if {$view in {func shift}} {
+  write_sdc $dir/${design_top}_$view.sdc
 }
