@@ -134,6 +134,8 @@ $(VIEWS_DIR)/$(DESIGN_TOP).spef: $(FLOW_DIR)/final/$(DESIGN_TOP).spef
 views: $(VIEW_FILES)
 	tclsh flow/views_manifest.tcl $(VIEWS_DIR) $(VIEW_FILES)
 
+include checks/views.mk
+
 # Pictures of the placed and the final layout
 VIEWER ?= openroad
 PICTURE_DEF ?= $(lastword $(wildcard $(FLOW_DIR)/place/$(DESIGN_TOP).def $(FLOW_DIR)/final/$(DESIGN_TOP).def))

@@ -31,7 +31,7 @@ ci: ci-function ci-flow ci-early
 # Whole sign-off from a clean build
 signoff: final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sae
-	$(MAKE) checks check-risk-paths
+	$(MAKE) checks check-risk-paths check-views
 
 # Protocol models, outside CI
 .PHONY: model

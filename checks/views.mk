@@ -1,0 +1,59 @@
+# Hand-off views against the final layout, included by the top Makefile
+
+VIEWS_CHECK_DIR := $(BUILD)/checks/views
+VIEWS_TABLES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK_DIR)/ports_$(corner).tsv)
+VIEWS_TABLE_INPUTS := checks/views_timing.tcl checks/layout.tcl $(VIEWS_RUN)/inputs.sha
+VIEWS_CASES := tests/cases/views
+
+# The integration notes give this margin between the Liberty views and the layout.
+VIEWS_MARGIN_PS := 2
+
+.PHONY: check-views check-views-bad-inputs
+
+# Port timing of the final database, one session a corner
+# A session that fails leaves no table, so the check fails on it rather than on an old one.
+$(VIEWS_CHECK_DIR)/ports_%.tsv: $(VIEWS_TABLE_INPUTS)
+	@mkdir -p $(@D)
+	@rm -f $@
+	-@VIEWS_CORNER=$* VIEWS_TABLE=$@ taskset -c $(CPUS) $(PNR_EXE) -threads $(THREADS) -no_splash -exit \
+	  checks/views_timing.tcl > $(VIEWS_CHECK_DIR)/ports_$*.log 2>&1
+
+# $(call check_views,views folder,tables folder)
+define check_views
+VIEWS_DIR=$(1) VIEWS_TABLES=$(2) VIEWS_CORNERS="$(VIEW_CORNERS)" VIEWS_MARGIN_PS=$(VIEWS_MARGIN_PS) tclsh checks/views.tcl
+endef
+
+check-views: views $(VIEWS_TABLES)
+	@$(call check_views,$(VIEWS_DIR),$(VIEWS_CHECK_DIR))
+
+# Bad inputs
+# Each case is a folder of links to the good views and tables with one file changed or taken
+# away. One Liberty view is written wrong by the router itself, without the parasitics.
+VIEWS_BAD := $(VIEWS_CHECK_DIR)/bad
+VIEWS_WRONG := $(VIEWS_BAD)/wrong
+
+$(VIEWS_WRONG)/$(DESIGN_TOP)_SS.lib: $(VIEWS_RUN)/inputs.sha $(VIEWS_CASES)/view_without_parasitics.tcl
+	@mkdir -p $(@D)
+	VIEWS_DIR=$(@D) $(call layout,$(VIEWS_CASES)/view_without_parasitics.tcl,$(@D)/view_without_parasitics.log)
+
+# $(call expect_views_failure,case,pattern)
+define expect_views_failure
+	@checks/expect_failure.sh $(VIEWS_BAD)/$(1).log '$(2)' \
+	  env $(call check_views,$(VIEWS_BAD)/$(1),$(VIEWS_BAD)/$(1)/tables)
+endef
+
+check-views-bad-inputs: views $(VIEWS_TABLES) $(VIEWS_WRONG)/$(DESIGN_TOP)_SS.lib
+	@sh $(VIEWS_CASES)/make_cases.sh $(VIEWS_DIR) $(VIEWS_CHECK_DIR) $(VIEWS_WRONG) $(VIEWS_BAD)
+	$(call expect_views_failure,lef_size,lef-size: SIZE 200)
+	$(call expect_views_failure,lef_pin_missing,lef-pins: .*rx_valid missing)
+	$(call expect_views_failure,lef_pin_direction,lef-pins: .*rx_credit input against output)
+	$(call expect_views_failure,lef_pin_layer,lef-pins: .*cfg_req on M3 against M5)
+	$(call expect_views_failure,lib_port_missing,SS-ports: .*cfg_req missing)
+	$(call expect_views_failure,lib_direction,TT-ports: .*rx_credit input against output)
+	$(call expect_views_failure,lib_bus_width,FF-buses: .*rx_data width/from/to 511/510/0 against 512/511/0)
+	$(call expect_views_failure,lib_no_parasitics,SS-timing: [1-9][0-9]* setup and [1-9][0-9]* clock-to-output)
+	$(call expect_views_failure,lib_setup_raised,TT-timing: 1 setup and 0 clock-to-output .*rx_valid setup)
+	$(call expect_views_failure,lib_output_raised,FF-timing: 0 setup and 2 clock-to-output .*drain_valid late)
+	$(call expect_views_failure,lib_missing,no Liberty view)
+	$(call expect_views_failure,lib_unparsed,unparsed line)
+	$(call expect_views_failure,table_missing,no port timing table)

@@ -1,0 +1,117 @@
+# Port timing of the final layout at one corner, against which the timing views are held
+
+set check_name check-views
+source [file join [file dirname [info script]] layout.tcl]
+
+set corner $::env(VIEWS_CORNER)
+set table_name $::env(VIEWS_TABLE)
+set spef $flow_dir/final/$design_top.spef
+
+# Libraries of the corner, the cells ahead of the macros as in the flow
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $vt_flavours {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach vt {LVT SLVT RVT} {
+  foreach group {SEQ INVBUF SIMPLE AO OA} {
+    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] 0]
+  }
+}
+foreach macro [concat $stage_macros $parking_data_macro $parking_tag_macro] {
+  read_lef $platform/lef/$macro.lef
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+read_db $flow_dir/final/$design_top.odb
+
+# Functional constraints without port drivers, as the views are written
+read_spef $spef
+set ::clock_tree_built 1
+set ::abstract_view 1
+read_sdc $func_sdc
+read_spef $spef
+
+# Clock of each port
+# An input takes the clock of the register at the end of its worst path, and an output that of
+# the register at its start.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+set rows {}
+set port_clocks {}
+foreach direction {input output} {
+  foreach port [lsort [lmap port [all_${direction}s] {get_full_name $port}]] {
+    if {$port in $clock_ports} {
+      lappend rows [list clock $port]
+      continue
+    }
+    if {$direction eq "input"} {
+      set path [lindex [find_timing_paths -path_delay max -from [get_ports $port]] 0]
+      set side endpoint_clock
+    } else {
+      set path [lindex [find_timing_paths -path_delay max -to [get_ports $port]] 0]
+      set side startpoint_clock
+    }
+    if {$path eq "" || [get_property $path $side] eq ""} {
+      lappend rows [list $direction $port - none]
+      continue
+    }
+    dict set port_clocks $port [list $direction [get_full_name [get_property $path $side]]]
+  }
+}
+
+# Inputs at the clock edge
+# Each input's delay is set to zero on its clock, which takes the place of the budget and its
+# reference pin. Without uncertainty, the setup requirement at the pin is then the worst
+# arrival at a register less the required time, plus the period. The views carry no path
+# exceptions, so the bounds on the reset inputs are lifted here too, and those inputs are timed
+# as the recovery checks that the views hold.
+set_clock_uncertainty 0 [all_clocks]
+dict for {port entry} $port_clocks {
+  lassign $entry direction clock
+  if {$direction eq "input"} {
+    unset_path_exceptions -from [get_ports $port]
+    set_input_delay 0 -clock [get_clocks $clock] [get_ports $port]
+  }
+}
+
+# Setup requirement
+# The views' setup arcs carry the block's own derates, since the chip's derates never reach a
+# check inside a model, so the inputs are timed with them.
+dict for {port entry} $port_clocks {
+  lassign $entry direction clock
+  if {$direction ne "input"} continue
+  set path [lindex [find_timing_paths -path_delay max -from [get_ports $port]] 0]
+  set start [lindex [get_property $path points] 0]
+  if {[get_property $start arrival] != 0} {
+    lappend rows [list input $port $clock unset]
+    continue
+  }
+  set setup [expr {[get_property $path arrival] - [get_property $path required] + [get_property [get_clocks $clock] period]}]
+  lappend rows [list input $port $clock [format %.2f $setup] [get_full_name [get_property $path endpoint]]]
+}
+
+# Clock to output
+# The views' delay arcs are nominal and take the chip's derates as a cell's delay does, so the
+# outputs are timed without the block's. An output's arrival does not depend on its budget, so
+# the late and early arrivals are its clock-to-output times, at the load that the constraints set.
+unset_timing_derate
+dict for {port entry} $port_clocks {
+  lassign $entry direction clock
+  if {$direction ne "output"} continue
+  with_output_to_variable report {report_net $port}
+  if {![regexp {output port pin (\S+)} $report -> load]} {
+    lappend rows [list output $port $clock unset]
+    continue
+  }
+  set late [lindex [find_timing_paths -path_delay max -to [get_ports $port]] 0]
+  set early [lindex [find_timing_paths -path_delay min -to [get_ports $port]] 0]
+  lappend rows [list output $port $clock [format %.2f [get_property $late arrival]] \
+    [format %.2f [get_property $early arrival]] $load [get_full_name [get_property $late startpoint]]]
+}
+
+set table [open $table_name w]
+puts $table "# port timing of $flow_dir/final/$design_top.odb at $corner in ps"
+foreach row $rows { puts $table [join $row \t] }
+puts $table end
+close $table

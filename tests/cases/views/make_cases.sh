@@ -1,0 +1,76 @@
+#!/bin/sh
+# Bad inputs of check-views, made from the good views: make_cases.sh VIEWS TABLES WRONG OUT
+set -eu
+
+views=$1
+tables=$2
+wrong=$3
+out=$4
+top=${DESIGN_TOP:-sae}
+
+# A case starts as links to every good view and table.
+start() {
+  rm -rf "$out/$1"
+  mkdir -p "$out/$1/tables"
+  for view in "$views"/*; do ln -s "$(realpath "$view")" "$out/$1/"; done
+  for table in "$tables"/ports_*.tsv; do ln -s "$(realpath "$table")" "$out/$1/tables/"; done
+}
+
+# One view replaced by a command's output on the good one, which must differ from it
+change() {
+  name=$1
+  file=$2
+  shift 2
+  start "$name"
+  rm "$out/$name/$file"
+  "$@" < "$views/$file" > "$out/$name/$file"
+  if cmp -s "$views/$file" "$out/$name/$file"; then
+    echo "make_cases.sh: case $name left $file as it was" >&2
+    exit 1
+  fi
+}
+
+# Every figure in the tables of one pin's arcs of one type, raised by 10 ps
+raise() {
+  awk -v pin="pin(\"$1\")" -v arc="$2" '
+    index($0, pin) { inside = 1 }
+    inside && /timing_type :/ { hit = index($0, arc) > 0 }
+    inside && hit && /^ *(values\(|")/ {
+      rest = $0
+      line = ""
+      while (match(rest, /-?[0-9]+(\.[0-9]+)?/)) {
+        line = line substr(rest, 1, RSTART - 1) (substr(rest, RSTART, RLENGTH) + 10)
+        rest = substr(rest, RSTART + RLENGTH)
+      }
+      $0 = line rest
+    }
+    inside && /^    }$/ { inside = 0; hit = 0 }
+    { print }'
+}
+
+# LEF abstract
+change lef_size $top.lef sed 's/^  SIZE [0-9.]* BY/  SIZE 200.000 BY/'
+change lef_pin_missing $top.lef sed '/^  PIN rx_valid$/,/^  END rx_valid$/d'
+change lef_pin_direction $top.lef sed '/^  PIN rx_credit$/,/^  END rx_credit$/s/DIRECTION OUTPUT/DIRECTION INPUT/'
+change lef_pin_layer $top.lef sed '/^  PIN cfg_req$/,/^  END cfg_req$/s/LAYER M5/LAYER M3/'
+
+# Liberty ports and buses
+change lib_port_missing ${top}_SS.lib sed '/^    pin("cfg_req") {$/,/^    }$/d'
+change lib_direction ${top}_TT.lib sed '/^    pin("rx_credit") {$/,/^    }$/s/direction : output;/direction : input;/'
+change lib_bus_width ${top}_FF.lib sed '/^  type ("rx_data") {$/,/^  }$/{s/bit_width : 512;/bit_width : 511;/;s/bit_from : 511;/bit_from : 510;/}'
+
+# Liberty timing
+# The SS view is written without parasitics by the router, and two views have one pin's arcs
+# raised: the setup of rx_valid at TT and the clock to output of drain_valid at FF.
+start lib_no_parasitics
+rm "$out/lib_no_parasitics/${top}_SS.lib"
+ln -s "$(realpath "$wrong/${top}_SS.lib")" "$out/lib_no_parasitics/"
+change lib_setup_raised ${top}_TT.lib raise rx_valid setup_rising
+change lib_output_raised ${top}_FF.lib raise drain_valid rising_edge
+
+# Checks that cannot run
+start lib_missing
+rm "$out/lib_missing/${top}_TT.lib"
+change lib_unparsed ${top}_SS.lib sed 's/^  delay_model : table_lookup;$/  delay_model : table_lookup/'
+start table_missing
+rm "$out/table_missing/tables/ports_TT.tsv"
