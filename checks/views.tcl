@@ -390,7 +390,6 @@ foreach corner $corners {
       fail_check "port $name not in $table_dir/ports_$corner.tsv"
     }
   }
-  set largest_gap {0 -}
   set figures [dict create]
   set timing_faults {}
   dict for {name row} $table {
@@ -415,7 +414,7 @@ foreach corner $corners {
       }
       set model [tcl::mathfunc::max {*}$setup]
       set gap [expr {$model - [dict get $row setup]}]
-      if {abs($gap) > abs([lindex $largest_gap 0])} { set largest_gap [list $gap "$name setup"] }
+      figure $clock gap max [expr {abs($gap)}] "$name setup"
       if {abs($gap) > $margin} { lappend timing_faults "$name setup [ps $model] ps against [ps [dict get $row setup]] ps" }
       figure $clock setup max [dict get $row setup] $name
     } else {
@@ -444,7 +443,7 @@ foreach corner $corners {
       set model_early [tcl::mathfunc::min {*}$early]
       foreach {model flat side} [list $model_late [dict get $row late] late $model_early [dict get $row early] early] {
         set gap [expr {$model - $flat}]
-        if {abs($gap) > abs([lindex $largest_gap 0])} { set largest_gap [list $gap "$name $side"] }
+        figure $clock gap max [expr {abs($gap)}] "$name $side"
         if {abs($gap) > $margin} { lappend timing_faults "$name $side clock to output [ps $model] ps against [ps $flat] ps" }
       }
       figure $clock late max [dict get $row late] $name
@@ -460,16 +459,15 @@ foreach corner $corners {
   item $corner-timing [expr {![llength $timing_faults]}] $text
   foreach clock [lsort [dict keys $figures]] {
     set parts {}
-    foreach {key text} {setup "setup up to" early "clock to output from" late "to"} {
+    foreach {key text} {setup "setup up to" early "clock to output from" late "to" gap "largest gap"} {
       if {[dict exists $figures $clock $key]} {
         lassign [dict get $figures $clock $key] value name
         lappend parts "$text [ps $value] ps ($name)"
       }
     }
     puts [format "        %-16s %s" "$corner-$clock" [join $parts {, }]]
-    lappend summaries "$corner $clock [join [lmap part $parts {regsub { \(.*\)} $part {}}] {, }]"
+    lappend summaries "$corner $clock [join [lmap part [lrange $parts 0 2] {regsub { \(.*\)} $part {}}] {, }]"
   }
-  puts [format "        %-16s largest gap %s ps (%s)" "$corner-gap" [ps [lindex $largest_gap 0]] [lindex $largest_gap 1]]
 }
 
 finish "[join $summaries {; }], margin $margin ps"
