@@ -136,3 +136,103 @@ share. That share is the drop which sign-off measures for the block: 1.0% on VDD
 and 1.2% on VSS at about 207 mW of sustained workload at TT, fed over the 29 VDD
 and 28 VSS pins on M9 (run record "ir-grid"). The chip grid may therefore take up to
 about 1.8% of the supply at the block's pins on the worse rail.
+
+Hand-off views
+==============
+
+``make views`` writes the views of the final layout into ``build/views``, and ``make
+check-views`` holds them to that layout. Once the layout is built, the views take about 40
+seconds. Each Liberty view is written in a session that loads only its own corner's
+libraries, and ``manifest.txt`` lists the files with their sizes and the commit that they
+were built from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 50
+
+   * - File
+     - Corner or mode
+     - Contents
+   * - ``sae.gds``
+     - every corner
+     - Final layout with the cells' own GDS. The SRAM macros are empty cells, to be filled
+       with the memories' own layout
+   * - ``sae.lef``
+     - every corner
+     - Abstract with the outline, the signal pins on M4 to M7 and the supply pins on M9
+   * - ``sae_SS.lib``, ``sae_TT.lib``, ``sae_FF.lib``
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
+     - Timing models of the functional mode
+   * - ``sae.v``
+     - every corner
+     - Netlist of the final layout with its scan chains, without fillers and taps
+   * - ``sae.spef``
+     - SS, TT and FF
+     - Parasitics of the final layout. The kit has one set of extraction rules with no
+       corners, so one SPEF serves every corner
+   * - ``sae_func.sdc``, ``sae_shift.sdc``
+     - functional, scan shift
+     - The block's constraints as signed off, with every budget and driver written out
+
+The Liberty views carry no port drivers and no path exceptions. The chip therefore times
+``rst_n`` and ``reg_rst_n`` as recovery arcs against their clocks, and must bound them itself
+as the block does. ``scan_en`` is held low in the functional mode and has no arcs, so scan
+shift at the chip is timed with the netlist, the SPEF and ``sae_shift.sdc``. The delay arcs
+(clock to output and the clock tree paths) are nominal and take the chip's own 5% derate like
+any cell, while the setup arcs already hold the block's derates. The hold arcs are in the views
+but are not compared with the layout. A timer reads an
+output's table at the chip's load plus the pin's own capacitance, which stands for the wire
+inside the block.
+
+Every view is held within 2 ps of the timing of the final database at its corner. For each
+input, the setup requirement at the pin is compared, and for each output the late and the
+early clock to output at the load that the block's constraints give it. The tables are read by
+linear interpolation, which on the present layout leaves at most 0.5 ps, so 2 ps is four times
+that and still below the smallest fault among the check's bad inputs (10 ps on one arc). The
+figures below are those of the layout built from commit 3a28976, as ``check-views`` printed
+them (in ps, the clock to output given from the earliest to the latest output).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 24 30 20
+
+   * - Corner
+     - Clock
+     - Largest setup
+     - Clock to output
+     - Largest gap
+   * - SS
+     - ``clk``
+     - 89.3 (``cpl_ready``)
+     - 359.1 to 498.4
+     - 0.5
+   * - SS
+     - ``reg_clk``
+     - 108.9 (``cfg_wdata[4]``)
+     - 196.4 to 323.3
+     - 0.2
+   * - TT
+     - ``clk``
+     - 54.1 (``cpl_ready``)
+     - 265.8 to 364.8
+     - 0.3
+   * - TT
+     - ``reg_clk``
+     - 70.6 (``cfg_wdata[4]``)
+     - 144.6 to 226.4
+     - 0.3
+   * - FF
+     - ``clk``
+     - 38.7 (``cpl_ready``)
+     - 211.6 to 288.2
+     - 0.3
+   * - FF
+     - ``reg_clk``
+     - 47.4 (``cfg_wdata[4]``)
+     - 114.4 to 170.6
+     - 0.2
+
+The latest output on ``clk`` is a scan output, which the functional mode leaves idle. The
+latest functional one is ``cpl_valid``, at 488.5 ps at SS. The SRAM macros have a typical view
+only, so any SS or FF figure through them is an estimate, but no port's worst path passes
+through a macro.

@@ -72,7 +72,8 @@ sign-off command's early check on the placed design. `make signoff` rebuilds eve
 clean checkout to GDS and runs the whole sign-off and the project's own checks (`make
 checks`). `make model` runs the protocol models (outside CI, needs the Debian package rumur).
 `make views` writes the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and
-SDC) under `build/flow/`.
+SDC of each mode) into `build/views/` with a generated manifest, and `make check-views` holds
+them to the final layout (integration notes, section Hand-off views).
 
 The project needs the installed sign-off command `signoff`, the OpenROAD flow scripts with the
 ASAP7 platform (`FLOW_HOME`), OpenROAD, KLayout, Verilator and Yosys. Synthesis, place and
