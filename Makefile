@@ -19,7 +19,7 @@ include tools/tools.mk
 -include models/model.mk
 -include signoff/signoff.mk
 
-.PHONY: all synth floorplan place cts route eco final views picture readme-picture clean FORCE
+.PHONY: all synth floorplan place cts route eco final views picture unit-picture readme-picture clean FORCE
 all: final
 
 # Content stamps
@@ -143,6 +143,10 @@ PICTURE_DEF ?= $(lastword $(wildcard $(FLOW_DIR)/place/$(DESIGN_TOP).def $(FLOW_
 picture:
 	PICTURE_DEF=$(PICTURE_DEF) QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) \
 	  $(VIEWER) -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+# The placed design coloured by unit, committed under runs/ beside the routed picture
+unit-picture: place
+	taskset -c $(CPUS) python3 flow/unit_picture.py $(FLOW_DIR)/place/$(DESIGN_TOP).def runs/sae_units.png 640
 
 # The README's small picture of the final layout, committed under runs/
 readme-picture: final

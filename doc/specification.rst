@@ -699,6 +699,15 @@ Data flows from west to east.
        between macro k of each bank. The drain register and completion logic
        sit at the east edge of the middle band
 
+.. figure:: ../runs/sae_units.png
+   :width: 640px
+   :alt: Placed cells of sae coloured by unit
+
+   The placed design, each cell in the colour of its unit and each SRAM macro in a light tint
+   of its unit's colour (``make unit-picture``). Flits enter at the ingress on the west edge,
+   pass through the expander, scoreboard and issue to the lanes between the two bank rows, and
+   leave through the drain on the east edge.
+
 The staging macros are 8.36 x 33.6 um. Eight at a pitch of 14.25 um fill the
 114 um of the east zone and leave 5.9 um beside each macro. The middle band
 between the rows is 136 - 2 x 33.6 = 68.8 um high, so a lane in its middle is
