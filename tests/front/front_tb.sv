@@ -337,7 +337,9 @@ module front_tb;
       bank = int'(cpl_data[48]);
       epoch = 2 * drains[bank] + bank;
       expected = {14'(records), 1'b0, 1'(bank), 16'd0, 16'(dropped[epoch]), 16'(FLITS)};
-      check(beats == 128 * (records + 1), $sformatf("record %0d after %0d beats", records, beats));
+      // A record follows its own drain's last beat, and the next drain's beats may pass it
+      check(beats >= 128 * (records + 1) && beats <= 128 * (records + 2),
+            $sformatf("record %0d after %0d beats", records, beats));
       check(cpl_data == expected, $sformatf("record %0d is %h, expected %h", records, cpl_data, expected));
       drains[bank]++;
       records++;
