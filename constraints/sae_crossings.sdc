@@ -1,8 +1,9 @@
 # Resets and clock crossings, the same in every mode
 
 # Resets
-# rst_n is asserted without a clock and released through the core reset synchronizer, so only its
-# wire to the synchronizer's clear pins is bounded, to one core cycle, and it has no hold check.
+# rst_n is asserted without a clock and released through the core reset synchronizer, and through
+# a second one on reg_clk in the register port. Only its wires to their clear pins are bounded, to
+# one core cycle, and it has no hold check.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 851
 set_false_path -hold -from [get_ports rst_n]
 # reg_rst_n does the same for the register port, bounded to one reg_clk cycle.

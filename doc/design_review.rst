@@ -7,7 +7,8 @@ it and who had only the requirements and the plan. They worked concrete cases
 through it step by step and reported only faults they could show, each with its
 failing case. The plan was then fixed, and a second review of the fixed plan
 found six more cases (S1 to S6). Rows L1 to L3 are faults found later by the
-bench, the four-state runs and sign-off, in the same form. The table keeps
+bench, the four-state runs and sign-off, in the same form, and the rows from L4
+on were found by a review of the RTL as built. The table keeps
 every finding with its fix and the run that covers it. Bench runs are named by
 their ``+test`` option, model runs by their ``make`` target, and r1 is the
 first full sign-off of the routed block.
@@ -199,6 +200,20 @@ first full sign-off of the routed block.
      - Each beat carries the drain base in the output register (commit
        05c9537), and the flow buffers every port (commit 0a09541).
      - The sign-off electrical check, which passed in r2
+   * - L4
+     - The core performed a write of DRAIN_BASE_LO and raised its
+       acknowledge, the register port's synchronizer took it, and ``rst_n``
+       fell before ``cfg_ack`` rose. The reset cleared the register, but
+       ``cfg_ack`` still rose during the reset and the request dropped, so the
+       write was lost.
+     - medium
+     - The core reset reaches the register port through its own synchronizer
+       on ``reg_clk``. While it is asserted the port ignores the acknowledge
+       and holds the request, and the core performs the access again after
+       its release.
+     - ``+test=reset_regack``. The register block's unit test drops
+       ``rst_n`` at every 170 ps step of a write, for 8 ``clk`` cycles and
+       for 40 ns, with 214 failures before the fix and none after
 
 The first review also recomputed and found sound the pin counts against the
 edges, the macro area, the east zone's macro rows and lane columns, the room

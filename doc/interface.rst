@@ -754,8 +754,9 @@ has not yet been reset cannot start an access.
      - Undefined, as at every time their valid is low
      - Unaffected
    * - ``cfg_ack``
-     - Does not rise until the core has left reset. Stays high if it was high,
-       until ``cfg_req`` is low
+     - Does not rise from the first ``reg_clk`` edge after ``rst_n`` falls
+       until the core has left reset and performed the pending access. Stays
+       high if it was high, until ``cfg_req`` is low
      - Low from the first ``reg_clk`` edge after ``reg_rst_n`` falls
    * - ``cfg_rdata``
      - Holds
@@ -771,8 +772,12 @@ No port accepts a transfer while the logic behind it is in reset. A flit with
 
 A register access whose ``cfg_ack`` has not risen when ``rst_n`` falls waits for
 the core to leave reset and is then performed, so ``cfg_ack`` rises exactly once
-for it. A write may already have been performed before the reset and is then
+for it, after the release. That holds wherever ``rst_n`` falls in the access,
+also after the core has performed it and while its acknowledge is on its way to
+``cfg_ack``. A write may already have been performed before the reset and is then
 performed again, so the register holds the written value when ``cfg_ack`` rises.
+An access whose ``cfg_ack`` rose at a ``reg_clk`` edge before ``rst_n`` fell is
+complete, and the reset then clears what it wrote.
 The read data of such an access is undefined. A write issued while the core is
 in reset is performed after the release, on top of the reset values.
 
@@ -822,8 +827,11 @@ Where requests meet
        bank's next epoch is marked.
    * - A register read while the value changes
      - Returns the value at one ``clk`` edge, old or new.
-   * - A register write during a core reset
-     - Performed after the release, once.
+   * - A register access and a core reset
+     - An access whose ``cfg_ack`` rose before ``rst_n`` fell is complete, and
+       the reset clears a register that it wrote. Any other access, including
+       one issued during the reset, is performed after the release, once, and
+       ``cfg_ack`` rises for it only then.
    * - A register access during a register port reset
      - Abandoned, and must be repeated.
    * - Both banks close at the same edge

@@ -60,8 +60,10 @@ Resets
 ======
 
 Each domain has its own active-low reset, asserted asynchronously and released
-through a two-flop synchronizer (``sae_reset_sync``) in its own domain. Those
-are the only flops with an asynchronous clear. The kit's scan flops have none,
+through a two-flop synchronizer (``sae_reset_sync``) in its own domain. The core
+reset also goes through a third synchronizer on ``reg_clk``, which tells the
+register port's front end that the core is in reset. These six flops are the
+only ones with an asynchronous clear. The kit's scan flops have none,
 so every other control flop takes a synchronous reset from the synchronized
 reset, and the datapath takes no reset at all.
 
@@ -70,9 +72,23 @@ asserts at once and the next edge clears every control flop, so the core needs
 far less than 8 cycles. The register port reset has the longer job. Its request
 level drops at once, the core lowers its acknowledge within three ``clk``
 cycles, and the acknowledge crosses back in two to three ``reg_clk`` cycles, so
-after 8 the handshake is idle on both sides. A core reset is shorter than that
-round trip, which is why the front end itself keeps an interrupted access in
-order. What each reset does at the ports is specified in the interface.
+after 8 the handshake is idle on both sides.
+
+A core reset is shorter than that round trip, so the front end keeps an
+interrupted access itself. It holds the request level up and ignores the
+core's acknowledge while its copy of the core reset is asserted. That copy and
+the acknowledge pass through two flops each, so the first acknowledge taken
+after a core reset was sampled at a ``reg_clk`` edge at which ``rst_n`` was
+already high. The core cleared its acknowledge at its first ``clk`` edge in
+reset and raises it again only for the access that it performs after its
+release, so ``cfg_ack`` rises once, for that access. Take a write whose
+acknowledge has reached the first synchronizer flop when ``rst_n`` falls. The
+reset clears the register, the front end ignores the stale acknowledge, and the
+core writes the register again after its release. This needs only a reset that
+lasts past the core's first edge in it, so 8 ``clk`` cycles stay the minimum.
+Since the copy asserts at once, ``cfg_ack`` cannot rise at a ``reg_clk`` edge
+after ``rst_n`` has fallen. What each reset does at the ports is specified in
+the interface.
 
 The core ignores the register port's request level until it has seen the
 port's synchronized reset released. After power-up the request flop is
@@ -771,7 +787,7 @@ Scan
 The design is full scan with 16 chains. Flops are swapped to the kit's scan
 flops (SDFH) after the floorplan and stitched by location after the first
 global placement. No chain mixes ``clk`` and ``reg_clk``, and no chain ends on
-the first stage of a synchronizer. The four reset synchronizer flops stay off
+the first stage of a synchronizer. The six reset synchronizer flops stay off
 the chains, because the kit has no scan flop with an asynchronous clear. At
 about 15,500 flops a chain holds roughly 1,000 flops (estimate), about 10 us
 per load at the 100 MHz shift clock. ``scan_en`` gets a buffer tree of its own.

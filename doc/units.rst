@@ -24,8 +24,9 @@ Every core unit takes ``clk`` and ``reset_n``, and every unit with a clock gate 
 takes ``scan_en``. ``reset_n`` is the output of the core ``sae_reset_sync``, active
 low, and is used as a synchronous reset by control flops only. ``scan_en`` goes to
 the test enable of every ``sae_icg``. The banks have no clock gate.
-``sae_regs`` also takes ``reg_clk`` and ``reg_reset_n`` from the second reset
-synchronizer.
+``sae_regs`` also takes ``reg_clk``, ``reg_reset_n`` from the second reset
+synchronizer, and ``reg_core_reset_n``, the core reset synchronized to ``reg_clk``
+by the third.
 
 Ingress to expander
 -------------------

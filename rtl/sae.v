@@ -41,9 +41,11 @@ module sae #(
   // Scan chains are stitched by the flow
   assign scan_out = 16'd0;
 
-  // Reset synchronizers
+  // Reset synchronizers. The register port also takes the core reset on reg_clk, so that it can
+  // hold an access that a core reset interrupts.
   wire reset_n;
   wire reg_reset_n;
+  wire reg_core_reset_n;
 
   sae_reset_sync u_core_reset (
     .clk(clk),
@@ -55,6 +57,12 @@ module sae #(
     .clk(reg_clk),
     .reset_n_async(reg_rst_n),
     .reset_n(reg_reset_n)
+  );
+
+  sae_reset_sync u_reg_core_reset (
+    .clk(reg_clk),
+    .reset_n_async(rst_n),
+    .reset_n(reg_core_reset_n)
   );
 
   // Ingress
@@ -475,6 +483,7 @@ module sae #(
   ) u_regs (
     .reg_clk(reg_clk),
     .reg_reset_n(reg_reset_n),
+    .reg_core_reset_n(reg_core_reset_n),
     .cfg_req(cfg_req),
     .cfg_write(cfg_write),
     .cfg_addr(cfg_addr),

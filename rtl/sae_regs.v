@@ -8,6 +8,7 @@ module sae_regs #(
 ) (
   input             reg_clk,
   input             reg_reset_n,
+  input             reg_core_reset_n,
   input             cfg_req,
   input             cfg_write,
   input      [7:0]  cfg_addr,
@@ -74,6 +75,13 @@ module sae_regs #(
   // after a register-port reset that abandoned one in progress.
   wire start = request_in & ~request_level & ~acknowledge_sync & ~cfg_ack;
 
+  // The acknowledge counts only while the core reset, synchronized to reg_clk, is released, so a
+  // request stays up through a core reset and the core performs it again after its release. Both
+  // synchronizers have two stages, so the first acknowledge taken after a core reset was sampled
+  // with rst_n already high, when the core had long cleared its level, and it can only come from
+  // an access performed after the release.
+  wire acknowledge_taken = acknowledge_sync & reg_core_reset_n;
+
   always @(posedge reg_clk) begin
     if (!reg_reset_n) begin
       request_level <= 1'b0;
@@ -82,9 +90,9 @@ module sae_regs #(
     end else begin
       if (start)
         request_level <= 1'b1;
-      else if (acknowledge_sync)
+      else if (acknowledge_taken)
         request_level <= 1'b0;
-      if (request_level & acknowledge_sync) begin
+      if (request_level & acknowledge_taken) begin
         cfg_ack <= 1'b1;
         cfg_rdata <= core_rdata;
       end else if (!request_in) begin

@@ -100,6 +100,13 @@ modes = ["func"]
 reason = "the register port reset is asserted asynchronously and released through its own two-flop synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reg_core_reset.first_stage", "u_reg_core_reset.second_stage"]
+modes = ["func"]
+reason = "the core reset also reaches the register port, asserted asynchronously and released through a two-flop synchronizer on reg_clk, so that the port holds a request through a core reset and ignores the acknowledge until the core is out of it"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.request_level", "u_regs.acknowledge_level", "u_reg_reset.second_stage"]
 reason = "the four-phase request and acknowledge levels, and the register port's synchronized reset, each cross through two flops"

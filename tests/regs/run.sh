@@ -12,6 +12,7 @@ verilator --binary --timing -j 4 --timescale 1ps/1ps \
   --Mdir "$build" --top-module regs_tb \
   "$root/rtl/sae_regs.v" \
   "$root/rtl/sae_sync.v" \
+  "$root/rtl/sae_reset_sync.v" \
   "$root/tests/regs/regs_tb.sv" > "$build/build.log" 2>&1 || {
     tail -20 "$build/build.log"
     echo "0 passed, 1 failed"
