@@ -214,6 +214,22 @@ first full sign-off of the routed block.
      - ``+test=reset_regack``. The register block's unit test drops
        ``rst_n`` at every 170 ps step of a write, for 8 ``clk`` cycles and
        for 40 ns, with 214 failures before the fix and none after
+   * - L5
+     - With FLITS = 128, a ninth flit sent without a credit found the FIFO
+       full and dropped line 0 of epoch 0. Bank 0 counted 127 flits, counted
+       the first flit of epoch 2 as the 128th of epoch 0 and drained it under
+       a normal record, and every later epoch of bank 0 took the first flit of
+       the next. Only STATUS.overrun showed it.
+     - high
+     - An overrun halts the ingress until the core reset. Every later flit is
+       dropped uncounted, ``rx_credit`` is low from the edge after the one
+       that samples the overrun flit, the epoch that lost the flit stays open,
+       and STATUS.overrun stays set through CLEAR.
+     - ``+test=overrun``. The front-end unit test drops the first flit of
+       epoch 2 behind eight queued flits while the first credits are still
+       being granted, and checks that only those eight are counted, epoch 0
+       alone drains, and no credit is sampled from two edges after the
+       overrun flit. The old ingress failed it on every seed
 
 The first review also recomputed and found sound the pin counts against the
 edges, the macro area, the east zone's macro rows and lane columns, the room

@@ -303,10 +303,32 @@ credit that falls due while another is being returned goes out in a later cycle.
 Credits granted since reset never exceed 8 plus the flits that have left the
 FIFO.
 
-A flit that arrives while the FIFO is full is an overrun. It is dropped whole,
-is not counted in any epoch, and sets STATUS.overrun. Note that the engine only
-sees an overrun when the FIFO is full. A flit sent without a credit that finds
-room is taken as normal.
+Overrun
+-------
+
+A flit that arrives while the FIFO is full is an overrun. The flit is dropped,
+and the ingress then halts until the next core reset. While it is halted it
+takes no flit and returns no credit. Every later flit is dropped, is counted in
+no epoch, is applied nowhere and does not count as a further overrun. The flits
+that were already in the FIFO at the overrun are processed and counted as
+normal, so an epoch that they complete still drains with its record.
+STATUS.overrun is set and stays set until the core reset, and CLEAR does not
+clear it. The epoch that lost the flit does not close before the core reset.
+
+Take the ``clk`` edge that samples the overrun flit (``rx_valid`` high) as edge
+0. The engine drives ``rx_credit`` low from edge 1 on and keeps it low until the
+core reset. A credit can therefore still be sampled at edge 1, where it was
+sent before the overrun was seen, but never at edge 2 or later.
+
+The engine halts because its banks tell epochs apart by the flit count alone
+(sender rule 4). Had it dropped only the one flit, the bank would count the
+first flit of its next epoch into the short one. Take FLITS = 128 and a lost
+first flit of epoch 0. Bank 0 would count 127 flits of epoch 0, take the first
+flit of epoch 2 as the 128th and drain it under a normal record, and every
+later epoch of bank 0 would take the first flit of the one after it.
+
+Note that the engine only sees an overrun when the FIFO is full. A flit sent
+without a credit that finds room is taken as normal.
 
 Sender rules
 ------------
@@ -362,9 +384,11 @@ and the peers behind it) must keep.
      - Flits are counted into the wrong epoch.
      - Not detected. The records still report FLITS flits each.
    * - 5
-     - An overrun flit is dropped. After a reset of the core alone, a credit
-       counter that was not reset strands or over-grants credits.
-     - STATUS.overrun. The epoch is one flit short and does not close, and a
+     - An overrun flit is dropped and the ingress halts until the core reset
+       (see `Overrun`_). After a reset of the core alone, a credit counter that
+       was not reset strands or over-grants credits.
+     - STATUS.overrun, set until the core reset. The link stops with no
+       credit returned, and the epoch that lost the flit does not close. A
        core reset is the way back.
 
 Arithmetic
@@ -663,7 +687,8 @@ register. Bits not listed read 0.
        sender rules this never happens
    * - [17]
      - overrun
-     - Sticky. A flit was dropped with the FIFO full
+     - A flit was dropped with the FIFO full and the ingress is halted. Set
+       until the core reset
    * - [18]
      - range_error
      - Sticky. An element was dropped as out of range
@@ -671,8 +696,8 @@ register. Bits not listed read 0.
      - flushed
      - Sticky. A flush has taken place
 
-CLEAR clears the three sticky bits and nothing else. DROPPED and EPOCHS are
-cleared only by a core reset.
+CLEAR clears the two sticky bits, range_error and flushed, and nothing else.
+STATUS.overrun, DROPPED and EPOCHS are cleared only by a core reset.
 
 Flushing an epoch
 -----------------
@@ -715,9 +740,9 @@ has not yet been reset cannot start an access.
      - 8 ``clk`` cycles low
      - 8 ``reg_clk`` cycles low
    * - Clears
-     - FIFO, expander, scoreboard, parking entries, pipeline, bank states, flit
-       counters, sequence numbers, ZERO flags (set), counters and every register
-       of the map (reset values)
+     - FIFO, the overrun halt, expander, scoreboard, parking entries, pipeline,
+       bank states, flit counters, sequence numbers, ZERO flags (set), counters
+       and every register of the map (reset values)
      - The ``reg_clk`` front end of the register port
    * - Keeps
      - The register port front end, and the staging memory contents, which are
@@ -812,6 +837,12 @@ Where requests meet
        FLITS only while no epoch is about to start.
    * - CLEAR at the same edge as a sticky event
      - The event wins and the bit stays set.
+   * - A flit while the FIFO is full
+     - An overrun. The flit is dropped and the ingress halts until the core
+       reset. The flits already in the FIFO are processed as normal, and every
+       later flit is dropped with no count and no credit (see `Overrun`_).
+   * - CLEAR after an overrun
+     - STATUS.overrun stays set until the core reset.
    * - FLUSH while updates park
      - An update of a marked epoch that parks at or before the flush edge is
        discarded by the walk, and none parks after it. Whether a parked entry

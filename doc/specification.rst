@@ -107,7 +107,7 @@ Units
      - Contents
    * - ``sae_ingress``
      - Input register, 8-entry flit FIFO in flops, credit grant and return,
-       overrun detection
+       overrun detection and halt
    * - ``sae_expander``
      - Head decode, line walk, bank acceptance, element crossbar and BF16
        widening, one line update per cycle

@@ -283,8 +283,9 @@ flush             1      reg     pulse after CTRL.FLUSH is written with 1, to th
                                  and the parking buffer
 bank_state0       2      reg     from bank 0, state (0 ACCUM, 1 CLOSING, 2 DRAINING)
 bank_state1       2      reg     from bank 1, the same
-overrun           1      reg     from the ingress, pulse for a flit dropped with the
-                                 FIFO full
+overrun           1      reg     from the ingress, a flit was dropped with the FIFO
+                                 full and the ingress is halted, held until the core
+                                 reset
 record_done       1      reg     from the drain, pulse after a completion record was
                                  accepted
 ================  =====  ======  =====================================================

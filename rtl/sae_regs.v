@@ -185,8 +185,8 @@ module sae_regs #(
 
   assign drain_base = {base_high, base_low};
 
-  // Status and counters. An event at the same edge as CLEAR keeps its sticky bit set.
-  reg        overrun_sticky;
+  // Status and counters. An event at the same edge as CLEAR keeps its sticky bit set. The
+  // overrun is held by the ingress until the core reset, so CLEAR does not reach it.
   reg        range_sticky;
   reg        flushed_sticky;
   reg [31:0] dropped_total;
@@ -198,13 +198,11 @@ module sae_regs #(
 
   always @(posedge clk) begin
     if (!reset_n) begin
-      overrun_sticky <= 1'b0;
       range_sticky <= 1'b0;
       flushed_sticky <= 1'b0;
       dropped_total <= 32'd0;
       epoch_total <= 32'd0;
     end else begin
-      overrun_sticky <= overrun | (overrun_sticky & ~clear);
       range_sticky <= range_event | (range_sticky & ~clear);
       flushed_sticky <= flush | (flushed_sticky & ~clear);
       if (flit_counted)
@@ -221,7 +219,7 @@ module sae_regs #(
       FLITS: read_value = {16'd0, flits};
       DRAIN_BASE_LO: read_value = {base_low, 14'd0};
       DRAIN_BASE_HI: read_value = {24'd0, base_high};
-      STATUS: read_value = {12'd0, flushed_sticky, range_sticky, overrun_sticky, stuck, 5'd0,
+      STATUS: read_value = {12'd0, flushed_sticky, range_sticky, overrun, stuck, 5'd0,
                             parked_count, bank_state1, bank_state0};
       DROPPED: read_value = dropped_total;
       EPOCHS: read_value = epoch_total;

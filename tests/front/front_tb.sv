@@ -1,4 +1,5 @@
-// Front-end testbench: ingress, expander, both banks and the drain, with a store-only pipeline model
+// Front-end testbench: ingress, expander, both banks and the drain, with a store-only pipeline model,
+// then an overrun that must halt the ingress
 `timescale 1ns / 1ps
 
 module front_tb;
@@ -211,6 +212,11 @@ module front_tb;
 
   // Sender
   int credits = 0;
+  int cycle = 0;
+  bit hold_front = 1'b0;
+  bit overrun_phase = 1'b0;
+  int overrun_edge = 0;
+  int counted [2] = '{0, 0};
 
   initial begin
     int seed;
@@ -245,9 +251,21 @@ module front_tb;
     #0.4 rx_valid = 1'b0;
   end
 
-  always @(posedge clk)
-    if (reset_n && rx_credit)
+  // Edges are numbered here, and a flit driven after edge n is taken at edge n + 1
+  always @(posedge clk) begin
+    cycle++;
+    if (reset_n && rx_credit) begin
       credits++;
+      if (overrun_edge != 0 && cycle >= overrun_edge + 2)
+        check(0, $sformatf("credit at edge %0d, %0d edges after the overrun flit", cycle, cycle - overrun_edge));
+    end
+    if (reset_n && overrun_phase) begin
+      counted[0] += int'(flit_done[0]);
+      counted[1] += int'(flit_done[1]);
+      if (overrun_edge != 0)
+        check(overrun == (cycle >= overrun_edge + 2), $sformatf("overrun %b at edge %0d", overrun, cycle));
+    end
+  end
 
   // Pipeline model: an update reads the modelled line when it leaves X2, enters R in the next
   // cycle and is written three cycles later. A line whose ZERO flag is being cleared by the
@@ -288,7 +306,7 @@ module front_tb;
     w_bank = stage_bank[3];
     w_line = stage_line[3];
     w_result = stage_value[3];
-    stall = $urandom_range(0, 3) == 0;
+    stall = hold_front || $urandom_range(0, 3) == 0;
     drain_ready = $urandom_range(0, 4) != 0;
     cpl_ready = $urandom_range(0, 1) == 1;
   end
@@ -311,7 +329,7 @@ module front_tb;
   endtask
 
   always @(posedge clk) if (reset_n) begin
-    if (overrun)
+    if (overrun && !overrun_phase)
       check(0, "flit dropped with the FIFO full");
     if (r_valid && bank_draining[r_bank] && drain_bank == r_bank && {1'b0, r_line} >= drain_lines)
       check(0, $sformatf("bank %0d line %0d updated before the drain read it", r_bank, r_line));
@@ -346,6 +364,82 @@ module front_tb;
     end
   end
 
+  task automatic send(int epoch, int index);
+    flit_t flit = flits[epoch][index];
+    rx_valid = 1'b1;
+    rx_op = flit.op;
+    rx_row = flit.row;
+    rx_col = flit.col;
+    rx_stride = flit.stride;
+    rx_data = flit.data;
+    rx_epoch = 1'(epoch);
+  endtask
+
+  // With the expander held, five flits of epoch 0 and three of epoch 1 fill the FIFO, and the
+  // first flit of epoch 2 follows. They are sent while the first eight credits are still being
+  // granted, so the credits must stop in the middle of the grant. The eight queued flits must be
+  // counted and epoch 0 drained, while the lost flit and every later one are neither counted nor
+  // credited.
+  task automatic overrun_case();
+    @(posedge clk);
+    #0.4 reset_n = 1'b0;
+    hold_front = 1'b1;
+    overrun_phase = 1'b1;
+    for (int epoch = 0; epoch < 4; epoch++)
+      build_epoch(epoch);
+    drains = '{0, 0};
+    records = 0;
+    beats = 0;
+    repeat (8) @(posedge clk);
+    #0.4 reset_n = 1'b1;
+    credits = 0;
+    repeat (12) @(posedge clk);
+    #0.4;
+    for (int slot = 0; slot < 8; slot++) begin
+      if (slot < FLITS)
+        send(0, slot);
+      else
+        send(1, slot - FLITS);
+      @(posedge clk);
+      #0.4;
+    end
+    send(2, 0);
+    overrun_edge = cycle + 1;
+    @(posedge clk);
+    #0.4;
+
+    // Flits without credits, first into the full FIFO and then while it empties
+    for (int index = FLITS - 2; index < FLITS; index++) begin
+      send(1, index);
+      @(posedge clk);
+      #0.4;
+    end
+    rx_valid = 1'b0;
+    hold_front = 1'b0;
+    for (int index = 1; index < FLITS; index++) begin
+      repeat ($urandom_range(0, 3)) @(posedge clk);
+      #0.4 send(2, index);
+      @(posedge clk);
+      #0.4 rx_valid = 1'b0;
+    end
+    for (int index = 0; index < FLITS; index++) begin
+      send(3, index);
+      @(posedge clk);
+      #0.4;
+    end
+    rx_valid = 1'b0;
+
+    repeat (2000) @(posedge clk);
+    check(counted[0] == FLITS && counted[1] == 8 - FLITS,
+          $sformatf("%0d and %0d flits counted after the overrun, expected %0d and %0d", counted[0],
+                    counted[1], FLITS, 8 - FLITS));
+    check(records == 1, $sformatf("%0d records after the overrun, expected epoch 0 alone", records));
+    check(!head_valid && bank_state == 4'b0000, $sformatf("FIFO %b and bank states %b at the end",
+                                                          head_valid, bank_state));
+    check(credits > 0 && credits < 8,
+          $sformatf("%0d credits since the reset, so the overrun did not cut the grant", credits));
+  endtask
+
   initial begin
     int cycles = 0;
     while (records < EPOCHS && cycles < TIMEOUT) begin
@@ -353,6 +447,7 @@ module front_tb;
       cycles++;
     end
     check(records == EPOCHS, $sformatf("%0d of %0d records after %0d cycles", records, EPOCHS, cycles));
+    overrun_case();
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

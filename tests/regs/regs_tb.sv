@@ -156,20 +156,22 @@ module regs_tb;
     write(8'h00, 32'h0);
     expect_read(8'h00, 32'h5AE1_0010);
 
-    // Sticky bits, counters, FLUSH and CLEAR
+    // Sticky bits, counters, FLUSH and CLEAR. The ingress holds overrun until the core reset, and
+    // CLEAR leaves it set.
     flit_dropped = 5'd5;
     @(posedge clk);
     #100 flit_done = 2'b01;
     overrun = 1'b1;
     @(posedge clk);
     #100 flit_done = 2'b00;
-    overrun = 1'b0;
     expect_read(8'h14, STATUS_FIXED | 32'h0006_0000);
     expect_read(8'h18, 32'd5);
     write(8'h04, 32'd3);
     check(flushes == 1, $sformatf("%0d flush pulses for one FLUSH write", flushes));
-    expect_read(8'h14, STATUS_FIXED | 32'h0008_0000);
+    expect_read(8'h14, STATUS_FIXED | 32'h000A_0000);
     write(8'h04, 32'd2);
+    expect_read(8'h14, STATUS_FIXED | 32'h0002_0000);
+    overrun = 1'b0;
     expect_read(8'h14, STATUS_FIXED);
     pulse_core(record_done);
     expect_read(8'h1C, 32'd1);
