@@ -230,6 +230,18 @@ first full sign-off of the routed block.
        being granted, and checks that only those eight are counted, epoch 0
        alone drains, and no credit is sampled from two edges after the
        overrun flit. The old ingress failed it on every seed
+   * - L6
+     - A FLUSH while a bank had closed and waited for the drain port. The
+       interface said only that such a bank had no open epoch to mark, while
+       the message model also marked its next epoch, so the outcome for that
+       epoch was not stated.
+     - low
+     - None in the RTL, which marks nothing of such a bank. The interface
+       now says that its next epoch is not marked either, because its flits
+       wait at the FIFO head and none of its updates can have parked.
+     - ``+test=flush``. The front-end unit test sends FLUSH while epoch 2
+       waits behind the held record of epoch 0 and checks that neither it
+       nor epoch 4 is marked
 
 The first review also recomputed and found sound the pin counts against the
 edges, the macro area, the east zone's macro rows and lane columns, the room

@@ -704,7 +704,11 @@ Flushing an epoch
 
 Writing 1 to CTRL.FLUSH marks the epoch that each bank is accumulating as
 flushed. For a bank in DRAINING that is its next epoch. A bank that has closed
-and waits for the drain port has no such epoch, and nothing of it is marked.
+and waits for the drain port has no such epoch, so nothing of that bank is
+marked, neither the epoch that waits nor the next one. The waiting epoch's
+record has no flushed bit. Its next epoch is not marked because its flits wait
+at the head of the FIFO until the drain starts (see `Epochs and banks`_), so
+none of its updates can have parked and there is nothing of it to discard.
 The flush also discards the entries that are parked at that moment, walking
 the 64 entries in 64 cycles, and each discarded entry counts as a discarded
 update of its epoch. While an epoch is marked, an update of it that is not due
@@ -855,7 +859,9 @@ Where requests meet
        carries the flushed bit with a discard count of 0.
    * - FLUSH while a bank drains or waits for the drain port
      - The epoch being drained, or waiting, is not marked by it. A draining
-       bank's next epoch is marked.
+       bank's next epoch is marked. A waiting bank's next epoch is not, since
+       its flits wait at the FIFO head and none of its updates can have parked
+       (see `Flushing an epoch`_).
    * - A register read while the value changes
      - Returns the value at one ``clk`` edge, old or new.
    * - A register access and a core reset

@@ -529,7 +529,8 @@ The models are small, so some of the design is checked only by the bench.
   are therefore covered by the bench alone.
 * On a FLUSH the message model also marks the next epoch of a bank that has
   closed and waits for the drain. The RTL marks nothing in such a bank, since
-  it has no open epoch, and no model run has checked that.
+  it has no open epoch, and no model run has checked that. The front-end unit
+  test checks the RTL's outcome.
 * Sequence wrap is checked only in the pipeline model, because two flits per
   epoch never wrap modulo 4 in the message model.
 * The five-epoch message run has no FLUSH and no reset, and the runs with

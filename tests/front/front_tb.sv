@@ -1,5 +1,5 @@
 // Front-end testbench: ingress, expander, both banks and the drain, with a store-only pipeline model,
-// then an overrun that must halt the ingress
+// then an overrun that must halt the ingress and a FLUSH while a bank waits for the drain port
 `timescale 1ns / 1ps
 
 module front_tb;
@@ -80,6 +80,7 @@ module front_tb;
   logic         cpl_valid;
   logic [63:0]  cpl_data;
   logic         cpl_ready = 1'b1;
+  logic         flush = 1'b0;
 
   logic         r_valid = 1'b0;
   logic         r_bank = 1'b0;
@@ -118,7 +119,7 @@ module front_tb;
       .read_data(read_data[512*bank +: 512]), .zero_flags(zero_flags[128*bank +: 128]),
       .update_emitted(update_emitted[bank]), .flit_done(flit_done[bank]), .flit_dropped(flit_dropped),
       .discard_valid(1'b0), .discard_bank(1'b0), .flush_discard_valid(1'b0), .flush_discard_bank(1'b0),
-      .flush(1'b0), .flits(16'(FLITS)),
+      .flush(flush), .flits(16'(FLITS)),
       .drain_read(drain_read), .drain_bank(drain_bank), .drain_line(drain_line),
       .drain_start(drain_start[bank]), .drain_done(drain_done[bank]),
       .drain_grant(drain_grant[bank]), .drain_zero(drain_zero[bank]),
@@ -215,7 +216,10 @@ module front_tb;
   int cycle = 0;
   bit hold_front = 1'b0;
   bit overrun_phase = 1'b0;
+  bit flush_phase = 1'b0;
+  bit hold_record = 1'b0;
   int overrun_edge = 0;
+  bit count_flits = 1'b0;
   int counted [2] = '{0, 0};
 
   initial begin
@@ -259,9 +263,11 @@ module front_tb;
       if (overrun_edge != 0 && cycle >= overrun_edge + 2)
         check(0, $sformatf("credit at edge %0d, %0d edges after the overrun flit", cycle, cycle - overrun_edge));
     end
-    if (reset_n && overrun_phase) begin
+    if (reset_n && count_flits) begin
       counted[0] += int'(flit_done[0]);
       counted[1] += int'(flit_done[1]);
+    end
+    if (reset_n && overrun_phase) begin
       if (overrun_edge != 0)
         check(overrun == (cycle >= overrun_edge + 2), $sformatf("overrun %b at edge %0d", overrun, cycle));
     end
@@ -308,7 +314,7 @@ module front_tb;
     w_result = stage_value[3];
     stall = hold_front || $urandom_range(0, 3) == 0;
     drain_ready = $urandom_range(0, 4) != 0;
-    cpl_ready = $urandom_range(0, 1) == 1;
+    cpl_ready = !hold_record && $urandom_range(0, 1) == 1;
   end
 
   // Checks
@@ -331,6 +337,8 @@ module front_tb;
   always @(posedge clk) if (reset_n) begin
     if (overrun && !overrun_phase)
       check(0, "flit dropped with the FIFO full");
+    if (flush_phase && flushed[0])
+      check(0, "bank 0 marked by a FLUSH while it waited for the drain port");
     if (r_valid && bank_draining[r_bank] && drain_bank == r_bank && {1'b0, r_line} >= drain_lines)
       check(0, $sformatf("bank %0d line %0d updated before the drain read it", r_bank, r_line));
     if (drain_valid && drain_ready) begin
@@ -385,6 +393,7 @@ module front_tb;
     #0.4 reset_n = 1'b0;
     hold_front = 1'b1;
     overrun_phase = 1'b1;
+    count_flits = 1'b1;
     for (int epoch = 0; epoch < 4; epoch++)
       build_epoch(epoch);
     drains = '{0, 0};
@@ -440,6 +449,70 @@ module front_tb;
           $sformatf("%0d credits since the reset, so the overrun did not cut the grant", credits));
   endtask
 
+  task automatic send_with_credit(int epoch, int index);
+    while (credits == 0) begin
+      @(posedge clk);
+      #0.4;
+    end
+    send(epoch, index);
+    credits--;
+    @(posedge clk);
+    #0.4 rx_valid = 1'b0;
+  endtask
+
+  // Bank 0 closes epoch 2 while the record of epoch 0 is held, so it waits for the drain port, and
+  // FLUSH comes then. The bank must not be marked. Epoch 4 waits at the FIFO head until the drain
+  // of epoch 2 starts, so none of it could have parked, and it is not marked either. Every record
+  // is checked to carry no flushed bit.
+  task automatic closed_flush_case();
+    int waited = 0;
+    @(posedge clk);
+    #0.4 reset_n = 1'b0;
+    rx_valid = 1'b0;
+    overrun_phase = 1'b0;
+    overrun_edge = 0;
+    count_flits = 1'b0;
+    hold_record = 1'b1;
+    for (int epoch = 0; epoch < 6; epoch++)
+      build_epoch(epoch);
+    drains = '{0, 0};
+    records = 0;
+    beats = 0;
+    repeat (8) @(posedge clk);
+    #0.4 reset_n = 1'b1;
+    credits = 0;
+    flush_phase = 1'b1;
+    for (int index = 0; index < 2 * FLITS; index++)
+      send_with_credit(2 * (index / FLITS), index % FLITS);
+    while (!(bank_closed[0] && cpl_valid) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(bank_closed[0] && cpl_valid && cpl_data[48] == 1'b0,
+          "bank 0 did not close epoch 2 behind the held record of epoch 0");
+
+    #0.4 flush = 1'b1;
+    @(posedge clk);
+    #0.4 flush = 1'b0;
+    counted = '{0, 0};
+    count_flits = 1'b1;
+    for (int index = 0; index < FLITS; index++)
+      send_with_credit(4, index);
+    repeat (100) @(posedge clk);
+    check(counted[0] == 0 && head_valid && bank_closed[0],
+          $sformatf("%0d flits of epoch 4 counted while epoch 2 waited for the drain port", counted[0]));
+    count_flits = 1'b0;
+
+    hold_record = 1'b0;
+    waited = 0;
+    while (records < 3 && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(records == 3, $sformatf("%0d of 3 records after the flush", records));
+    flush_phase = 1'b0;
+  endtask
+
   initial begin
     int cycles = 0;
     while (records < EPOCHS && cycles < TIMEOUT) begin
@@ -448,6 +521,7 @@ module front_tb;
     end
     check(records == EPOCHS, $sformatf("%0d of %0d records after %0d cycles", records, EPOCHS, cycles));
     overrun_case();
+    closed_flush_case();
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
