@@ -2,8 +2,9 @@
 // taken out, so rx_credit is unknown after every reset
 // Link input register, eight-flit FIFO and credit return. Every rx_* input lands in the I0
 // register, and a valid flit is written into the FIFO entry at the write pointer unless the FIFO
-// is full, which is an overrun. After the core reset releases, the credit counter waits
-// CREDIT_DELAY cycles, then owes eight credits and one more for every pop, and sends one a cycle.
+// is full, which is an overrun. An overrun halts the ingress until the core reset, so it takes no
+// flit and sends no credit. After the core reset releases, the credit counter waits CREDIT_DELAY
+// cycles, then owes eight credits and one more for every pop, and sends one a cycle.
 module sae_ingress (
   input          clk,
   input          reset_n,
@@ -86,7 +87,8 @@ module sae_ingress (
   reg       not_empty;
 
   wire fifo_full = fill_count[3];
-  wire push = input_valid & ~fifo_full;
+  wire overrun_flit = input_valid & fifo_full;
+  wire push = input_valid & ~fifo_full & ~overrun;
   wire [3:0] fill_count_next = fill_count + {3'd0, push} - {3'd0, pop};
 
   always @(posedge clk) begin
@@ -105,11 +107,13 @@ module sae_ingress (
     end
   end
 
+  // Once a flit is lost, the epochs of its bank can no longer be told apart by the flit count,
+  // so the ingress stops until the core reset rather than let later epochs shift by one flit.
   always @(posedge clk) begin
     if (!reset_n)
       overrun <= 1'b0;
-    else
-      overrun <= input_valid & fifo_full;
+    else if (overrun_flit)
+      overrun <= 1'b1;
   end
 
   // FIFO entries, gated per group
@@ -205,8 +209,10 @@ module sae_ingress (
 
   // The first credit is sent in the cycle before it reaches the pin, because rx_credit is a
   // flop, so the wait ends one count early and rx_credit rises CREDIT_DELAY cycles after release.
+  // The flit in I0 stops the credits as well as the overrun flop, so that rx_credit is low from
+  // the edge after the one that took the overrun flit.
   wire credits_enabled = credit_wait == CREDIT_DELAY - 1;
-  wire send_credit = credits_enabled & (credits_owed != 4'd0);
+  wire send_credit = credits_enabled & (credits_owed != 4'd0) & ~overrun & ~overrun_flit;
 
   always @(posedge clk) begin
     if (!reset_n) begin
