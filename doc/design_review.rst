@@ -232,9 +232,9 @@ first full sign-off of the routed block.
        overrun flit. The old ingress failed it on every seed
    * - L6
      - A FLUSH while a bank had closed and waited for the drain port. The
-       interface said only that such a bank had no open epoch to mark, while
-       the message model also marked its next epoch, so the outcome for that
-       epoch was not stated.
+       interface said that nothing of such a bank was marked, but not whether
+       that held for its next epoch, which the message model does mark, nor
+       why.
      - low
      - None in the RTL, which marks nothing of such a bank. The interface
        now says that its next epoch is not marked either, because its flits
