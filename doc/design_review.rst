@@ -7,7 +7,8 @@ it and who had only the requirements and the plan. They worked concrete cases
 through it step by step and reported only faults they could show, each with its
 failing case. The plan was then fixed, and a second review of the fixed plan
 found six more cases (S1 to S6). Rows L1 to L3 are faults found later by the
-bench, the four-state runs and sign-off, in the same form. The table keeps
+bench, the four-state runs and sign-off, in the same form, and the rows from L4
+on were found by a review of the RTL as built. The table keeps
 every finding with its fix and the run that covers it. Bench runs are named by
 their ``+test`` option, model runs by their ``make`` target, and r1 is the
 first full sign-off of the routed block.
@@ -199,6 +200,48 @@ first full sign-off of the routed block.
      - Each beat carries the drain base in the output register (commit
        05c9537), and the flow buffers every port (commit 0a09541).
      - The sign-off electrical check, which passed in r2
+   * - L4
+     - The core performed a write of DRAIN_BASE_LO and raised its
+       acknowledge, the register port's synchronizer took it, and ``rst_n``
+       fell before ``cfg_ack`` rose. The reset cleared the register, but
+       ``cfg_ack`` still rose during the reset and the request dropped, so the
+       write was lost.
+     - medium
+     - The core reset reaches the register port through its own synchronizer
+       on ``reg_clk``. While it is asserted the port ignores the acknowledge
+       and holds the request, and the core performs the access again after
+       its release.
+     - ``+test=reset_regack``. The register block's unit test drops
+       ``rst_n`` at every 170 ps step of a write, for 8 ``clk`` cycles and
+       for 40 ns, with 214 failures before the fix and none after
+   * - L5
+     - With FLITS = 128, a ninth flit sent without a credit found the FIFO
+       full and dropped line 0 of epoch 0. Bank 0 counted 127 flits, counted
+       the first flit of epoch 2 as the 128th of epoch 0 and drained it under
+       a normal record, and every later epoch of bank 0 took the first flit of
+       the next. Only STATUS.overrun showed it.
+     - high
+     - An overrun halts the ingress until the core reset. Every later flit is
+       dropped uncounted, ``rx_credit`` is low from the edge after the one
+       that samples the overrun flit, the epoch that lost the flit stays open,
+       and STATUS.overrun stays set through CLEAR.
+     - ``+test=overrun``. The front-end unit test drops the first flit of
+       epoch 2 behind eight queued flits while the first credits are still
+       being granted, and checks that only those eight are counted, epoch 0
+       alone drains, and no credit is sampled from two edges after the
+       overrun flit. The old ingress failed it on every seed
+   * - L6
+     - A FLUSH while a bank had closed and waited for the drain port. The
+       interface said that nothing of such a bank was marked, but not whether
+       that held for its next epoch, which the message model does mark, nor
+       why.
+     - low
+     - None in the RTL, which marks nothing of such a bank. The interface
+       now says that its next epoch is not marked either, because its flits
+       wait at the FIFO head and none of its updates can have parked.
+     - ``+test=flush``. The front-end unit test sends FLUSH while epoch 2
+       waits behind the held record of epoch 0 and checks that neither it
+       nor epoch 4 is marked
 
 The first review also recomputed and found sound the pin counts against the
 edges, the macro area, the east zone's macro rows and lane columns, the room

@@ -24,8 +24,9 @@ Every core unit takes ``clk`` and ``reset_n``, and every unit with a clock gate 
 takes ``scan_en``. ``reset_n`` is the output of the core ``sae_reset_sync``, active
 low, and is used as a synchronous reset by control flops only. ``scan_en`` goes to
 the test enable of every ``sae_icg``. The banks have no clock gate.
-``sae_regs`` also takes ``reg_clk`` and ``reg_reset_n`` from the second reset
-synchronizer.
+``sae_regs`` also takes ``reg_clk``, ``reg_reset_n`` from the second reset
+synchronizer, and ``reg_core_reset_n``, the core reset synchronized to ``reg_clk``
+by the third.
 
 Ingress to expander
 -------------------
@@ -282,8 +283,9 @@ flush             1      reg     pulse after CTRL.FLUSH is written with 1, to th
                                  and the parking buffer
 bank_state0       2      reg     from bank 0, state (0 ACCUM, 1 CLOSING, 2 DRAINING)
 bank_state1       2      reg     from bank 1, the same
-overrun           1      reg     from the ingress, pulse for a flit dropped with the
-                                 FIFO full
+overrun           1      reg     from the ingress, a flit was dropped with the FIFO
+                                 full and the ingress is halted, held until the core
+                                 reset
 record_done       1      reg     from the drain, pulse after a completion record was
                                  accepted
 ================  =====  ======  =====================================================

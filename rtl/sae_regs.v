@@ -8,6 +8,7 @@ module sae_regs #(
 ) (
   input             reg_clk,
   input             reg_reset_n,
+  input             reg_core_reset_n,
   input             cfg_req,
   input             cfg_write,
   input      [7:0]  cfg_addr,
@@ -74,6 +75,13 @@ module sae_regs #(
   // after a register-port reset that abandoned one in progress.
   wire start = request_in & ~request_level & ~acknowledge_sync & ~cfg_ack;
 
+  // The acknowledge counts only while the core reset, synchronized to reg_clk, is released, so a
+  // request stays up through a core reset and the core performs it again after its release. Both
+  // synchronizers have two stages, so the first acknowledge taken after a core reset was sampled
+  // with rst_n already high, when the core had long cleared its level, and it can only come from
+  // an access performed after the release.
+  wire acknowledge_taken = acknowledge_sync & reg_core_reset_n;
+
   always @(posedge reg_clk) begin
     if (!reg_reset_n) begin
       request_level <= 1'b0;
@@ -82,9 +90,9 @@ module sae_regs #(
     end else begin
       if (start)
         request_level <= 1'b1;
-      else if (acknowledge_sync)
+      else if (acknowledge_taken)
         request_level <= 1'b0;
-      if (request_level & acknowledge_sync) begin
+      if (request_level & acknowledge_taken) begin
         cfg_ack <= 1'b1;
         cfg_rdata <= core_rdata;
       end else if (!request_in) begin
@@ -177,8 +185,8 @@ module sae_regs #(
 
   assign drain_base = {base_high, base_low};
 
-  // Status and counters. An event at the same edge as CLEAR keeps its sticky bit set.
-  reg        overrun_sticky;
+  // Status and counters. An event at the same edge as CLEAR keeps its sticky bit set. The
+  // overrun is held by the ingress until the core reset, so CLEAR does not reach it.
   reg        range_sticky;
   reg        flushed_sticky;
   reg [31:0] dropped_total;
@@ -190,13 +198,11 @@ module sae_regs #(
 
   always @(posedge clk) begin
     if (!reset_n) begin
-      overrun_sticky <= 1'b0;
       range_sticky <= 1'b0;
       flushed_sticky <= 1'b0;
       dropped_total <= 32'd0;
       epoch_total <= 32'd0;
     end else begin
-      overrun_sticky <= overrun | (overrun_sticky & ~clear);
       range_sticky <= range_event | (range_sticky & ~clear);
       flushed_sticky <= flush | (flushed_sticky & ~clear);
       if (flit_counted)
@@ -213,7 +219,7 @@ module sae_regs #(
       FLITS: read_value = {16'd0, flits};
       DRAIN_BASE_LO: read_value = {base_low, 14'd0};
       DRAIN_BASE_HI: read_value = {24'd0, base_high};
-      STATUS: read_value = {12'd0, flushed_sticky, range_sticky, overrun_sticky, stuck, 5'd0,
+      STATUS: read_value = {12'd0, flushed_sticky, range_sticky, overrun, stuck, 5'd0,
                             parked_count, bank_state1, bank_state0};
       DROPPED: read_value = dropped_total;
       EPOCHS: read_value = epoch_total;
