@@ -187,7 +187,9 @@ module sae #(
   wire         discard_bank;
   wire         stuck;
 
-  sae_scoreboard u_scoreboard (
+  sae_scoreboard #(
+    .LANES(LANES)
+  ) u_scoreboard (
     .clk(clk),
     .reset_n(reset_n),
     .scan_en(scan_en),
@@ -280,8 +282,13 @@ module sae #(
   wire [6:0]   w_line;
   wire [15:0]  w_mask;
   wire         p1_valid;
+  wire         r_upper;
+  wire         m_upper;
+  wire         a1_upper;
 
-  sae_issue u_issue (
+  sae_issue #(
+    .LANES(LANES)
+  ) u_issue (
     .clk(clk),
     .reset_n(reset_n),
     .scan_en(scan_en),
@@ -317,35 +324,59 @@ module sae #(
     .w_bank(w_bank),
     .w_line(w_line),
     .w_mask(w_mask),
-    .p1_valid(p1_valid)
+    .p1_valid(p1_valid),
+    .r_upper(r_upper),
+    .m_upper(m_upper),
+    .a1_upper(a1_upper)
   );
 
   // Lanes
   wire [511:0]         read_data0;
   wire [511:0]         read_data1;
+  wire [32*LANES-1:0]  lane_element;
+  wire [32*LANES-1:0]  lane_read0;
+  wire [32*LANES-1:0]  lane_read1;
+  wire [LANES-1:0]     lane_mask;
   wire [32*LANES-1:0]  lane_result;
   wire [511:0]         w_result;
 
-  // With eight lanes the issue sends each half line on lanes 0 to 7, and the lanes would also
-  // need the half of the read data that matches. The results are repeated on both halves and
-  // w_mask picks the half that is written.
+  // Eight lanes take a line in two beats, lower half first. Each stage picks the half of the
+  // element, read data and mask that its beat carries, the results are repeated on both halves
+  // of w_result, and w_mask writes the half of the beat.
+  // Both beats read the whole line. A lower beat that reads at the edge where its line's
+  // predecessor writes the upper half gets X from the upper macros, which it never selects.
   genvar lane;
   generate
+    if (LANES == 8) begin : g_halves
+      assign lane_element = r_upper ? r_data[511:256] : r_data[255:0];
+      assign lane_read0 = m_upper ? read_data0[511:256] : read_data0[255:0];
+      assign lane_read1 = m_upper ? read_data1[511:256] : read_data1[255:0];
+      assign lane_mask = a1_upper ? a1_mask[15:8] : a1_mask[7:0];
+    end else if (LANES == 16) begin : g_line
+      assign lane_element = r_data;
+      assign lane_read0 = read_data0;
+      assign lane_read1 = read_data1;
+      assign lane_mask = a1_mask;
+    end else begin : g_lanes_check
+      // No other lane count is built, and a module by this name does not exist.
+      sae_lanes_must_be_8_or_16 u_stop ();
+    end
+
     for (lane = 0; lane < LANES; lane = lane + 1) begin : u_lane
       sae_lane u_lane (
         .clk(clk),
         .scan_en(scan_en),
         .r_valid(r_valid),
-        .r_data(r_data[32*lane+31:32*lane]),
+        .r_data(lane_element[32*lane+31:32*lane]),
         .m_valid(m_valid),
         .m_bank(m_bank),
-        .rdata0(read_data0[32*lane+31:32*lane]),
-        .rdata1(read_data1[32*lane+31:32*lane]),
+        .rdata0(lane_read0[32*lane+31:32*lane]),
+        .rdata1(lane_read1[32*lane+31:32*lane]),
         .a1_valid(a1_valid),
         .a1_zero(a1_zero),
         .a1_forward(a1_forward),
         .a1_store(a1_store),
-        .a1_mask(a1_mask[lane]),
+        .a1_mask(lane_mask[lane]),
         .a2_valid(a2_valid),
         .a3_valid(a3_valid),
         .w_valid(w_valid),
@@ -380,7 +411,8 @@ module sae #(
   generate
     for (bank = 0; bank < 2; bank = bank + 1) begin : g_bank
       sae_bank #(
-        .BANK(bank)
+        .BANK(bank),
+        .LANES(LANES)
       ) u_bank (
         .clk(clk),
         .reset_n(reset_n),

@@ -3,7 +3,8 @@
 // is in flight, and hands the epoch to the drain. A ZERO flag per line makes the line read as +0.0
 // after a reset or a drain read, so an update of such a line skips the read and writes all lanes.
 module sae_bank #(
-  parameter BANK = 0
+  parameter BANK = 0,
+  parameter LANES = 16
 ) (
   input          clk,
   input          reset_n,
@@ -152,16 +153,27 @@ module sae_bank #(
 
   // In-flight updates
   reg [7:0] in_flight;
+  wire [7:0] in_flight_next;
 
   wire discard_here = discard_valid & (discard_bank == THIS_BANK);
   wire flush_discard_here = flush_discard_valid & (flush_discard_bank == THIS_BANK);
+
+  generate
+    if (LANES == 8) begin : g_two_beats
+      // Eight lanes write every update in two beats, so an update counts two.
+      assign in_flight_next = in_flight + {6'd0, update_emitted, 1'b0} - {7'd0, write_here}
+                              - {6'd0, discard_here, 1'b0} - {6'd0, flush_discard_here, 1'b0};
+    end else begin : g_one_beat
+      assign in_flight_next = in_flight + {7'd0, update_emitted} - {7'd0, write_here} - {7'd0, discard_here}
+                              - {7'd0, flush_discard_here};
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (!reset_n)
       in_flight <= 8'd0;
     else
-      in_flight <= in_flight + {7'd0, update_emitted} - {7'd0, write_here} - {7'd0, discard_here}
-                   - {7'd0, flush_discard_here};
+      in_flight <= in_flight_next;
   end
 
   // Bank state

@@ -2,7 +2,11 @@
 // through the lanes. A replay from the parking buffer takes R before the update in S, which the
 // scoreboard never issues in the same cycle. From M onwards every stage moves on its own valid
 // bit, and the operand source of each update is chosen from the line of the stages ahead of it.
-module sae_issue (
+// With eight lanes R holds each update for two beats, lower half first, and forwarding and the
+// write then work on the half of each beat.
+module sae_issue #(
+  parameter LANES = 16
+) (
   input          clk,
   input          reset_n,
   input          scan_en,
@@ -46,7 +50,11 @@ module sae_issue (
   output reg [6:0]   w_line,
   output reg [15:0]  w_mask,
 
-  output reg         p1_valid
+  output reg         p1_valid,
+
+  output             r_upper,
+  output             m_upper,
+  output             a1_upper
 );
 
   localparam GROUP_BITS = 64;
@@ -59,6 +67,7 @@ module sae_issue (
 
   // Source select
   wire issue_enable = s_issue | replay_valid;
+  wire r_enter;
 
   // R control
   reg        r_store;
@@ -73,7 +82,7 @@ module sae_issue (
       r_store <= 1'b0;
       r_mask <= 16'd0;
     end else begin
-      r_valid <= issue_enable;
+      r_valid <= r_enter;
       if (issue_enable) begin
         r_bank <= replay_valid ? replay_bank : s_bank;
         r_line <= replay_valid ? replay_line : s_line;
@@ -139,9 +148,9 @@ module sae_issue (
   reg       p1_bank;
   reg [6:0] p1_line;
 
-  wire hit_a3 = a3_valid & (a3_bank == m_bank) & (a3_line == m_line);
-  wire hit_w = w_valid & (w_bank == m_bank) & (w_line == m_line);
-  wire hit_p1 = p1_valid & (p1_bank == m_bank) & (p1_line == m_line);
+  wire hit_a3;
+  wire hit_w;
+  wire hit_p1;
 
   wire [1:0] forward_next = hit_a3 ? FORWARD_W :
                             hit_w  ? FORWARD_P1 :
@@ -206,7 +215,8 @@ module sae_issue (
   end
 
   // W and P1 stages
-  // A line that read as zero is written in every lane, so the unmasked lanes get +0.
+  wire [15:0] w_lanes;
+
   always @(posedge clk) begin
     if (!reset_n) begin
       w_valid <= 1'b0;
@@ -220,11 +230,58 @@ module sae_issue (
       w_valid <= a3_valid;
       w_bank <= a3_bank;
       w_line <= a3_line;
-      w_mask <= a3_mask | {16{a3_zero}};
+      w_mask <= w_lanes;
       p1_valid <= w_valid;
       p1_bank <= w_bank;
       p1_line <= w_line;
     end
   end
+
+  generate
+    if (LANES == 8) begin : g_two_beats
+      // Upper-half beats, one bit per stage from R (bit 0) to P1 (bit 6)
+      // The scoreboard issues nothing in the cycle after an issue, so the second beat always
+      // finds R free of a new update.
+      reg [6:0] upper;
+
+      wire second_beat = r_valid & ~upper[0];
+
+      always @(posedge clk) begin
+        if (!reset_n)
+          upper <= 7'd0;
+        else
+          upper <= {upper[5:0], second_beat};
+      end
+
+      assign r_enter = issue_enable | second_beat;
+      assign r_upper = upper[0];
+      assign m_upper = upper[1];
+      assign a1_upper = upper[2];
+
+      // Forwarding by half
+      // Both halves of a line pass the compared stages a cycle apart, so a source matches only
+      // on the same half.
+      assign hit_a3 = a3_valid & (upper[4] == upper[1]) & (a3_bank == m_bank) & (a3_line == m_line);
+      assign hit_w = w_valid & (upper[5] == upper[1]) & (w_bank == m_bank) & (w_line == m_line);
+      assign hit_p1 = p1_valid & (upper[6] == upper[1]) & (p1_bank == m_bank) & (p1_line == m_line);
+
+      // Written half
+      // A line that read as zero is written in every lane of the half, so the unmasked lanes
+      // get +0.
+      assign w_lanes = (a3_mask | {16{a3_zero}}) & (upper[4] ? 16'hFF00 : 16'h00FF);
+    end else begin : g_one_beat
+      assign r_enter = issue_enable;
+      assign r_upper = 1'b0;
+      assign m_upper = 1'b0;
+      assign a1_upper = 1'b0;
+
+      assign hit_a3 = a3_valid & (a3_bank == m_bank) & (a3_line == m_line);
+      assign hit_w = w_valid & (w_bank == m_bank) & (w_line == m_line);
+      assign hit_p1 = p1_valid & (p1_bank == m_bank) & (p1_line == m_line);
+
+      // A line that read as zero is written in every lane, so the unmasked lanes get +0.
+      assign w_lanes = a3_mask | {16{a3_zero}};
+    end
+  endgenerate
 
 endmodule

@@ -3,7 +3,9 @@
 // discarded when early in a flushed epoch. The registered stall holds the front for a same-line
 // hazard, a full parking buffer or a replay, and is computed one cycle ahead from the update
 // that will be in S against those that will be in R and M.
-module sae_scoreboard (
+module sae_scoreboard #(
+  parameter LANES = 16
+) (
   input          clk,
   input          reset_n,
   input          scan_en,
@@ -156,6 +158,18 @@ module sae_scoreboard (
   wire replay_coming = wake_hit | read_pending;
   wire full_next = stall ? full_held : full_moving;
   wire hazard_next = stall ? hazard_held : hazard_moving;
+  wire stall_next;
+
+  generate
+    if (LANES == 8) begin : g_two_beats
+      // An update holds R for two beats, so nothing leaves S in the cycle after an issue. The
+      // hazard check stays as it is, because each half of a dependent update then follows the
+      // same half of its predecessor by three cycles.
+      assign stall_next = replay_coming | hazard_next | full_next | s_issue | replay_valid;
+    end else begin : g_one_beat
+      assign stall_next = replay_coming | hazard_next | full_next;
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (!reset_n) begin
@@ -164,7 +178,7 @@ module sae_scoreboard (
       stuck <= 1'b0;
     end else begin
       read_pending <= wake_hit;
-      stall <= replay_coming | hazard_next | full_next;
+      stall <= stall_next;
       stuck <= full_next & ~replay_coming & ~replay_valid;
     end
   end

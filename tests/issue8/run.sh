@@ -1,0 +1,46 @@
+#!/bin/sh
+# Two-beat issue test of the top at 8 and 16 lanes in Verilator, and the stop at 12 lanes
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${ISSUE8_BUILD:-$root/build/issue8/verilator}
+cell_models=${FLOW_HOME:?FLOW_HOME must point at the flow scripts}/platforms/asap7/verilog/stdcell
+
+# Verilator build of the top at one lane count
+build() {
+  lanes=$1
+  mkdir -p "$build/$lanes"
+  verilator --binary --timing -j 3 --timescale 1ns/1ps \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+    --x-assign unique --x-initial unique \
+    --Mdir "$build/$lanes" --top-module issue8_tb -GLANES="$lanes" \
+    "$root"/rtl/*.v \
+    "$root"/rtl/macros/*.v \
+    "$cell_models/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
+    "$root/tests/issue8/issue8_tb.sv" > "$build/$lanes/build.log" 2>&1
+}
+
+status=0
+for lanes in ${ISSUE8_LANES:-8 16}; do
+  if ! build "$lanes"; then
+    tail -20 "$build/$lanes/build.log"
+    echo "ISSUE8 FAIL lanes $lanes: build"
+    status=1
+    continue
+  fi
+  "$build/$lanes/Vissue8_tb" +verilator+rand+reset+2 +verilator+seed+${ISSUE8_SEED:-1} | tee "$build/$lanes/run.log"
+  grep -q "ISSUE8 PASS" "$build/$lanes/run.log" || status=1
+done
+
+# Twelve lanes must stop the build with the name of the accepted values.
+if build 12; then
+  echo "ISSUE8 FAIL lanes 12: the build went through"
+  status=1
+elif grep -q "sae_lanes_must_be_8_or_16" "$build/12/build.log"; then
+  echo "ISSUE8 PASS lanes 12: stopped at sae_lanes_must_be_8_or_16"
+else
+  tail -5 "$build/12/build.log"
+  echo "ISSUE8 FAIL lanes 12: stopped for another reason"
+  status=1
+fi
+exit $status
