@@ -5,8 +5,12 @@ THREADS ?= 8
 CPUS ?= 7-14
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD := build
-SYNTH_DIR := $(BUILD)/synth
-FLOW_DIR := $(BUILD)/flow
+
+# Lanes of the top, 16 or 8. Other lane counts build in folders of their own.
+LANES ?= 16
+LANES_SUFFIX := $(if $(filter-out 16,$(LANES)),_lanes$(LANES))
+SYNTH_DIR := $(BUILD)/synth$(LANES_SUFFIX)
+FLOW_DIR := $(BUILD)/flow$(LANES_SUFFIX)
 
 RTL := $(sort $(wildcard rtl/*.v))
 FUNC_SDC := constraints/sae_func.sdc
