@@ -6,7 +6,7 @@ EQUIV_THREADS ?= 4
 EQUIV_WALL ?= 1200
 
 # eqcheck refuses paths through symbolic links, and build/ is one.
-EQUIV_DIR := $(shell realpath -m $(BUILD))/equiv
+EQUIV_DIR := $(shell realpath -m $(BUILD))/equiv$(LANES_SUFFIX)
 EQUIV_RUN := tools/equiv/run.sh
 EQUIV_NETLIST_SCRIPT := tools/equiv/write_netlist.tcl
 EQUIV_BAD_SCRIPT := tests/cases/equiv/and_to_or.awk
@@ -25,14 +25,15 @@ EQUIV_PHYSICAL := TAPCELL_ASAP7_75t_L $(foreach vt,L SL R,$(foreach cell,\
   FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 
 EQUIV_COMMON = --clock clk --clock reg_clk $(addprefix --lib ,$(EQUIV_LIBS)) \
-  --stages $(EQUIV_STAGES) --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL)
+  --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL)
 EQUIV_LAYOUT = --hold scan_en=0 $(addprefix --ignore ,$(EQUIV_PHYSICAL))
 
-# $(call equiv_run,work,reference,netlist,options)
+# $(call equiv_run,work,reference,netlist,options[,stages]), with the stages of the design's
+# own synthesis unless others are given
 define equiv_run
 	@echo "equivalence of $(3)"
 	@EQUIV_EXE=$(EQUIV_EXE) taskset -c $(EQUIV_CPUS) sh $(EQUIV_RUN) --work $(1) \
-	  --reference $(2) --netlist $(3) $(EQUIV_COMMON) $(4)
+	  --reference $(2) --netlist $(3) $(EQUIV_COMMON) --stages $(or $(5),$(EQUIV_STAGES)) $(4)
 endef
 
 # References
@@ -41,19 +42,20 @@ endef
 # the layout drives them from the chains.
 EQUIV_REF_INPUTS := $(RTL) $(EQUIV_LIBS) tools/equiv.mk
 
-$(EQUIV_DIR)/reference/synth.v: $(EQUIV_REF_INPUTS)
+# $(call equiv_reference,sources,options), written to the target
+define equiv_reference
 	@mkdir -p $(@D)
 	@echo "reference $@"
-	@taskset -c $(EQUIV_CPUS) $(SYNTH_EXE) ref --top $(DESIGN_TOP) --threads $(EQUIV_THREADS) \
+	@taskset -c $(EQUIV_CPUS) $(SYNTH_EXE) ref --top $(DESIGN_TOP) -G LANES=$(LANES) --threads $(EQUIV_THREADS) \
 	  $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(EQUIV_MACROS)) \
-	  --findings $@.findings -o $@ $(RTL) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	  $(2) --findings $@.findings -o $@ $(1) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+endef
+
+$(EQUIV_DIR)/reference/synth.v: $(EQUIV_REF_INPUTS)
+	$(call equiv_reference,$(RTL),)
 
 $(EQUIV_DIR)/reference/layout.v: $(EQUIV_REF_INPUTS)
-	@mkdir -p $(@D)
-	@echo "reference $@"
-	@taskset -c $(EQUIV_CPUS) $(SYNTH_EXE) ref --top $(DESIGN_TOP) --threads $(EQUIV_THREADS) \
-	  $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(EQUIV_MACROS)) \
-	  --remove-port scan_out --findings $@.findings -o $@ $(RTL) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	$(call equiv_reference,$(RTL),--remove-port scan_out)
 
 # Netlists of the layout
 # The full netlist is kept beside the compared copy, which lacks the scan outputs.
@@ -89,3 +91,47 @@ equiv-bad-input: $(EQUIV_DIR)/reference/synth.v $(EQUIV_DIR)/reference/layout.v 
 	  $(EQUIV_LAYOUT_DIR)/$(DESIGN_TOP)_compared.v > $(EQUIV_DIR)/bad/$(EQUIV_STAGE).v
 	$(call equiv_run,$(EQUIV_DIR)/bad/synth_proof,$(EQUIV_DIR)/reference/synth.v,$(EQUIV_DIR)/bad/synth.v,--expect fail)
 	$(call equiv_run,$(EQUIV_DIR)/bad/$(EQUIV_STAGE)_proof,$(EQUIV_DIR)/reference/layout.v,$(EQUIV_DIR)/bad/$(EQUIV_STAGE).v,$(EQUIV_LAYOUT) --expect fail)
+
+# Frozen design
+# The RTL of the freeze commit is taken from git and synthesized again, and the current RTL is
+# proved equal to that netlist. Changes made for another lane count must pass it at 16 lanes.
+FREEZE ?= c0e8de9
+FROZEN_DIR := $(EQUIV_DIR)/frozen
+FROZEN_RTL_DIR := $(FROZEN_DIR)/rtl
+FROZEN_SYNTH_DIR := $(FROZEN_DIR)/synth
+FROZEN_BAD_DIR := $(FROZEN_DIR)/bad
+FROZEN_BAD_PATCH := tests/cases/equiv/lane_nan_bit.patch
+FROZEN_SOURCES = $(shell git ls-tree --name-only $(FREEZE) rtl/ | grep '\.v$$')
+FROZEN_RTL = $(addprefix $(FROZEN_RTL_DIR)/,$(notdir $(FROZEN_SOURCES)))
+FROZEN_BAD_RTL := $(addprefix $(FROZEN_BAD_DIR)/rtl/,$(notdir $(RTL)))
+
+.PHONY: equiv-frozen equiv-frozen-bad-input
+
+$(FROZEN_DIR)/rtl.sha: FORCE
+	@rm -rf $(FROZEN_RTL_DIR)
+	@mkdir -p $(FROZEN_RTL_DIR)
+	@git rev-parse --verify --quiet $(FREEZE)^{commit} > $(FROZEN_DIR)/freeze.txt || \
+	  { echo "equiv: $(FREEZE) is not a commit"; exit 1; }
+	@test -n "$(FROZEN_SOURCES)" || { echo "equiv: no RTL at $(FREEZE)"; exit 1; }
+	@for file in $(FROZEN_SOURCES); do git show $(FREEZE):$$file > $(FROZEN_RTL_DIR)/$${file#rtl/} || exit 1; done
+	$(call stamp,$(FROZEN_DIR)/freeze.txt $(FROZEN_RTL) $(FUNC_SDC) $(TOOLS_FILES))
+
+$(FROZEN_SYNTH_DIR)/$(DESIGN_TOP).v: $(FROZEN_DIR)/rtl.sha
+	@mkdir -p $(@D)
+	@echo "synthesis of the RTL at $(FREEZE)"
+	$(call synthesize,$(@D)/synth.log,$(FROZEN_RTL),$(@D),16)
+
+equiv-frozen: $(EQUIV_DIR)/reference/synth.v $(FROZEN_SYNTH_DIR)/$(DESIGN_TOP).v
+	$(call equiv_run,$(FROZEN_DIR)/proof,$<,$(FROZEN_SYNTH_DIR)/$(DESIGN_TOP).v,,$(FROZEN_SYNTH_DIR)/stages)
+
+# Bad input
+# A copy of the current RTL with one bit of the lanes' NaN changed must end as not equivalent.
+$(FROZEN_BAD_DIR)/reference.v: $(EQUIV_REF_INPUTS) $(FROZEN_BAD_PATCH)
+	@rm -rf $(FROZEN_BAD_DIR)/rtl
+	@mkdir -p $(FROZEN_BAD_DIR)/rtl
+	@cp $(RTL) $(FROZEN_BAD_DIR)/rtl/
+	@patch --quiet --batch -d $(FROZEN_BAD_DIR) -p1 < $(FROZEN_BAD_PATCH)
+	$(call equiv_reference,$(FROZEN_BAD_RTL),)
+
+equiv-frozen-bad-input: $(FROZEN_BAD_DIR)/reference.v $(FROZEN_SYNTH_DIR)/$(DESIGN_TOP).v
+	$(call equiv_run,$(FROZEN_BAD_DIR)/proof,$<,$(FROZEN_SYNTH_DIR)/$(DESIGN_TOP).v,--expect fail,$(FROZEN_SYNTH_DIR)/stages)

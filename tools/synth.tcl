@@ -33,8 +33,8 @@ set_register_policy keep
 set_keep_registers
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
-# Sources
-read_rtl -top $top -language 1364-2005 {*}$::env(DESIGN_RTL)
+# Sources, with the lane count of the top
+read_rtl -top $top -language 1364-2005 -parameter LANES=$::env(DESIGN_LANES) {*}$::env(DESIGN_RTL)
 
 read_sdc -read_dir /opt/signoff $::env(DESIGN_SDC)
 

@@ -11,10 +11,10 @@ EQUIV_EXE ?= eqcheck
 SYNTH_SCRIPT := tools/synth.tcl
 TOOLS_FILES := tools/tools.mk $(SYNTH_SCRIPT)
 
-# $(call synthesize,log)
+# $(call synthesize,log[,sources,folder,lanes]): the last three default to the design's own
 define synthesize
-	DESIGN_TOP=$(DESIGN_TOP) DESIGN_RTL="$(RTL)" DESIGN_SDC=$(FUNC_SDC) SYNTH_DIR=$(SYNTH_DIR) \
-	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) \
+	DESIGN_TOP=$(DESIGN_TOP) DESIGN_RTL="$(or $(2),$(RTL))" DESIGN_SDC=$(FUNC_SDC) SYNTH_DIR=$(or $(3),$(SYNTH_DIR)) \
+	DESIGN_LANES=$(or $(4),$(LANES)) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) \
 	/usr/bin/time -f "%e s %M KB" -o $(1).time taskset -c $(CPUS) $(SYNTH_EXE) $(SYNTH_SCRIPT) > $(1) 2>&1 || { tail -30 $(1); exit 1; }
 endef
 
