@@ -6,8 +6,8 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and who had only the requirements and the plan. They worked concrete cases
 through it step by step and reported only faults they could show, each with its
 failing case. The plan was then fixed, and a second review of the fixed plan
-found six more cases (S1 to S6). Rows L1 to L3 are faults found later by the
-bench, the four-state runs and sign-off, in the same form. The table keeps
+found six more cases (S1 to S6). Rows L1 to L4 are faults found later by the
+bench, the four-state runs, sign-off and a directed test, in the same form. The table keeps
 every finding with its fix and the run that covers it. Bench runs are named by
 their ``+test`` option, model runs by their ``make`` target, and r1 is the
 first full sign-off of the routed block.
@@ -199,6 +199,19 @@ first full sign-off of the routed block.
      - Each beat carries the drain base in the output register (commit
        05c9537), and the flow buffers every port (commit 0a09541).
      - The sign-off electrical check, which passed in r2
+   * - L4
+     - ``LANES`` = 8, inside the specification's range, elaborated but had no
+       two-beat path. The issue sent each update through the lanes once and
+       the top repeated lanes 0 to 7 on lanes 8 to 15, so a stride-1 flit of
+       0.0 to 15.0 drained as 0.0 to 7.0 twice while ID reported 8 lanes. Any
+       other lane count elaborated too.
+     - high
+     - Each update takes two beats through R, lower half first, with the
+       stall set in the second beat, forwarding and the write by half and
+       two in-flight counts per update. Counts other than 8 and 16 stop
+       elaboration. At 16 lanes the netlist is unchanged (commit 0938baf).
+     - ``make bench-lanes8``, the whole bench at 8 lanes. The directed test
+       in ``tests/issue8``, and ``make equiv-frozen`` for 16 lanes
 
 The first review also recomputed and found sound the pin counts against the
 edges, the macro area, the east zone's macro rows and lane columns, the room

@@ -308,6 +308,17 @@ is not counted in any epoch, and sets STATUS.overrun. Note that the engine only
 sees an overrun when the FIFO is full. A flit sent without a credit that finds
 room is taken as normal.
 
+Line rate
+---------
+
+The engine is built with 16 or 8 adder lanes, and ID[7:0] says which. With 16
+it applies one line update per cycle to independent lines, and with 8 one every
+two cycles, since each line then takes two passes through the lanes. Updates to
+one line are applied at most one every three cycles at either size. The flit
+FIFO and the credits slow to the rate at which lines are applied. The lane
+numbers on this page are positions in a line, and a line holds 16 FP32 values
+at either size.
+
 Sender rules
 ------------
 
@@ -600,7 +611,8 @@ Register map
      - ID
      - RO
      - 0x5AE10010
-     - [31:8] 0x5AE100, [7:0] lanes (16)
+     - [31:8] 0x5AE100, [7:0] adder lanes, 16 (0x10) or 8 (0x08), which
+       makes the reset value 0x5AE10008 at 8 lanes
    * - 0x04
      - CTRL
      - WO

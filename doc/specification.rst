@@ -6,15 +6,15 @@ The scatter-add engine sits behind the scale-up link's receive layer, and the
 accelerator places one per scale-up port, sixteen in all. Remote peers send
 strided tile writes as 512-bit flits. An expander turns each flit into line
 updates with lane masks, a scoreboard applies the updates of each staging line
-in sequence order, and sixteen FP32 adder lanes read, add and write the staging
-memory. Updates that arrive early wait in a 64-entry parking buffer. The staging
-memory has two banks, so one can take the next tile while the other drains to
-the NoC.
+in sequence order, and sixteen FP32 adder lanes (eight in the small build) read,
+add and write the staging memory. Updates that arrive early wait in a 64-entry
+parking buffer. The staging memory has two banks, so one can take the next tile
+while the other drains to the NoC.
 
 The block is one flat hard macro named ``sae`` on ASAP7, closed at 1.175 GHz
-(851 ps). It takes one line update per cycle for independent lines and one
-update every three cycles for a single hot line, because a dependent update
-takes its predecessor's result at the adder input three cycles later.
+(851 ps). At 16 lanes it takes one line update per cycle for independent lines
+and one update every three cycles for a single hot line, because a dependent
+update takes its predecessor's result at the adder input three cycles later.
 
 Everything seen at the pins is given in the Bluetail-SAE interface, and this
 document does not repeat it. Numbers marked as estimates are plan figures, and
@@ -103,7 +103,8 @@ Units
        bank, line and sequence match in flops
    * - ``sae_issue``
      - Source select (replay before new), the broadcast register R, the control
-       pipe from M to P2, forwarding select, write controls
+       pipe from M to P2, forwarding select, write controls, and at 8 lanes the
+       half of each beat
    * - ``sae_lane`` (x LANES)
      - One FP32 element through M, A1, A2, A3, W, P1 and P2
    * - ``sae_bank`` (x 2)
@@ -276,6 +277,87 @@ cycle, which is the same edge.
 The A1 operand select tries W, then P1, then P2, then the read data. Only one
 of them can hold the same line, because updates to one line enter R at least
 three cycles apart.
+
+Eight lanes
+-----------
+
+With ``LANES`` = 8 each line update goes through the lanes in two beats, the
+lower half of the line (lanes 0 to 7) first and the upper half (8 to 15) in the
+next cycle. R holds the update for both beats, and every stage from R to P1
+carries a bit that says which half its beat is. Lane j works on element j in
+the lower beat and on element j+8 in the upper one, with the mask bit and the
+read data of that element. Both beats read the whole line, W writes only the
+half of its beat, and the results of the eight lanes go to both halves of the
+write data.
+
+The scoreboard sets the stall in the cycle after every issue and every replay,
+so nothing leaves S while the second beat is in R. Independent lines therefore
+enter R one every two cycles. The stall also holds the front for that cycle,
+so a flit sent two idle cycles behind a flit to the same line enters R four
+cycles after it rather than three.
+
+The hazard check is the same as at 16 lanes, counted in beats. A dependent
+update enters R at least three cycles after its predecessor, and each of its
+beats follows the beat of the same half by the same distance, so the
+forwarding table above holds for each half. The hot line stays at one update
+every three cycles. Here U and V update the same line at distance 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 16 40
+
+   * - Cycle
+     - R
+     - A1
+     - W
+     - Operand in A1
+   * - t
+     - U lower
+     -
+     -
+     -
+   * - t+1
+     - U upper
+     -
+     -
+     -
+   * - t+2
+     -
+     - U lower
+     -
+     -
+   * - t+3
+     - V lower
+     - U upper
+     -
+     -
+   * - t+4
+     - V upper
+     -
+     -
+     -
+   * - t+5
+     -
+     - V lower
+     - U lower
+     - U lower from W
+   * - t+6
+     -
+     - V upper
+     - U upper
+     - U upper from W
+
+The forwarding compare includes the half, because the other half of the
+predecessor is always one stage off. At distance 4 the lower beat of V is in M
+while the upper beat of U is in A3, and only U's lower beat, in W, may match.
+At distance 6 the lower beat of V reads at the edge at which U's upper beat is
+written, so the macros of the upper half return X. The lower beat never
+selects that half.
+
+The second beat keeps ``r_zero`` of the first, so a line that reads as zero is
+not read in either beat, and each beat writes all lanes of its half. The banks
+count every update twice in flight, once for each W beat, and a discard takes
+away both counts.
 
 Parking and replay
 ------------------
@@ -586,15 +668,54 @@ in its first layouts, and it replaces the first estimate of 82,000 placed
 cells below, which counted more flops and logic outside the lanes than were
 built. The size limit of sign-off is a ceiling at twice the planned size,
 because synthesis settings alone can move the count by about half.
-The sizing range goes down to 8 lanes, where a line would take two cycles
-through the lanes, halving the independent line rate and removing roughly a
-third of the logic (estimate). That two-beat path is not implemented and 8
-lanes are not supported. The top elaborates with ``LANES`` = 8, but the issue
-still sends each update through the lanes once, and the top repeats the eight
-lane results on both halves of the write data, so the upper eight lanes of
-every line would take the results of the lower eight. At 16 lanes the first
-layout already has fewer placed cells than the 82,000 of the estimate, so
-fewer lanes would only move the size further from it.
+
+The RTL also builds at the bottom of the range, ``LANES`` = 8, where every line
+takes two beats through the lanes (Pipeline, section Eight lanes). No other
+value is accepted. Counts between 8 and 16 would need beats of unequal width,
+so they are not built, and any of them stops elaboration at a missing module
+named ``sae_lanes_must_be_8_or_16``. The synthesis, the simulator and the
+equivalence reference all stop there. The ID register reports the lane count.
+
+.. list-table:: Built size and rates by lane count
+   :header-rows: 1
+   :widths: 10 16 12 12 18 18 14
+
+   * - ``LANES``
+     - Synthesized cells
+     - Flops
+     - Clock gates
+     - Cell and macro area
+     - Independent lines
+     - Hot line
+   * - 16
+     - 59,505
+     - 17,489
+     - 567
+     - 17,107 um2
+     - one per cycle
+     - one update in 3 cycles
+   * - 8
+     - 47,508
+     - 15,120
+     - 511
+     - 15,511 um2
+     - one in 2 cycles
+     - one update in 3 cycles
+
+Eight lanes take away 11,997 cells (20%) and 2,369 flops, about 1,500 cells
+per lane, rather than the third of the logic first estimated.
+The rest of the block still moves 512-bit lines. The FIFO, the expander's
+crossbar, S, the R data register, the parking macros and the drain keep their
+width, and the expected tables and ZERO flags do not depend on the lanes. The
+8-lane counts come from synthesis alone. No layout has been made at 8 lanes,
+and the floorplan below, with a lane pair in each macro column, assumes 16.
+
+At 16 lanes the 8-lane logic sits in generate branches that are not built, and
+the synthesized netlist is byte for byte the one of the RTL at the freeze. The
+equivalence check also proves the current RTL equal to the netlist of the
+freeze commit (Tools, section Equivalence with the frozen RTL). At 16 lanes the
+first layout already has fewer placed cells than the 82,000 of the estimate,
+so fewer lanes would only move the size further from it.
 
 .. list-table:: First estimate at 16 lanes
    :header-rows: 1
@@ -805,6 +926,17 @@ and all twelve pass. Two of them measure the throughput targets.
      - ``+test=hotline``
 
 The workload run also gives the activity for the power figure.
+
+At 8 lanes the whole bench runs through ``make bench-lanes8``, and the bench
+takes the lanes' peak from the ID register. Before that target existed, the
+twelve runs were made once on a copy of the top whose ``LANES`` default was 8,
+and all passed, the workload run at 100.0% of the 8-lane peak and the hot-line
+run at 3.00 cycles per update. A directed test of the two-beat issue
+(``tests/issue8``) builds the top at 8 and at 16 lanes. It drains a stride-1
+flit of 0.0 to 15.0, dependent pairs at R distances 3 to 6, a chain of three,
+half lines and a burst of independent lines, and it checks that a build at 12
+lanes stops. It failed on the RTL before the two-beat path, where line 0
+drained 0.0 to 7.0 twice.
 
 The ordering and replay rules were checked in two Murphi models before the
 scoreboard's RTL was written (Protocol models). The message model follows

@@ -322,7 +322,8 @@ sae_issue      ``s_issue``, ``s_bank``, ``s_line``, ``s_store``, ``s_zero``, ``s
                ``r_bank``, ``r_line``, ``r_zero``, ``r_data``, ``m_valid``, ``m_bank``,
                ``m_line``, ``a1_valid``, ``a1_zero``, ``a1_forward``, ``a1_store``,
                ``a1_mask``, ``a2_valid``, ``a3_valid``, ``w_valid``, ``w_bank``,
-               ``w_line``, ``w_mask``, ``p1_valid``
+               ``w_line``, ``w_mask``, ``p1_valid``, ``r_upper``, ``m_upper``,
+               ``a1_upper``
 ============== ======================================================================
 
 The scoreboard has no flush input. It discards in S by ``flushed``, and the
@@ -332,6 +333,30 @@ Eight lanes
 -----------
 
 With ``LANES`` = 8 a line update takes two cycles through the lanes, lower half
-first. Only ``sae_issue`` and the lane array change. The issue sends each half on
-lanes 0 to 7, the top repeats the eight lane results on both halves of
-``w_result``, and ``w_mask`` selects the half that is written.
+first. ``sae_issue``, ``sae_scoreboard`` and ``sae_bank`` take ``LANES`` and
+change in generate branches, and so does the top's lane array. At 16 lanes the
+three signals below are 0 and nothing reads them.
+
+=============  =====  ======  ==========================================================
+signal         width  timing  meaning
+=============  =====  ======  ==========================================================
+r_upper        1      reg     from the issue, the beat in R is the upper half (lanes 8
+                              to 15 of the line), the second beat of its update
+m_upper        1      reg     the same for the beat in M
+a1_upper       1      reg     the same for the beat in A1
+=============  =====  ======  ==========================================================
+
+R keeps ``r_bank``, ``r_line``, ``r_zero`` and ``r_data`` for the second beat,
+and ``r_valid`` stays high for both. Lane j takes bits [32j+31:32j] of
+``r_data`` in a lower beat and [32j+287:32j+256] in an upper one, by
+``r_upper``, the read data of the same element by ``m_upper`` and mask bit j or
+j+8 by ``a1_upper``. The eight lane results go to both halves of ``w_result``,
+and ``w_mask`` holds only the lanes of the half in W. Every stage valid bit is
+high once per beat, so the bank reads the line in both beats, unless it reads
+as zero, and writes each half once.
+
+The scoreboard sets ``stall`` for the cycle after every cycle with ``s_issue``
+or ``replay_valid``, so neither is ever high while the second beat is in R. Its
+copy of R, the wake and the table write see the first beat only. Each bank
+counts an update as two in flight, adding two at ``update_emitted`` and taking
+two away at a discard, and one at each W beat.

@@ -48,8 +48,8 @@ check-risk-paths`) all passed on the r3 layout: floorplan and scan targets, SLVT
 tree (insertion 310 ps at SS, 187 ps at FF), the four-state reset run, the scan shift through all
 16 chains, the flow gate and the stall and broadcast paths.
 
-Open points, each in `signoff/pending` or the documents: the RTL supports 16 lanes only (the
-two-beat path for 8 lanes is not built); the router's own timer reports two unconstrained endpoints and the two
+Open points, each in `signoff/pending` or the documents: the 8-lane build is synthesized and
+simulated but not laid out; the router's own timer reports two unconstrained endpoints and the two
 asynchronous resets without an input delay, which sign-off judges clean; mutants that no port
 can show are explained in `tb/README.rst`.
 
