@@ -242,6 +242,19 @@ first full sign-off of the routed block.
      - ``+test=flush``. The front-end unit test sends FLUSH while epoch 2
        waits behind the held record of epoch 0 and checks that neither it
        nor epoch 4 is marked
+   * - L7
+     - ``LANES`` = 8, inside the specification's range, elaborated but had no
+       two-beat path. The issue sent each update through the lanes once and
+       the top repeated lanes 0 to 7 on lanes 8 to 15, so a stride-1 flit of
+       0.0 to 15.0 drained as 0.0 to 7.0 twice while ID reported 8 lanes. Any
+       other lane count elaborated too.
+     - high
+     - Each update takes two beats through R, lower half first, with the
+       stall set in the second beat, forwarding and the write by half and
+       two in-flight counts per update. Counts other than 8 and 16 stop
+       elaboration. At 16 lanes the netlist is unchanged (commit 0938baf).
+     - ``make bench-lanes8``, the whole bench at 8 lanes. The directed test
+       in ``tests/issue8``, and ``make equiv-frozen`` for 16 lanes
 
 The first review also recomputed and found sound the pin counts against the
 edges, the macro area, the east zone's macro rows and lane columns, the room
