@@ -254,7 +254,7 @@ first full sign-off of the routed block.
        two in-flight counts per update. Counts other than 8 and 16 stop
        elaboration. At 16 lanes the netlist is unchanged (commit 0938baf).
      - ``make bench-lanes8``, the whole bench at 8 lanes. The directed test
-       in ``tests/issue8``, and ``make equiv-frozen`` for 16 lanes
+       in ``tests/two_beat``, and ``make equiv-frozen`` for 16 lanes
 
 The first review also recomputed and found sound the pin counts against the
 edges, the macro area, the east zone's macro rows and lane columns, the room

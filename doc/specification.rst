@@ -958,7 +958,7 @@ takes the lanes' peak from the ID register. Before that target existed, the
 twelve runs were made once on a copy of the top whose ``LANES`` default was 8,
 and all passed, the workload run at 100.0% of the 8-lane peak and the hot-line
 run at 3.00 cycles per update. A directed test of the two-beat issue
-(``tests/issue8``) builds the top at 8 and at 16 lanes. It drains a stride-1
+(``tests/two_beat``) builds the top at 8 and at 16 lanes. It drains a stride-1
 flit of 0.0 to 15.0, dependent pairs at R distances 3 to 6, a chain of three,
 half lines and a burst of independent lines, and it checks that a build at 12
 lanes stops. It failed on the RTL before the two-beat path, where line 0

@@ -1,7 +1,7 @@
 // Directed test of the two-beat issue through the top, at the LANES it is built with
 `timescale 1ns / 1ps
 
-module issue8_tb;
+module two_beat_tb;
 
   parameter int LANES = 8;
 
@@ -316,9 +316,9 @@ module issue8_tb;
     $display("");
     $display("%0d passed, %0d failed", passed, failed);
     if (failed == 0)
-      $display("ISSUE8 PASS lanes %0d", LANES);
+      $display("TWO_BEAT PASS lanes %0d", LANES);
     else
-      $display("ISSUE8 FAIL lanes %0d", LANES);
+      $display("TWO_BEAT FAIL lanes %0d", LANES);
     $finish;
   end
 
