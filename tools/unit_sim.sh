@@ -1,5 +1,5 @@
 #!/bin/sh
-# Four-state runs of the unit testbenches in Poppy: unit_sim.sh lane|macros|issue8
+# Four-state runs of the unit testbenches in Poppy: unit_sim.sh lane|macros|two_beat
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -21,19 +21,19 @@ case "${1:-}" in
       "$root/rtl/macros/fakeram7_64x28.v" \
       "$root/tests/macros/macros_tb.sv"
     ;;
-  issue8)
-    log=$root/build/issue8/poppy_lanes${UNIT_LANES:-8}.log
+  two_beat)
+    log=$root/build/two_beat/poppy_lanes${UNIT_LANES:-8}.log
     mkdir -p "$(dirname "$log")"
-    poppy sim --timescale 1ns/1ps --top issue8_tb --seed "${UNIT_SEED:-1}" -G LANES="${UNIT_LANES:-8}" \
+    poppy sim --timescale 1ns/1ps --top two_beat_tb --seed "${UNIT_SEED:-1}" -G LANES="${UNIT_LANES:-8}" \
       "$root"/rtl/*.v \
       "$root"/rtl/macros/*.v \
       "$cell_models/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
-      "$root/tests/issue8/issue8_tb.sv" > "$log" 2>&1 || { tail -20 "$log"; exit 1; }
-    grep "ISSUE8" "$log"
-    grep -q "ISSUE8 PASS" "$log"
+      "$root/tests/two_beat/two_beat_tb.sv" > "$log" 2>&1 || { tail -20 "$log"; exit 1; }
+    grep "TWO_BEAT" "$log"
+    grep -q "TWO_BEAT PASS" "$log"
     ;;
   *)
-    echo "usage: unit_sim.sh lane|macros|issue8" >&2
+    echo "usage: unit_sim.sh lane|macros|two_beat" >&2
     exit 2
     ;;
 esac
