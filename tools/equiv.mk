@@ -93,9 +93,11 @@ equiv-bad-input: $(EQUIV_DIR)/reference/synth.v $(EQUIV_DIR)/reference/layout.v 
 	$(call equiv_run,$(EQUIV_DIR)/bad/$(EQUIV_STAGE)_proof,$(EQUIV_DIR)/reference/layout.v,$(EQUIV_DIR)/bad/$(EQUIV_STAGE).v,$(EQUIV_LAYOUT) --expect fail)
 
 # Frozen design
-# The RTL of the freeze commit is taken from git and synthesized again, and the current RTL is
-# proved equal to that netlist. Changes made for another lane count must pass it at 16 lanes.
+# The RTL of the freeze commit is taken from git and synthesized again, and the RTL of a later
+# commit is proved equal to that netlist at 16 lanes. REVISED is the commit that added the
+# two-beat path for 8 lanes; later commits change the 16-lane design on purpose.
 FREEZE ?= c0e8de9
+REVISED ?= fe47e29
 FROZEN_DIR := $(EQUIV_DIR)/frozen
 FROZEN_RTL_DIR := $(FROZEN_DIR)/rtl
 FROZEN_SYNTH_DIR := $(FROZEN_DIR)/synth
@@ -103,7 +105,10 @@ FROZEN_BAD_DIR := $(FROZEN_DIR)/bad
 FROZEN_BAD_PATCH := tests/cases/equiv/lane_nan_bit.patch
 FROZEN_SOURCES = $(shell git ls-tree --name-only $(FREEZE) rtl/ | grep '\.v$$')
 FROZEN_RTL = $(addprefix $(FROZEN_RTL_DIR)/,$(notdir $(FROZEN_SOURCES)))
-FROZEN_BAD_RTL := $(addprefix $(FROZEN_BAD_DIR)/rtl/,$(notdir $(RTL)))
+FROZEN_BAD_RTL = $(addprefix $(FROZEN_BAD_DIR)/rtl/,$(notdir $(REVISED_SOURCES)))
+REVISED_DIR := $(FROZEN_DIR)/revised
+REVISED_SOURCES = $(shell git ls-tree --name-only $(REVISED) rtl/ | grep '\.v$$')
+REVISED_RTL = $(addprefix $(REVISED_DIR)/rtl/,$(notdir $(REVISED_SOURCES)))
 
 .PHONY: equiv-frozen equiv-frozen-bad-input
 
@@ -121,15 +126,27 @@ $(FROZEN_SYNTH_DIR)/$(DESIGN_TOP).v: $(FROZEN_DIR)/rtl.sha
 	@echo "synthesis of the RTL at $(FREEZE)"
 	$(call synthesize,$(@D)/synth.log,$(FROZEN_RTL),$(@D),16)
 
-equiv-frozen: $(EQUIV_DIR)/reference/synth.v $(FROZEN_SYNTH_DIR)/$(DESIGN_TOP).v
+$(REVISED_DIR)/rtl.sha: FORCE
+	@rm -rf $(REVISED_DIR)/rtl
+	@mkdir -p $(REVISED_DIR)/rtl
+	@git rev-parse --verify --quiet $(REVISED)^{commit} > $(REVISED_DIR)/revised.txt || \
+	  { echo "equiv: $(REVISED) is not a commit"; exit 1; }
+	@test -n "$(REVISED_SOURCES)" || { echo "equiv: no RTL at $(REVISED)"; exit 1; }
+	@for file in $(REVISED_SOURCES); do git show $(REVISED):$$file > $(REVISED_DIR)/rtl/$${file#rtl/} || exit 1; done
+	$(call stamp,$(REVISED_DIR)/revised.txt $(REVISED_RTL) $(EQUIV_LIBS) tools/equiv.mk)
+
+$(REVISED_DIR)/reference.v: $(REVISED_DIR)/rtl.sha
+	$(call equiv_reference,$(REVISED_RTL),)
+
+equiv-frozen: $(REVISED_DIR)/reference.v $(FROZEN_SYNTH_DIR)/$(DESIGN_TOP).v
 	$(call equiv_run,$(FROZEN_DIR)/proof,$<,$(FROZEN_SYNTH_DIR)/$(DESIGN_TOP).v,,$(FROZEN_SYNTH_DIR)/stages)
 
 # Bad input
-# A copy of the current RTL with one bit of the lanes' NaN changed must end as not equivalent.
-$(FROZEN_BAD_DIR)/reference.v: $(EQUIV_REF_INPUTS) $(FROZEN_BAD_PATCH)
+# A copy of the revised RTL with one bit of the lanes' NaN changed must end as not equivalent.
+$(FROZEN_BAD_DIR)/reference.v: $(REVISED_DIR)/rtl.sha $(FROZEN_BAD_PATCH)
 	@rm -rf $(FROZEN_BAD_DIR)/rtl
 	@mkdir -p $(FROZEN_BAD_DIR)/rtl
-	@cp $(RTL) $(FROZEN_BAD_DIR)/rtl/
+	@cp $(REVISED_RTL) $(FROZEN_BAD_DIR)/rtl/
 	@patch --quiet --batch -d $(FROZEN_BAD_DIR) -p1 < $(FROZEN_BAD_PATCH)
 	$(call equiv_reference,$(FROZEN_BAD_RTL),)
 
