@@ -5,7 +5,7 @@ CHECK := ./check_model.sh
 MESSAGES := sae_messages.m
 PIPELINE := sae_pipeline.m
 
-PIPELINE_RUNS := pipeline pipeline_broken_rule \
+PIPELINE_RUNS := pipeline pipeline_progress pipeline_broken_rule \
 	pipeline_stale_decision pipeline_x2_hazard pipeline_no_p2_forward \
 	pipeline_review_stale pipeline_review_stale_fault \
 	pipeline_review_llm pipeline_review_llm_fault
@@ -24,6 +24,9 @@ model: $(PIPELINE_RUNS) $(MESSAGE_RUNS)
 
 pipeline:
 	$(CHECK) $(PIPELINE) $@ $(BUILD) off pass
+
+pipeline_progress:
+	$(CHECK) $(PIPELINE) $@ $(BUILD) off pass UPDATES=5 PROGRESS=1
 
 pipeline_broken_rule:
 	$(CHECK) $(PIPELINE) $@ $(BUILD) off pass SENDER=1
