@@ -1,9 +1,48 @@
 # Model checks of the ordering and replay protocol, run outside CI
 
 BUILD ?= ../build/model
+MODEL_THREADS ?= 2
+export MODEL_THREADS
 CHECK := ./check_model.sh
-MESSAGES := sae_messages.m
-PIPELINE := sae_pipeline.m
+
+# Each run names its constants and its outcome: pass, or the error that must stop it.
+pipeline_SET :=
+pipeline_EXPECT := pass
+pipeline_progress_SET := UPDATES=5 PROGRESS=1
+pipeline_progress_EXPECT := pass
+pipeline_broken_rule_SET := SENDER=1
+pipeline_broken_rule_EXPECT := pass
+pipeline_stale_decision_SET := FAULT=1
+pipeline_stale_decision_EXPECT := parked update stranded
+pipeline_x2_hazard_SET := FAULT=2
+pipeline_x2_hazard_EXPECT := less than three cycles apart
+pipeline_no_p2_forward_SET := FAULT=3
+pipeline_no_p2_forward_EXPECT := A1 operand is undefined
+pipeline_review_stale_SET := STREAM=1
+pipeline_review_stale_EXPECT := pass
+pipeline_review_stale_fault_SET := STREAM=1 FAULT=1
+pipeline_review_stale_fault_EXPECT := parked update stranded
+pipeline_review_llm_SET := STREAM=2
+pipeline_review_llm_EXPECT := pass
+pipeline_review_llm_fault_SET := STREAM=2 FAULT=2
+pipeline_review_llm_fault_EXPECT := less than three cycles apart
+
+messages_SET :=
+messages_EXPECT := pass
+messages_flush_SET := EPOCHS=3 FLUSHES=1
+messages_flush_EXPECT := pass
+messages_reset_SET := EPOCHS=3 RESETS=1 PROGRESS=1
+messages_reset_EXPECT := pass
+messages_broken_rule_SET := EPOCHS=3 SENDER=1 PROGRESS=1
+messages_broken_rule_EXPECT := pass
+messages_broken_rule_no_flush_SET := EPOCHS=3 SENDER=2
+messages_broken_rule_no_flush_EXPECT := never shows stuck
+messages_credit_reset_SET := EPOCHS=3 RESETS=1 FAULT=1
+messages_credit_reset_EXPECT := credits are conserved
+messages_drain_overlap_SET := EPOCHS=3 FAULT=2
+messages_drain_overlap_EXPECT := another epoch still owns
+messages_flush_mark_SET := EPOCHS=3 FLUSHES=1 FAULT=3
+messages_flush_mark_EXPECT := flushed bit is wrong
 
 PIPELINE_RUNS := pipeline pipeline_progress pipeline_broken_rule \
 	pipeline_stale_decision pipeline_x2_hazard pipeline_no_p2_forward \
@@ -12,68 +51,27 @@ PIPELINE_RUNS := pipeline pipeline_progress pipeline_broken_rule \
 MESSAGE_RUNS := messages messages_flush messages_reset messages_broken_rule \
 	messages_broken_rule_no_flush messages_credit_reset \
 	messages_drain_overlap messages_flush_mark
+RUNS := $(PIPELINE_RUNS) $(MESSAGE_RUNS)
 
-# Every verifier takes four threads, so the runs go one at a time.
-.NOTPARALLEL:
-.PHONY: model $(PIPELINE_RUNS) $(MESSAGE_RUNS)
+PIPELINE_VERIFIERS := $(addprefix $(BUILD)/,$(PIPELINE_RUNS))
+MESSAGE_VERIFIERS := $(addprefix $(BUILD)/,$(MESSAGE_RUNS))
 
-model: $(PIPELINE_RUNS) $(MESSAGE_RUNS)
+.PHONY: model verifiers $(RUNS)
+
+# The verifiers compile side by side, one per thread. Every search takes all
+# the threads, so the searches go one at a time.
+model:
+	$(MAKE) --no-print-directory -j$(MODEL_THREADS) verifiers
+	$(MAKE) --no-print-directory -j1 $(RUNS)
 	@echo "All model runs met their expected outcome."
 
-# Pipeline, cycle by cycle
+verifiers: $(PIPELINE_VERIFIERS) $(MESSAGE_VERIFIERS)
 
-pipeline:
-	$(CHECK) $(PIPELINE) $@ $(BUILD) off pass
+$(PIPELINE_VERIFIERS): $(BUILD)/%: sae_pipeline.m check_model.sh Makefile
+	$(CHECK) build sae_pipeline.m $* $(BUILD) off $($*_SET)
 
-pipeline_progress:
-	$(CHECK) $(PIPELINE) $@ $(BUILD) off pass UPDATES=5 PROGRESS=1
+$(MESSAGE_VERIFIERS): $(BUILD)/%: sae_messages.m check_model.sh Makefile
+	$(CHECK) build sae_messages.m $* $(BUILD) stuck $($*_SET)
 
-pipeline_broken_rule:
-	$(CHECK) $(PIPELINE) $@ $(BUILD) off pass SENDER=1
-
-pipeline_stale_decision:
-	$(CHECK) $(PIPELINE) $@ $(BUILD) off "parked update stranded" FAULT=1
-
-pipeline_x2_hazard:
-	$(CHECK) $(PIPELINE) $@ $(BUILD) off "less than three cycles apart" FAULT=2
-
-pipeline_no_p2_forward:
-	$(CHECK) $(PIPELINE) $@ $(BUILD) off "A1 operand is undefined" FAULT=3
-
-pipeline_review_stale:
-	$(CHECK) $(PIPELINE) $@ $(BUILD) off pass STREAM=1
-
-pipeline_review_stale_fault:
-	$(CHECK) $(PIPELINE) $@ $(BUILD) off "parked update stranded" STREAM=1 FAULT=1
-
-pipeline_review_llm:
-	$(CHECK) $(PIPELINE) $@ $(BUILD) off pass STREAM=2
-
-pipeline_review_llm_fault:
-	$(CHECK) $(PIPELINE) $@ $(BUILD) off "less than three cycles apart" STREAM=2 FAULT=2
-
-# Messages
-
-messages:
-	$(CHECK) $(MESSAGES) $@ $(BUILD) stuck pass
-
-messages_flush:
-	$(CHECK) $(MESSAGES) $@ $(BUILD) stuck pass EPOCHS=3 FLUSHES=1
-
-messages_reset:
-	$(CHECK) $(MESSAGES) $@ $(BUILD) stuck pass EPOCHS=3 RESETS=1 PROGRESS=1
-
-messages_broken_rule:
-	$(CHECK) $(MESSAGES) $@ $(BUILD) stuck pass EPOCHS=3 SENDER=1 PROGRESS=1
-
-messages_broken_rule_no_flush:
-	$(CHECK) $(MESSAGES) $@ $(BUILD) stuck "never shows stuck" EPOCHS=3 SENDER=2
-
-messages_credit_reset:
-	$(CHECK) $(MESSAGES) $@ $(BUILD) stuck "credits are conserved" EPOCHS=3 RESETS=1 FAULT=1
-
-messages_drain_overlap:
-	$(CHECK) $(MESSAGES) $@ $(BUILD) stuck "another epoch still owns" EPOCHS=3 FAULT=2
-
-messages_flush_mark:
-	$(CHECK) $(MESSAGES) $@ $(BUILD) stuck "flushed bit is wrong" EPOCHS=3 FLUSHES=1 FAULT=3
+$(RUNS): %: $(BUILD)/%
+	$(CHECK) search $* $(BUILD) "$($*_EXPECT)"
