@@ -454,7 +454,7 @@ Rules settled by the models
 
 Several points of the ordering and replay protocol were open when the
 pipeline was first laid out. The two protocol models take them as below, and
-the RTL does the same except where the next section says otherwise. The wake
+the RTL does the same except where noted at the end of the list. The wake
 timing, the refreshed decision in S, the ZERO flag timing, the forward
 priority, the flit wait and the choice between two closed banks, given in the
 sections above, were settled the same way.
@@ -477,9 +477,20 @@ sections above, were settled the same way.
    link until it issues or is discarded.
 #. STATUS.stuck means that the update in S must park, its epoch is not
    flushed, the buffer is full and no parked entry is due.
+#. The drains of the two banks overlap only as far as the record allows. A
+   bank's drain starts only after the record of its previous drain has been
+   taken, and the last read of a drain waits while the other bank's record
+   is pending. Without the first wait the beats of a bank's next drain can
+   reach the port before the record of its previous one.
+#. A line's start value comes from its ZERO flag alone. The drain read and a
+   core reset set the flag, the drain never writes, and no update or drain
+   read ever sees a value that its own epoch did not write.
 #. FLUSH marks the epoch that each bank is accumulating, which for a draining
    bank is its next epoch. The record's flushed bit says that its epoch was
-   marked.
+   marked. A bank that has closed and waits for the drain port is not marked
+   at all. Its next epoch has not begun, because its flits wait at the FIFO
+   head, and marking it would discard the early updates of an epoch whose
+   sender kept every rule.
 #. The flush walk discards only the entries that were parked when FLUSH was
    written. A marked entry that is woken before the walk reaches it is
    replayed and is not counted as discarded.
@@ -491,11 +502,20 @@ sections above, were settled the same way.
    bank 1 can close and drain epoch 1 before bank 0 has received the last
    update of epoch 0. The records of one bank stay in epoch order, and the bank
    field tells the epochs apart.
-#. A core reset also drops the flits on the link, with the rest of the reset
+#. An overrun halts the ingress until a core reset. The flit that found the
+   FIFO full is dropped, and so is every later flit, counted in no epoch and
+   with no credit returned. The flits already in the FIFO are finished and
+   counted as usual, STATUS.overrun stays set, and the epoch that lost the
+   flit does not close. Were the ingress to go on after the drop, the flits of
+   epoch e+2, which may follow the last flit of epoch e at once, would be
+   counted into the short epoch e.
+#. A core reset drops the flits in the FIFO with the rest of the reset
    epoch's traffic. After the release the engine grants the full 8 credits.
 
 The models found no fault in the design at their sizes, and every fault
-variant stopped on the error expected.
+variant stopped on the error expected. The ingress RTL does not halt yet. It
+drops only the flit that overran and takes the next one, which is the case
+that the overrun fault variant of the message model shows to be wrong.
 
 What the models leave out
 -------------------------
@@ -505,19 +525,27 @@ The models are small, so some of the design is checked only by the bench.
 * Values in the models are counts of adds. Lane masks, stores, BF16 widening
   and the FP32 arithmetic do not change which operand A1 selects.
 * The pipeline model has one bank, one epoch and no drain. The message model
-  has no cycle timing, so the drain's use of the staging read port and the
-  drain backpressure are not in either.
-* The message model keeps the drain busy until the record has been taken,
-  and its bank leaves DRAINING at the record. The overlap of the two banks'
-  drains, the pending record slot and a bank leaving DRAINING at its last read
-  are therefore covered by the bench alone.
-* On a FLUSH the message model also marks the next epoch of a bank that has
-  closed and waits for the drain. The RTL marks nothing in such a bank, since
-  it has no open epoch, and no model run has checked that.
+  has no cycle timing, so the drain's use of the staging read port, the
+  drain backpressure and the limit of four beats held are not in either. Nor
+  is the claim that two closed banks drain in the order they closed, since
+  the message model closes a bank and starts a drain in separate steps and
+  cannot tell banks that close at one edge from banks that close in turn.
+* The message model puts a flit straight into the FIFO and returns each
+  credit at once. With the credit rule kept, a flit on the link acts as one
+  at the FIFO tail and a credit on its way only delays the sender, but a flit
+  on the link at a core reset is not modelled. Of each drain the model
+  follows the reads and the last beat, not the beats before it.
+* The sender that breaks the credit rule sends its first flit without a
+  credit only while the FIFO is full, and its second only after the overrun.
+  A flit without a credit that finds room, and more than one overrun, are
+  not modelled.
 * Sequence wrap is checked only in the pipeline model, because two flits per
   epoch never wrap modulo 4 in the message model.
-* The five-epoch message run has no FLUSH and no reset, and the runs with
-  FLUSH or reset have three epochs. No run has both.
+* A bank's third epoch is reached only in the five-epoch run, which has one
+  flit per epoch, so nothing parks while that epoch waits. The runs with
+  FLUSH, core reset or overrun have three epochs, and no run has two of them.
+* The pipeline's liveness properties are checked with five updates, and the
+  six-update run checks safety and covers only.
 * Eight lanes, the register port, its clock crossing and its reset are in
   neither model.
 
@@ -808,16 +836,34 @@ The workload run also gives the activity for the power figure.
 
 The ordering and replay rules were checked in two Murphi models before the
 scoreboard's RTL was written (Protocol models). The message model follows
-flits, credits and line updates as messages from the sender to the completion
-record, and a message that its receiver's state does not expect is an error.
-The pipeline model follows one bank cycle by cycle from X2 to P2, with the
-expected table, the ZERO flags, the parking match, the staging macro and the
-stall, and only the stalls, bypasses and forwards stated here. They run at the
-smallest size at which requests collide, with two or three lines, two parking
-entries and sequence numbers modulo 4. ``make model`` runs them outside CI,
-and all seventeen runs meet their expected outcome. Each counterexample of a
-fault variant is kept as a test case with its stream and expected outcome,
-and the bench sends each of those streams in ``+test=park``,
+flits, credits and line updates as messages from the sender through both
+drains to the completion records, and a message that its receiver's state
+does not expect is an error. It has the overlapping drains, the ZERO flags,
+FLUSH in every bank state and the overrun halt. The pipeline model follows
+one bank cycle by cycle from X2 to P2, with the expected table, the ZERO
+flags, the parking match, the staging macro and the stall, and only the
+stalls, bypasses and forwards stated here. They run at the smallest size at
+which requests collide, with two or three lines, two parking entries, two
+FIFO entries and sequence numbers modulo 4, and the message model with three
+epochs of two flits or five epochs of one.
+
+``make model`` runs them outside CI. On two threads all 25 runs meet their
+expected outcome in 3 min 59 s, about 60 s of it for compiling the
+verifiers. The largest design runs are the message model with one FLUSH
+(1,979,402 states, 6,172,199 rules fired, 30 s), the message model with a
+sender beyond its credits and a core reset (1,656,391 states, 5,255,543
+rules fired, 31 s) and the pipeline model (820,095 states, 1,692,003 rules
+fired, 28 s, with its liveness checked at five updates in 29 s). The
+three-epoch message run takes 205,721 states, 585,805 rules fired and 4 s.
+The models README lists every run. Ten fault variants each stop on their
+own error, among them a drain that starts before its bank's previous record
+is taken, a drain read that leaves the ZERO flag clear, a FLUSH that marks
+the next epoch of a closed bank and an ingress that goes on after an
+overrun. The design gave no counterexample. The counterexamples of the
+pipeline model's three fault variants, of the message model's first three
+and of a sender that breaks the global rule are kept as test cases with
+their streams and expected outcomes, and the bench sends each of those
+streams in ``+test=park``,
 ``+test=hotline``, ``+test=flush``, ``+test=reset_core`` or ``+test=epochs``.
 
 The block's own checks cover what sign-off does not measure: a scan shift
