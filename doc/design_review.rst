@@ -97,8 +97,8 @@ first full sign-off of the routed block.
      - medium
      - At first a sender rule that e+2 waits for e's completion record. That
        rule is replaced under S4.
-     - ``+test=epochs`` (three overlapping epochs). Model run ``messages``
-       (five epochs)
+     - ``+test=epochs`` (three overlapping epochs). Model run
+       ``messages_five_epochs``
    * - 9
      - Back-to-back single-pass tiles ran at about 93%, because each epoch
        waited for the whole drain of its bank.
@@ -145,7 +145,7 @@ first full sign-off of the routed block.
        first update of a line in an epoch adds to +0.
      - ``+test=reset_core`` (sparse epochs after a core reset drain +0 where
        nothing was written). The reset runs also pass from a random start
-       state
+       state. Model runs ``messages_reset`` and ``messages_zero_flag``
    * - S4
      - The rule that e+2 waits for e's record held back-to-back single-pass
        epochs to 91% of the line rate. Allowing the overlap instead clashed
@@ -155,7 +155,8 @@ first full sign-off of the routed block.
        follow e's last flit at once. A new-epoch update waits only until its
        line is drained, the drain never writes (ZERO flags), and the read port
        goes to the update first.
-     - ``+test=workload``, 99.2%. ``+test=epochs``
+     - ``+test=workload``, 99.2%. ``+test=epochs``. Model runs
+       ``messages``, ``messages_drain_overlap`` and ``messages_zero_flag``
    * - S5
      - Initial credits were lost when the receive layer left reset after the
        engine.
@@ -179,7 +180,7 @@ first full sign-off of the routed block.
        7289eb2).
      - ``+test=workload``, 99.2%. ``+test=epochs`` and
        ``+test=backpressure``, with the order of beats and records checked
-       in every run
+       in every run. Model runs ``messages`` and ``messages_record_wait``
    * - L2
      - After power-up the core could leave reset before the register port's
        request flop had seen a clock edge in reset, so an unknown request
