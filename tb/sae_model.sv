@@ -354,6 +354,21 @@ package sae_model;
     return word;
   endfunction
 
+  // The epoch of one bank that a FLUSH marks, counted among the bank's epochs whose record is
+  // still due: 0 for the first, 1 for the one after it, and -1 for none. An accumulating bank
+  // marks its open epoch, which comes after an epoch already drained whose record waits. A
+  // draining bank marks the epoch after the one it drains. A bank that has closed and waits for
+  // the drain port marks nothing, and its next epoch stays unmarked because its flits wait at the
+  // FIFO head until that drain starts. A bank in CLOSING that still holds parked updates has
+  // not closed, so its epoch is still open.
+  function automatic int flush_target(logic [1:0] state, bit entries_parked, bit head_drained);
+    case (state)
+      BANK_DRAINING: return 1;
+      BANK_CLOSING: return entries_parked ? int'(head_drained) : -1;
+      default: return int'(head_drained);
+    endcase
+  endfunction
+
   // Register values that the core keeps, as the model sees them
   class sae_registers;
     logic [31:0] id;
@@ -361,6 +376,7 @@ package sae_model;
     logic [39:14] drain_base;
     longint unsigned dropped;
     int unsigned epochs;
+    // An overrun also halts the ingress, and only a core reset clears either
     bit overrun;
     bit range_error;
     bit flushed;
@@ -404,7 +420,6 @@ package sae_model;
       case ({address[7:2], 2'b00})
         REG_CTRL: begin
           if (data[1]) begin
-            overrun = 0;
             range_error = 0;
             flushed = 0;
           end

@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Core-port checks around rst_n
+// Port checks around rst_n
 module sae_port_checks
   import sae_model::*;
 (
@@ -8,12 +8,16 @@ module sae_port_checks
   input logic rst_n,
   input logic rx_credit,
   input logic drain_valid,
-  input logic cpl_valid
+  input logic cpl_valid,
+  input logic reg_clk,
+  input logic reg_rst_n,
+  input logic cfg_ack
 );
 
   localparam int CREDIT_DELAY = 16;
 
   bit armed = 0;
+  bit reg_armed = 0;
   int reset_samples = 0;
   int since_release = 0;
   bit released_once = 0;
@@ -40,6 +44,27 @@ module sae_port_checks
       if (armed && released_once && since_release <= CREDIT_DELAY && rx_credit !== 1'b0)
         bench_fail($sformatf("rx_credit %0d cycles after rst_n rose", since_release));
     end
+  end
+
+  // cfg_ack and the core reset
+  // The core leaves reset at a clk edge after rst_n rises, and its acknowledge needs a reg_clk
+  // edge to cross, so cfg_ack may rise only at a reg_clk edge that follows a whole reg_clk cycle
+  // with rst_n high.
+  bit core_high_since_edge = 0;
+  logic last_ack = 0;
+
+  always @(negedge rst_n)
+    core_high_since_edge = 0;
+
+  always @(posedge reg_clk) begin
+    if (reg_armed && reg_rst_n === 1'b1 && cfg_ack === 1'b1 && last_ack === 1'b0) begin
+      if (rst_n !== 1'b1)
+        bench_fail("cfg_ack rose while rst_n was low");
+      else if (!core_high_since_edge)
+        bench_fail("cfg_ack rose within a reg_clk cycle of the core reset");
+    end
+    last_ack = reg_rst_n === 1'b1 ? cfg_ack : 1'b0;
+    core_high_since_edge = rst_n === 1'b1;
   end
 
 endmodule

@@ -120,7 +120,10 @@ module sae_tb;
     .rst_n(rst_n),
     .rx_credit(rx_credit),
     .drain_valid(drain_valid),
-    .cpl_valid(cpl_valid)
+    .cpl_valid(cpl_valid),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .cfg_ack(cfg_ack)
   );
 
   // Core clock from +period_ns, register clock at a random phase
@@ -145,6 +148,20 @@ module sae_tb;
 
   always @(negedge clk)
     cycle++;
+
+  // Edge times for the handshake latency and for resets kept clear of reg_clk edges
+  realtime request_rise_time = 0;
+  realtime ack_rise_time = 0;
+  realtime reg_edge_time = 0;
+
+  always @(posedge cfg_req)
+    request_rise_time = $realtime;
+
+  always @(posedge cfg_ack)
+    ack_rise_time = $realtime;
+
+  always @(posedge reg_clk)
+    reg_edge_time = $realtime;
 
   // Bench state
   string test_name = "workload";
@@ -215,6 +232,28 @@ module sae_tb;
     end
   endtask
 
+  // Every queued flit has gone out on the link, with or without a credit
+  task automatic wait_link_sent(int limit, string what);
+    int waited = 0;
+    while (link.queue.size() > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit)
+        bench_fail($sformatf("timed out %s: %0d flits unsent", what, link.queue.size()));
+    end
+    clocks(2);
+  endtask
+
+  task automatic wait_drains(int limit, string what);
+    int waited = 0;
+    while (!sink.done()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit)
+        bench_fail($sformatf("timed out %s: %0d drains due", what, sink.pending()));
+    end
+  endtask
+
   task automatic wait_credits(int limit);
     int waited = 0;
     while (link.credits != 8 || link.counter_in_reset) begin
@@ -239,6 +278,12 @@ module sae_tb;
     logic [31:0] ignored;
     bit completed;
     logic [39:14] base;
+    logic [31:0] status;
+
+    // A flush marks epochs by the bank states, which the tests hold steady around it
+    if ({address[7:2], 2'b00} == REG_CTRL && data[0])
+      reg_read(REG_STATUS, status);
+
     base = model_regs.drain_base;
     if ({address[7:2], 2'b00} == REG_DRAIN_BASE_LO)
       base[31:14] = data[31:14];
@@ -253,7 +298,7 @@ module sae_tb;
     if ({address[7:2], 2'b00} == REG_DRAIN_BASE_LO || {address[7:2], 2'b00} == REG_DRAIN_BASE_HI)
       sink.base_known(model_regs.drain_base);
     if ({address[7:2], 2'b00} == REG_CTRL && data[0])
-      mark_flush();
+      mark_flush(status);
   endtask
 
   task automatic reg_expect(logic [7:0] address, logic [31:0] want, string what);
@@ -263,15 +308,14 @@ module sae_tb;
       bench_fail($sformatf("%s: read of %h gave %h, expected %h", what, address, seen, want));
   endtask
 
-  // The lane count that ID reports, 16 or 8
+  // The lane count that the engine is built with, 16 unless +lanes gives another
   int lanes = 16;
 
   task automatic read_lanes();
     logic [31:0] id;
     reg_read(REG_ID, id);
-    if (id[31:8] !== ID_VALUE[31:8] || (id[7:0] !== 8'd16 && id[7:0] !== 8'd8))
-      bench_fail($sformatf("ID reads %h", id));
-    lanes = int'(id[7:0]);
+    if (id[31:8] !== ID_VALUE[31:8] || id[7:0] !== 8'(lanes))
+      bench_fail($sformatf("ID reads %h with %0d lanes", id, lanes));
     model_regs.id = id;
   endtask
 
@@ -299,11 +343,16 @@ module sae_tb;
     reg_expect(REG_FLITS, idle_value(REG_FLITS), {what, ", FLITS"});
   endtask
 
-  // A flush marks the current epoch of each bank
-  function automatic void mark_flush();
+  // Each bank's epoch that a flush marks, from the bank states read just before it
+  function automatic void mark_flush(logic [31:0] status);
     for (int bank = 0; bank < 2; bank++) begin
-      if (sink.expected[bank].size() > 0)
-        sink.expected[bank][sink.expected[bank].size() - 1].flushed = 1;
+      logic [1:0] state = bank ? status[3:2] : status[1:0];
+      bit drained = (sink.in_burst && sink.burst_bank == bank) || sink.record_due_for(bank);
+      int target = flush_target(state, status[10:4] != 0, drained);
+      if (target < 0)
+        continue;
+      if (target < sink.expected[bank].size())
+        sink.expected[bank][target].flushed = 1;
       else
         traffic.flush_mark[bank] = 1;
     end
@@ -324,6 +373,15 @@ module sae_tb;
     traffic.flush_mark[1] = 0;
   endfunction
 
+  // rst_n never moves in the time step of a reg_clk edge, where the order of the two would be
+  // up to the simulator
+  realtime core_fall_time = 0;
+
+  task automatic clear_of_reg_edge();
+    if ($realtime - reg_edge_time < 0.002 || reg_edge_time + reg_period_ns - $realtime < 0.002)
+      #(0.005);
+  endtask
+
   task automatic random_core_phase();
     #((1 + $urandom_range(int'(period_ns * 1000.0) - 2)) / 1000.0);
   endtask
@@ -335,11 +393,14 @@ module sae_tb;
   // rst_n alone at the minimum length of 8 clk cycles, or longer, at a random phase
   task automatic core_reset(int sender_delay, bit junk, int length = 8);
     random_core_phase();
+    clear_of_reg_edge();
     link.release_delay = sender_delay;
     link.junk_in_reset = junk;
     rst_n = 0;
+    core_fall_time = $realtime;
     forget_core_state();
     #(length * period_ns);
+    clear_of_reg_edge();
     rst_n = 1;
   endtask
 
@@ -362,6 +423,7 @@ module sae_tb;
       begin
         reg_clocks(3);
         regs.armed = 1;
+        ports.reg_armed = 1;
       end
     join_none
     sink.armed = 1;
@@ -379,6 +441,39 @@ module sae_tb;
         reg_rst_n = 1;
       end
     join
+    wait_credits(200);
+    read_lanes();
+  endtask
+
+  // Power-up with the core reset alone. The register port's reset follows just after a reg_clk
+  // edge, and the core leaves reset before the next one, so the port's request flop still holds
+  // its start value while the core runs.
+  task automatic start_port_alive();
+    rst_n = 0;
+    reg_rst_n = 1;
+    fork
+      begin
+        clocks(3);
+        ports.armed = 1;
+      end
+    join_none
+    sink.armed = 1;
+    clocks(8);
+    @(posedge reg_clk);
+    #(0.02 + $urandom_range(200) / 1000.0);
+    reg_rst_n = 0;
+    #(0.005 + $urandom_range(100) / 1000.0);
+    rst_n = 1;
+    fork
+      begin
+        reg_clocks(3);
+        regs.armed = 1;
+        ports.reg_armed = 1;
+      end
+    join_none
+    #(8.0 * reg_period_ns);
+    random_reg_phase();
+    reg_rst_n = 1;
     wait_credits(200);
     read_lanes();
   endtask
@@ -827,23 +922,14 @@ module sae_tb;
     check_idle_registers("after parking");
   endtask
 
-  // Each broken sender rule and its documented outcome
-  task automatic test_flush();
-    sae_epoch epoch;
-    sae_epoch other;
-    sae_epoch following;
+  // Rule 2 broken: early updates spread over both banks fill the buffer and stall the link.
+  // Returns the number of early flits sent before the link stopped.
+  task automatic fill_parking(sae_epoch epoch, sae_epoch other, output int sent);
     sae_flit early[$];
     sae_flit flit;
-    sae_flit second;
-    sae_flit order[$];
     longint unsigned sent_before;
-    int sent;
     int waited;
-    int line;
 
-    // Rule 2: 65 updates ahead, spread over both banks, fill the buffer and stall the link
-    epoch = traffic.new_epoch();
-    other = traffic.new_epoch();
     for (int index = 0; index < 96; index++) begin
       flit = traffic.fp32_line(index / 2);
       flit.bank = index % 2 == 0 ? epoch.bank : other.bank;
@@ -865,18 +951,30 @@ module sae_tb;
     $display("link held after %0d early flits", sent);
     if (sent < 65 || sent > 80)
       bench_fail($sformatf("the link stopped after %0d early updates", sent));
+    reg_expect(REG_STATUS, status_word(BANK_ACCUM, BANK_ACCUM, 64, 1, model_regs.overrun,
+                                       model_regs.range_error, model_regs.flushed),
+               "stuck with the buffer full");
+  endtask
 
-    // Rule 5: one flit without a credit into the full FIFO is dropped
-    flit = traffic.fp32_line(120);
-    flit.bank = epoch.bank;
-    flit.overrun = 1;
-    link.push(flit);
-    clocks(20);
-    model_regs.overrun = 1;
-    reg_expect(REG_STATUS, status_word(BANK_ACCUM, BANK_ACCUM, 64, 1, 1, model_regs.range_error,
-                                       model_regs.flushed), "stuck with the buffer full");
+  // Each broken sender rule and its documented outcome
+  task automatic test_flush();
+    sae_epoch epoch;
+    sae_epoch other;
+    sae_epoch following;
+    sae_epoch closed;
+    sae_epoch waiting;
+    sae_flit flit;
+    sae_flit second;
+    sae_flit order[$];
+    longint unsigned returned;
+    int sent;
+    int waited;
+    int line;
 
-    // FLUSH discards every early update, then the rest of both epochs comes in order
+    // Rule 2: FLUSH discards every early update, then the rest of both epochs comes in order
+    epoch = traffic.new_epoch();
+    other = traffic.new_epoch();
+    fill_parking(epoch, other, sent);
     epoch.flits = (sent + 1) / 2;
     epoch.discarded = epoch.flits;
     other.flits = sent / 2;
@@ -885,7 +983,7 @@ module sae_tb;
     commit_epoch(other);
     reg_write(REG_CTRL, CTRL_FLUSH);
     clocks(100);
-    reg_expect(REG_STATUS, status_word(BANK_ACCUM, BANK_ACCUM, 0, 0, 1, model_regs.range_error,
+    reg_expect(REG_STATUS, status_word(BANK_ACCUM, BANK_ACCUM, 0, 0, 0, model_regs.range_error,
                                        1), "after the flush");
     for (line = 0; epoch.flits < LINES; line++) begin
       epoch.add_flit(traffic.fp32_line(line));
@@ -1002,6 +1100,40 @@ module sae_tb;
     queue_flits(other.sent);
     sink.drain_ready_percent = 100;
     wait_until_idle(4000, "after a flush during a drain");
+    reg_write(REG_CTRL, CTRL_CLEAR);
+
+    // FLUSH while one bank drains and the other has closed and waits for the drain port. The
+    // closed bank's next epoch is not marked, so its early update parks and is applied.
+    sink.drain_ready_percent = 0;
+    epoch = traffic.new_epoch();
+    epoch.add_flit(traffic.fp32_line(5));
+    epoch.add_flit(traffic.fp32_line(6));
+    closed = traffic.new_epoch();
+    closed.add_flit(traffic.fp32_line(9));
+    closed.add_flit(traffic.fp32_line(10));
+    following = traffic.new_epoch();
+    following.add_flit(traffic.fp32_line(2));
+    following.add_flit(traffic.fp32_line(3));
+    waiting = traffic.new_epoch();
+    flit = traffic.fp32_line(0);
+    waiting.add_flit(flit);
+    second = traffic.fp32_line(0, OP_FP32_STORE);
+    waiting.add_flit(second);
+    commit_and_queue(epoch);
+    commit_and_queue(closed);
+    commit_epoch(following);
+    commit_epoch(waiting);
+    link.push(second);
+    wait_link_sent(2000, "sending an early update behind a closed bank");
+    clocks(40);
+    reg_expect(REG_STATUS, epoch.bank ? status_word(BANK_CLOSING, BANK_DRAINING, 0, 0, 0, 0, 0)
+                                      : status_word(BANK_DRAINING, BANK_CLOSING, 0, 0, 0, 0, 0),
+               "with one bank draining and the other closed behind it");
+    reg_write(REG_CTRL, CTRL_FLUSH);
+    queue_flits(following.sent);
+    link.push(flit);
+    sink.drain_ready_percent = 100;
+    wait_until_idle(4000, "after a flush with a bank closed");
     reg_write(REG_FLITS, 128);
     reg_write(REG_CTRL, CTRL_CLEAR);
 
@@ -1012,6 +1144,47 @@ module sae_tb;
     commit_and_queue(traffic.single_pass_epoch(STYLE_NORMAL));
     wait_until_idle(4000, "after an idle flush");
     check_idle_registers("after an idle flush");
+
+    // Rule 2 broken again, and a flit without a credit overruns the full FIFO. FLUSH empties the
+    // buffer and the FIFO, but the ingress stays halted and returns no credit, so neither epoch
+    // closes until a core reset.
+    epoch = traffic.new_epoch();
+    other = traffic.new_epoch();
+    fill_parking(epoch, other, sent);
+    flit = traffic.fp32_line(120);
+    flit.bank = epoch.bank;
+    flit.overrun = 1;
+    link.push(flit);
+    wait_link_sent(100, "sending an overrun into the full FIFO");
+    returned = link.credits_returned;
+    clocks(20);
+    model_regs.overrun = 1;
+    reg_expect(REG_STATUS, status_word(BANK_ACCUM, BANK_ACCUM, 64, 1, 1, model_regs.range_error,
+                                       model_regs.flushed), "stuck after the overrun");
+    reg_write(REG_CTRL, CTRL_FLUSH);
+    clocks(100);
+    reg_expect(REG_STATUS, status_word(BANK_ACCUM, BANK_ACCUM, 0, 0, 1, model_regs.range_error,
+                                       1), "after the flush with the ingress halted");
+    for (line = 0; line < 8; line++) begin
+      flit = traffic.fp32_line(line);
+      flit.bank = epoch.bank;
+      flit.overrun = 1;
+      link.push(flit);
+    end
+    wait_link_sent(100, "sending flits to the halted ingress");
+    clocks(200);
+    if (link.credits_returned != returned)
+      bench_fail($sformatf("%0d credits returned while the ingress was halted",
+                           link.credits_returned - returned));
+    reg_write(REG_CTRL, CTRL_CLEAR);
+    reg_expect(REG_STATUS, status_word(BANK_ACCUM, BANK_ACCUM, 0, 0, 1, 0, 0),
+               "after CLEAR with the ingress halted");
+    link.clear();
+    core_reset(0, 0);
+    wait_credits(100);
+    commit_and_queue(traffic.single_pass_epoch(STYLE_NORMAL));
+    wait_until_idle(4000, "after the core reset that ends the halt");
+    check_idle_registers("after the core reset that ends the halt");
   endtask
 
   // Backpressure on the drain and completion ports
@@ -1486,19 +1659,306 @@ module sae_tb;
     reg_write(REG_FLITS, 128);
   endtask
 
+  // A register access across a core reset that falls in every clk cycle of its handshake
+  task automatic test_reset_regack();
+    localparam int BEYOND = 4;
+    logic [7:0] address;
+    logic [31:0] value;
+    logic [31:0] data;
+    bit write;
+    bit completed;
+    bit acknowledged_first;
+    int handshake = 0;
+
+    // Handshake length in clk cycles from the rise of cfg_req to the rise of cfg_ack
+    regs.idle_max = 3;
+    for (int trial = 0; trial < 8; trial++) begin
+      int cycles;
+      if (trial[0])
+        reg_write(REG_DRAIN_BASE_LO, {$urandom()} & 32'hFFFF_C000);
+      else
+        reg_read(REG_FLITS, data);
+      cycles = int'($ceil((ack_rise_time - request_rise_time) / period_ns));
+      if (cycles > handshake)
+        handshake = cycles;
+    end
+    $display("register handshake: cfg_ack rises up to %0d clk cycles after cfg_req", handshake);
+
+    // A write of DRAIN_BASE_LO, a read and a write of FLITS, with rst_n falling 0 to
+    // handshake + BEYOND cycles after cfg_req
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset <= handshake + BEYOND; offset++) begin
+        write = kind != 1;
+        address = kind == 0 ? REG_DRAIN_BASE_LO : REG_FLITS;
+        if (kind == 0)
+          value = {14'($urandom_range(1, 16383)), 4'($urandom()), 14'($urandom())};
+        else
+          value = {16'($urandom()), 16'($urandom_range(129, 65535))};
+        fork
+          regs.access(write, address, value, data, completed);
+          begin
+            wait (cfg_req === 1'b1);
+            clocks(offset);
+            core_reset(0, 0);
+          end
+        join
+        if (!completed)
+          bench_fail($sformatf("access to %h with rst_n falling %0d cycles into it did not complete",
+                               address, offset));
+
+        // An access acknowledged before the reset was performed and then cleared by it. Any
+        // other one is performed after the release.
+        acknowledged_first = ack_rise_time > request_rise_time && ack_rise_time < core_fall_time;
+        if (write && !acknowledged_first)
+          model_regs.write(address, value);
+        reg_expect(address, idle_value(address),
+                   $sformatf("%s %s rst_n fell %0d cycles after cfg_req",
+                             write ? "write" : "read", acknowledged_first ? "acknowledged before"
+                                                                          : "acknowledged after",
+                             offset));
+      end
+    end
+    regs.idle_max = 0;
+    wait_credits(100);
+
+    // The engine takes traffic as usual afterwards
+    reg_write(REG_FLITS, 128);
+    reg_write(REG_DRAIN_BASE_LO, 32'h0);
+    commit_and_queue(traffic.mixed_epoch(128, STYLE_NORMAL));
+    wait_until_idle(6000, "after the resets across register accesses");
+    check_idle_registers("after the resets across register accesses");
+  endtask
+
+  // The core leaves reset while the register port is held in reset and still holds a request
+  // that it took during the core reset. The core must not act on it.
+  task automatic test_reset_portalive();
+    logic [7:0] address;
+    logic [31:0] value;
+    logic [31:0] data;
+    bit completed;
+
+    // The power-up start, where the core left reset first, left the reset values
+    for (int index = 0; index <= 8'h1C; index += 4)
+      reg_expect(8'(index), idle_value(8'(index)), "after the core left reset first at power-up");
+
+    for (int round = 0; round < 8; round++) begin
+      case (round % 4)
+        0: begin
+          address = REG_FLITS;
+          value = {16'($urandom()), 16'($urandom_range(129, 65535))};
+        end
+        1: begin
+          address = REG_DRAIN_BASE_LO;
+          value = {14'($urandom_range(1, 16383)), 18'($urandom())};
+        end
+        2: begin
+          address = REG_DRAIN_BASE_HI;
+          value = {24'($urandom()), 8'($urandom_range(1, 255))};
+        end
+        default: begin
+          address = REG_CTRL;
+          value = {30'($urandom()), 1'($urandom()), 1'b1};
+        end
+      endcase
+
+      random_core_phase();
+      clear_of_reg_edge();
+      rst_n = 0;
+      core_fall_time = $realtime;
+      forget_core_state();
+      fork
+        regs.access(1, address, value, data, completed);
+        begin
+          // Three reg_clk edges take the request into the port
+          wait (cfg_req === 1'b1);
+          reg_clocks(3);
+          #(0.02 + $urandom_range(200) / 1000.0);
+          reg_rst_n = 0;
+          #(0.005 + $urandom_range(100) / 1000.0);
+          rst_n = 1;
+          #(8.0 * reg_period_ns);
+          random_reg_phase();
+          reg_rst_n = 1;
+        end
+      join
+      if (completed)
+        bench_fail($sformatf("write of %h acknowledged across a register-port reset", address));
+      wait_credits(200);
+      reg_expect(address, idle_value(address),
+                 $sformatf("register %h after a request that met a register-port reset", address));
+      reg_expect(REG_STATUS, idle_value(REG_STATUS), "STATUS after a request that met a register-port reset");
+    end
+    commit_and_queue(traffic.mixed_epoch(128, STYLE_NORMAL));
+    wait_until_idle(6000, "after the register-port resets");
+    check_idle_registers("after the register-port resets");
+  endtask
+
+  // An overrun halts the ingress until a core reset. The overrun drops the first flit of an
+  // epoch, at 128 flits per epoch and at 4.
+  task automatic test_overrun();
+    overrun_case(128);
+    overrun_case(4);
+    commit_and_queue(traffic.single_pass_epoch(STYLE_NORMAL));
+    commit_and_queue(traffic.mixed_epoch(128, STYLE_NORMAL));
+    commit_and_queue(traffic.mixed_epoch(128, STYLE_NORMAL));
+    wait_until_idle(6000, "after the overruns");
+    check_idle_registers("after the overruns");
+  endtask
+
+  task automatic overrun_case(int flits);
+    sae_epoch closed[3];
+    sae_epoch lost;
+    sae_epoch queued;
+    sae_epoch following;
+    sae_epoch later;
+    sae_flit flit;
+    sae_flit dropped[$];
+    longint unsigned returned;
+    logic [31:0] status;
+    logic [1:0] other_state;
+    bit first_bank;
+    int waited;
+
+    reg_write(REG_FLITS, flits);
+
+    // Behind a held completion port, the first bank drains and waits for its record, and then
+    // closes again and waits for the drain port. How far the other bank gets depends on how many
+    // records the engine can hold, so its state is read once it has settled.
+    sink.cpl_ready_percent = 0;
+    foreach (closed[index]) begin
+      closed[index] = traffic.mixed_epoch(flits, STYLE_NORMAL);
+      commit_and_queue(closed[index]);
+    end
+    first_bank = closed[0].bank;
+    waited = 0;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if ((first_bank ? status[3:2] : status[1:0]) == BANK_CLOSING && link.queue.size() == 0)
+        break;
+      waited++;
+      if (waited > 40)
+        bench_fail($sformatf("STATUS %h, bank %0d not closed behind its record", status,
+                             first_bank));
+    end
+    clocks(300);
+    reg_read(REG_STATUS, status);
+    other_state = first_bank ? status[1:0] : status[3:2];
+    if (other_state == BANK_CLOSING)
+      bench_fail($sformatf("STATUS %h, bank %0d closed with its next epoch not sent", status,
+                           !first_bank));
+
+    // The first bank's next epochs fill the FIFO at its head, the other bank's next epoch loses
+    // its first flit to the overrun, and every flit after it is dropped
+    lost = traffic.new_epoch();
+    queued = traffic.new_epoch();
+    later = traffic.new_epoch();
+    following = traffic.new_epoch();
+    for (int index = 0; index < flits; index++) begin
+      lost.add_flit(traffic.fp32_line($urandom_range(LINES - 1)));
+      queued.add_flit(traffic.fp32_line(index % LINES));
+      later.add_flit(traffic.fp32_line(index % LINES));
+      following.add_flit(traffic.fp32_line(index % LINES));
+    end
+    if (flits >= 8) begin
+      for (int index = 0; index < 8; index++)
+        link.push(queued.sent[index]);
+    end else begin
+      // Two whole epochs fit, and both drain as normal
+      commit_epoch(queued);
+      commit_epoch(following);
+      queue_flits(queued.sent);
+      queue_flits(following.sent);
+    end
+    wait_link_sent(2000, "filling the FIFO");
+    clocks(20);
+    reg_expect(REG_STATUS, status_word(first_bank ? other_state : BANK_CLOSING,
+                                       first_bank ? BANK_CLOSING : other_state, 0, 0, 0,
+                                       model_regs.range_error, model_regs.flushed),
+               "with the FIFO full");
+
+    flit = lost.sent[0];
+    flit.overrun = 1;
+    link.push(flit);
+    wait_link_sent(100, "sending the overrun");
+    returned = link.credits_returned;
+    clocks(10);
+    model_regs.overrun = 1;
+    reg_expect(REG_STATUS, status_word(first_bank ? other_state : BANK_CLOSING,
+                                       first_bank ? BANK_CLOSING : other_state, 0, 0, 1,
+                                       model_regs.range_error, model_regs.flushed),
+               "after the overrun");
+
+    // The held epochs drain, and the rest of the lost epoch and the next epochs of both banks
+    // follow without credits once the FIFO has emptied
+    sink.cpl_ready_percent = 100;
+    wait_drains(4000, "draining after the overrun");
+    clocks(40);
+    for (int index = 1; index < flits; index++)
+      dropped.push_back(lost.sent[index]);
+    for (int index = 8; index < flits; index++)
+      dropped.push_back(queued.sent[index]);
+    foreach (later.sent[index])
+      dropped.push_back(later.sent[index]);
+    foreach (dropped[index]) begin
+      dropped[index].overrun = 1;
+      link.push(dropped[index]);
+    end
+    wait_link_sent(2000, "sending flits to a halted ingress");
+    clocks(300);
+    if (!sink.done())
+      bench_fail("a drain is due after the overrun");
+    if (link.credits_returned != returned)
+      bench_fail($sformatf("%0d credits returned while the ingress was halted",
+                           link.credits_returned - returned));
+
+    // STATUS.overrun holds through CLEAR, and no epoch has closed
+    reg_expect(REG_STATUS, idle_value(REG_STATUS), "with the ingress halted");
+    reg_write(REG_CTRL, CTRL_CLEAR);
+    reg_expect(REG_STATUS, idle_value(REG_STATUS), "after CLEAR with the ingress halted");
+
+    // A core reset brings the ingress back
+    link.clear();
+    core_reset(0, 0);
+    wait_credits(100);
+    reg_expect(REG_STATUS, 32'h0, "after the core reset that follows an overrun");
+  endtask
+
   // ------------------------------------------------------------------
   // Run selection
+
+  // +test takes one run or several, separated by commas, which follow each other in one
+  // simulation
+  string tests[$];
+
+  function automatic void split_tests(string list);
+    int first = 0;
+    for (int index = 0; index <= list.len(); index++) begin
+      if (index == list.len() || list[index] == ",") begin
+        if (index > first)
+          tests.push_back(list.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
+  endfunction
+
+  function automatic int run_watchdog_us(string name);
+    case (name)
+      "reset_reg": return 120;
+      "backpressure": return 80;
+      default: return 60;
+    endcase
+  endfunction
 
   initial begin
     int seed;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     void'($value$plusargs("test=%s", test_name));
-    case (test_name)
-      "reset_reg": watchdog_us = 120;
-      "backpressure": watchdog_us = 80;
-      default: watchdog_us = 60;
-    endcase
+    void'($value$plusargs("lanes=%d", lanes));
+    split_tests(test_name);
+    watchdog_us = 0;
+    foreach (tests[index])
+      watchdog_us += run_watchdog_us(tests[index]) * 16 / lanes;
     fork
       begin
         #(watchdog_us * 1000.0);
@@ -1507,26 +1967,36 @@ module sae_tb;
       end
     join_none
 
-    if (test_name == "reset_both")
-      start_resets(8, 8);
-    else
-      start_resets(10, 10);
-
-    case (test_name)
-      "workload": test_workload();
-      "hotline": test_hotline();
-      "opcodes": test_opcodes();
-      "fpspecial": test_fpspecial();
-      "park": test_park();
-      "flush": test_flush();
-      "backpressure": test_backpressure();
-      "regs": test_regs();
-      "reset_core": test_reset_core();
-      "reset_reg": test_reset_reg();
-      "reset_both": test_reset_both();
-      "epochs": test_epochs();
-      default: bench_fail({"unknown test ", test_name});
+    // The first run decides how the resets start
+    case (tests.size() > 0 ? tests[0] : "")
+      "reset_both": start_resets(8, 8);
+      "reset_portalive": start_port_alive();
+      default: start_resets(10, 10);
     endcase
+
+    foreach (tests[index]) begin
+      $display("run %s", tests[index]);
+      case (tests[index])
+        "workload": test_workload();
+        "hotline": test_hotline();
+        "opcodes": test_opcodes();
+        "fpspecial": test_fpspecial();
+        "park": test_park();
+        "flush": test_flush();
+        "backpressure": test_backpressure();
+        "regs": test_regs();
+        "reset_core": test_reset_core();
+        "reset_reg": test_reset_reg();
+        "reset_both": test_reset_both();
+        "epochs": test_epochs();
+        "reset_regack": test_reset_regack();
+        "overrun": test_overrun();
+        "reset_portalive": test_reset_portalive();
+        default: bench_fail({"unknown test ", tests[index]});
+      endcase
+    end
+    if (tests.size() == 0)
+      bench_fail("no test given");
 
     wait_until_idle(4000, "at the end");
     if (failures == 0) begin
