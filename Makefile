@@ -18,6 +18,7 @@ export DESIGN_TOP PLATFORM_DIR FLOW_DIR SYNTH_DIR FUNC_SDC NETLIST
 include tools/tools.mk
 -include models/model.mk
 -include signoff/signoff.mk
+include tb/bench.mk
 
 .PHONY: all synth floorplan place cts route eco final views picture readme-picture clean FORCE
 all: final

@@ -63,11 +63,11 @@
       "+test=opcodes",
       "+test=fpspecial",
       "+test=park",
-      "+test=flush",
+      "+test=flush,overrun",
       "+test=backpressure",
       "+test=regs",
-      "+test=reset_core",
-      "+test=reset_reg",
+      "+test=reset_core,reset_regack",
+      "+test=reset_portalive,reset_reg",
       "+test=reset_both",
       "+test=epochs"
     ]

@@ -43,6 +43,12 @@ module sae_link_sender
   bit record_returns = 0;
   longint unsigned return_cycles[$];
 
+  // An overrun halts the ingress until rst_n. Edge 0 samples the first flit sent without a
+  // credit, and a credit may still be sampled at edge 1 but at no later edge.
+  bit halted = 0;
+  longint unsigned halt_cycle = 0;
+  longint unsigned credits_while_halted = 0;
+
   // Drive at the falling edge, half a cycle from where the engine samples
   sae_flit to_send = null;
   bit send_junk = 0;
@@ -91,6 +97,7 @@ module sae_link_sender
       counter_in_reset = 1;
       hold_cycles = release_delay;
       credits = 0;
+      halted = 0;
     end else if (hold_cycles > 0) begin
       hold_cycles--;
     end else begin
@@ -105,6 +112,8 @@ module sae_link_sender
         last_return_cycle = cycle;
         if (record_returns)
           return_cycles.push_back(cycle);
+        if (halted && cycle >= halt_cycle + 3)
+          credits_while_halted++;
         if (credits > CREDITS)
           bench_fail($sformatf("rx_credit returned a credit beyond the %0d outstanding", CREDITS));
       end else if (rx_credit !== 1'b0) begin
@@ -133,6 +142,10 @@ module sae_link_sender
     if (flit != null) begin
       if (!flit.overrun)
         credits--;
+      else if (!halted) begin
+        halted = 1;
+        halt_cycle = cycle;
+      end
       if (flits_sent == 0)
         first_send_cycle = cycle;
       flits_sent++;

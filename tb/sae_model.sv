@@ -145,7 +145,7 @@ package sae_model;
     int number;
     // idle cycles the sender inserts before this flit
     int idle_before;
-    // sent without a credit into a full FIFO, so the engine drops it
+    // sent without a credit, into a full FIFO or a halted ingress, so the engine drops it
     bit overrun;
     // updates the engine discards after a flush
     bit discarded;

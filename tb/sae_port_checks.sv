@@ -48,23 +48,22 @@ module sae_port_checks
 
   // cfg_ack and the core reset
   // The core leaves reset at a clk edge after rst_n rises, and its acknowledge needs a reg_clk
-  // edge to cross, so cfg_ack may rise only at a reg_clk edge that follows a whole reg_clk cycle
-  // with rst_n high.
+  // edge to cross, so cfg_ack may rise only at a reg_clk edge that ends a whole reg_clk cycle
+  // with rst_n high. A rise is seen one edge after the edge that made it.
   bit core_high_since_edge = 0;
+  bit core_high_cycle = 0;
   logic last_ack = 0;
 
   always @(negedge rst_n)
     core_high_since_edge = 0;
 
   always @(posedge reg_clk) begin
-    if (reg_armed && reg_rst_n === 1'b1 && cfg_ack === 1'b1 && last_ack === 1'b0) begin
-      if (rst_n !== 1'b1)
-        bench_fail("cfg_ack rose while rst_n was low");
-      else if (!core_high_since_edge)
-        bench_fail("cfg_ack rose within a reg_clk cycle of the core reset");
-    end
-    last_ack = reg_rst_n === 1'b1 ? cfg_ack : 1'b0;
+    if (reg_armed && reg_rst_n === 1'b1 && cfg_ack === 1'b1 && last_ack === 1'b0
+        && !core_high_cycle)
+      bench_fail("cfg_ack rose in a core reset or less than a reg_clk cycle after it");
+    core_high_cycle = core_high_since_edge && rst_n === 1'b1;
     core_high_since_edge = rst_n === 1'b1;
+    last_ack = reg_rst_n === 1'b1 ? cfg_ack : 1'b0;
   end
 
 endmodule

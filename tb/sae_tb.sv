@@ -966,7 +966,6 @@ module sae_tb;
     sae_flit flit;
     sae_flit second;
     sae_flit order[$];
-    longint unsigned returned;
     int sent;
     int waited;
     int line;
@@ -1156,7 +1155,6 @@ module sae_tb;
     flit.overrun = 1;
     link.push(flit);
     wait_link_sent(100, "sending an overrun into the full FIFO");
-    returned = link.credits_returned;
     clocks(20);
     model_regs.overrun = 1;
     reg_expect(REG_STATUS, status_word(BANK_ACCUM, BANK_ACCUM, 64, 1, 1, model_regs.range_error,
@@ -1173,9 +1171,9 @@ module sae_tb;
     end
     wait_link_sent(100, "sending flits to the halted ingress");
     clocks(200);
-    if (link.credits_returned != returned)
+    if (link.credits_while_halted != 0)
       bench_fail($sformatf("%0d credits returned while the ingress was halted",
-                           link.credits_returned - returned));
+                           link.credits_while_halted));
     reg_write(REG_CTRL, CTRL_CLEAR);
     reg_expect(REG_STATUS, status_word(BANK_ACCUM, BANK_ACCUM, 0, 0, 1, 0, 0),
                "after CLEAR with the ingress halted");
@@ -1813,7 +1811,6 @@ module sae_tb;
     sae_epoch later;
     sae_flit flit;
     sae_flit dropped[$];
-    longint unsigned returned;
     logic [31:0] status;
     logic [1:0] other_state;
     bit first_bank;
@@ -1880,7 +1877,6 @@ module sae_tb;
     flit.overrun = 1;
     link.push(flit);
     wait_link_sent(100, "sending the overrun");
-    returned = link.credits_returned;
     clocks(10);
     model_regs.overrun = 1;
     reg_expect(REG_STATUS, status_word(first_bank ? other_state : BANK_CLOSING,
@@ -1907,9 +1903,9 @@ module sae_tb;
     clocks(300);
     if (!sink.done())
       bench_fail("a drain is due after the overrun");
-    if (link.credits_returned != returned)
+    if (link.credits_while_halted != 0)
       bench_fail($sformatf("%0d credits returned while the ingress was halted",
-                           link.credits_returned - returned));
+                           link.credits_while_halted));
 
     // STATUS.overrun holds through CLEAR, and no epoch has closed
     reg_expect(REG_STATUS, idle_value(REG_STATUS), "with the ingress halted");
