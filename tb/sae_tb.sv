@@ -1667,6 +1667,8 @@ module sae_tb;
     bit completed;
     bit acknowledged_first;
     int handshake = 0;
+    int before_reset = 0;
+    int after_release = 0;
 
     // Handshake length in clk cycles from the rise of cfg_req to the rise of cfg_ack
     regs.idle_max = 3;
@@ -1707,6 +1709,10 @@ module sae_tb;
         // An access acknowledged before the reset was performed and then cleared by it. Any
         // other one is performed after the release.
         acknowledged_first = ack_rise_time > request_rise_time && ack_rise_time < core_fall_time;
+        if (acknowledged_first)
+          before_reset++;
+        else
+          after_release++;
         if (write && !acknowledged_first)
           model_regs.write(address, value);
         reg_expect(address, idle_value(address),
@@ -1717,6 +1723,8 @@ module sae_tb;
       end
     end
     regs.idle_max = 0;
+    $display("%0d accesses acknowledged before rst_n fell, %0d after the release", before_reset,
+             after_release);
     wait_credits(100);
 
     // The engine takes traffic as usual afterwards
