@@ -800,9 +800,11 @@ The reference model works at the level of flits, line updates, records and
 registers, and applies the rules of the interface bit for bit. The
 self-checking testbench drives the ports from protocol models of the receive
 layer, the NoC stop and the register requester, and compares every drain beat,
-record and register read with the model. It has twelve runs, each chosen with
+record and register read with the model. It has fifteen runs, each chosen with
 ``+test=NAME`` and described in the testbench notes (Testbench, section Runs),
-and all twelve pass. Two of them measure the throughput targets.
+and all fifteen pass. Sign-off takes at most twelve entries, so the three
+newest runs each share an entry with an older one. Two runs measure the
+throughput targets.
 
 .. list-table::
    :header-rows: 1
