@@ -1703,7 +1703,7 @@ module sae_tb;
           end
         join
         if (!completed)
-          bench_fail($sformatf("access to %h with rst_n falling %0d cycles into it did not complete",
+          bench_fail($sformatf("access to %h with rst_n falling %0d cycles into it is lost",
                                address, offset));
 
         // An access acknowledged before the reset was performed and then cleared by it. Any
@@ -1792,7 +1792,8 @@ module sae_tb;
       wait_credits(200);
       reg_expect(address, idle_value(address),
                  $sformatf("register %h after a request that met a register-port reset", address));
-      reg_expect(REG_STATUS, idle_value(REG_STATUS), "STATUS after a request that met a register-port reset");
+      reg_expect(REG_STATUS, idle_value(REG_STATUS),
+                 "STATUS after a request that met a register-port reset");
     end
     commit_and_queue(traffic.mixed_epoch(128, STYLE_NORMAL));
     wait_until_idle(6000, "after the register-port resets");
