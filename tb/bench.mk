@@ -14,9 +14,8 @@ endef
 
 .PHONY: bench bench-lanes8
 
-# CI runs the four-state and random-start runs as well as sign-off's own bench check. The 8-lane
-# runs stay outside it until the 8-lane engine passes them.
-ci: bench
+# CI runs the four-state, random-start and 8-lane runs as well as sign-off's own bench check
+ci: bench bench-lanes8
 
 # Every run of the bench at 16 lanes, then the reset runs from a random start
 bench:

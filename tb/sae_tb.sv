@@ -542,7 +542,7 @@ module sae_tb;
     cycles_per_update = real'(span) / 96.0;
     $display("hot line %0d: 96 updates in %0d cycles", hot_line, span);
     $display("FIGURE hot_line_cycles_per_update %0.2f", cycles_per_update);
-    if (lanes == 16 && cycles_per_update > 3.05)
+    if (cycles_per_update > 3.05)
       bench_fail($sformatf("hot line takes %0.2f cycles per update", cycles_per_update));
 
     // L, L, M and L, M, L and the longer distances, in both banks at once
