@@ -672,8 +672,11 @@ Floorplan
 The outline is a rectangle of about 3:2 at a starting utilization of 66%, fixed
 at RTL freeze. With the lower cell estimate, cells and macros come to about
 18,200 um2, so the core is about 27,600 um2. At 3:2 that gives 204 x 136 um as
-the first cut (27,744 um2). The floorplan stage derives the core from the
-synthesized cell and macro area at 66%, so the outline follows synthesis. The
+the first cut (27,744 um2). The frozen netlist came to 18,563 um2 of cells (at
+the size of their scan twins) and macros, and 66% of that in a 3:2 core gave
+507 rows by 3,804 sites, a core of 205.4 x 136.9 um and a die of 207.6 x
+139.1 um (28,863 um2). The layout settings hold those rows and sites, so a
+later netlist runs in the same outline and only its utilization moves. The
 cells added in placement and repair then raise the utilization, as the results
 above show.
 

@@ -12,8 +12,8 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # Outline
-# The core takes the cells and macros at the planned utilization, in a 3:2 rectangle. Flops
-# count at the size of the scan twins that replace them after the floorplan.
+# The rows and sites are the frozen outline. The cell and macro area is reported against it, with
+# flops at the size of the scan twins that replace them after the floorplan.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -28,14 +28,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-if {$core_rows eq ""} {
-  set core_width [expr {sqrt($core_area * $core_aspect)}]
-  set core_rows [expr {int(round($core_width / $core_aspect / $row_height))}]
-  set core_sites [expr {int(round($core_width / $site_width))}]
-}
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %d rows x %d sites" \
-  $cell_area $macro_area $core_rows $core_sites]
+set core_area [expr {$core_rows * $row_height * $core_sites * $site_width}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, %.1f%% of the core of %d rows x %d sites" \
+  $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $core_rows $core_sites]
 initialize_floorplan -rows $core_rows -sites $core_sites -core_space $core_space -site $site
 source $platform/openRoad/make_tracks.tcl
 align_tracks

@@ -16,12 +16,12 @@ set parking_data_macro fakeram7_64x256
 set parking_tag_macro fakeram7_64x28
 
 # Floorplan
-# The core is sized from the synthesized cell area and the macros. Once the outline is frozen,
-# core_rows and core_sites hold it.
+# The outline was fixed at RTL freeze, at 66% of the frozen netlist's cells and macros in a
+# 3:2 core, and no longer follows synthesis.
 set core_utilization 0.66
 set core_aspect 1.5
-set core_rows [expr {[info exists ::env(CORE_ROWS)] ? $::env(CORE_ROWS) : ""}]
-set core_sites [expr {[info exists ::env(CORE_SITES)] ? $::env(CORE_SITES) : ""}]
+set core_rows 507
+set core_sites 3804
 set core_space 1.08
 set west_zone_width 90.0
 set parking_channel 10.0
