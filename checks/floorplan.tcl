@@ -249,8 +249,8 @@ item halo [expr {![llength $intruders]}] \
   [expr {[llength $intruders] ? "[llength $intruders] cells within $macro_halo um of a macro: [lrange $intruders 0 1]" : "no cell within $macro_halo um of a macro"}]
 
 # Orientation
-# The parking data macros are mirrored against each other, so that their pin edges face one
-# channel between them. The staging macros all stand alike.
+# The parking data macros both face east, the first across a channel to the back of the second.
+# The staging macros all stand alike.
 proc macros_named {macros master} {
   lmap inst $macros {expr {[[$inst getMaster] getName] eq $master ? $inst : [continue]}}
 }
@@ -264,8 +264,8 @@ if {[llength $parking] == 2} {
   set east_side [dict get $edges [$east_macro getName]]
   set gap [um [expr {[[$east_macro getBBox] xMin] - [[$west_macro getBBox] xMax]}]]
   set orientations [list [$west_macro getOrient] [$east_macro getOrient]]
-  set parking_ok [expr {$west_side eq "east" && $east_side eq "west" && $gap >= $bank_channel_least && $gap <= $channel_reach \
-    && [lindex $orientations 0] ne [lindex $orientations 1]}]
+  set parking_ok [expr {$west_side eq "east" && $east_side eq "east" && $gap >= $bank_channel_least && $gap <= $channel_reach \
+    && [lindex $orientations 0] eq [lindex $orientations 1]}]
   set parking_text [format "pins %s and %s across %.2f um, orientations %s" $west_side $east_side $gap $orientations]
 }
 item parking $parking_ok $parking_text

@@ -131,16 +131,16 @@ foreach bank {0 1} y [list [expr {$core_y1 - $stage_height}] $core_y0] {
 }
 
 # Parking buffer
-# The two data macros sit on the south edge of the west zone, the first one mirrored, so that
-# both pin edges face one channel that opens north towards the scoreboard and the issue. The
-# tag macro stands on the west edge above the first data macro, mirrored so that its pins face
-# the scoreboard, which leaves the channel's mouth open for the data wires. The gap between the
-# two macros holds no row.
+# The two data macros sit on the south edge of the west zone, both mirrored so that their pin
+# edges face east. The first faces a channel that opens north towards the scoreboard, and the
+# second faces the open rows between it and the first bank, where the issue's data register
+# and the lanes take its read data. The tag macro stands on the west edge above the first data
+# macro, mirrored so that its pins face the scoreboard.
 set parking [macros_of $parking_data_macro]
 lassign [macro_size [lindex $parking 0]] park_width park_height
 set park_right [expr {$core_x0 + $park_width + $parking_channel}]
 put_macro [lindex $parking 0] $core_x0 $core_y0 MY
-put_macro [lindex $parking 1] $park_right $core_y0 R0
+put_macro [lindex $parking 1] $park_right $core_y0 MY
 lappend channels [list [expr {$core_x0 + $park_width}] $core_y0 $park_right [expr {$core_y0 + $park_height}]]
 set tag [lindex [macros_of $parking_tag_macro] 0]
 put_macro $tag $core_x0 [expr {$core_y0 + $park_height + $tag_gap}] MY
