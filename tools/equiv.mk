@@ -1,7 +1,7 @@
 # Equivalence of the synthesized and routed netlists with the RTL, by eqcheck
 
 EQUIV_STAGE ?= droute
-EQUIV_CPUS ?= 0-3
+EQUIV_CPUS ?= $(CPUS)
 EQUIV_THREADS ?= 4
 EQUIV_WALL ?= 1200
 
@@ -31,7 +31,7 @@ EQUIV_LAYOUT = --hold scan_en=0 $(addprefix --ignore ,$(EQUIV_PHYSICAL))
 # $(call equiv_run,work,reference,netlist,options)
 define equiv_run
 	@echo "equivalence of $(3)"
-	@EQUIV_EXE=$(EQUIV_EXE) taskset -c $(EQUIV_CPUS) sh $(EQUIV_RUN) --work $(1) \
+	@EQUIV_EXE=$(EQUIV_EXE) $(call pin,$(EQUIV_CPUS)) sh $(EQUIV_RUN) --work $(1) \
 	  --reference $(2) --netlist $(3) $(EQUIV_COMMON) $(4)
 endef
 
@@ -44,14 +44,14 @@ EQUIV_REF_INPUTS := $(RTL) $(EQUIV_LIBS) tools/equiv.mk
 $(EQUIV_DIR)/reference/synth.v: $(EQUIV_REF_INPUTS)
 	@mkdir -p $(@D)
 	@echo "reference $@"
-	@taskset -c $(EQUIV_CPUS) $(SYNTH_EXE) ref --top $(DESIGN_TOP) --threads $(EQUIV_THREADS) \
+	@$(call pin,$(EQUIV_CPUS)) $(SYNTH_EXE) ref --top $(DESIGN_TOP) --threads $(EQUIV_THREADS) \
 	  $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(EQUIV_MACROS)) \
 	  --findings $@.findings -o $@ $(RTL) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 $(EQUIV_DIR)/reference/layout.v: $(EQUIV_REF_INPUTS)
 	@mkdir -p $(@D)
 	@echo "reference $@"
-	@taskset -c $(EQUIV_CPUS) $(SYNTH_EXE) ref --top $(DESIGN_TOP) --threads $(EQUIV_THREADS) \
+	@$(call pin,$(EQUIV_CPUS)) $(SYNTH_EXE) ref --top $(DESIGN_TOP) --threads $(EQUIV_THREADS) \
 	  $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(EQUIV_MACROS)) \
 	  --remove-port scan_out --findings $@.findings -o $@ $(RTL) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
@@ -66,7 +66,7 @@ equiv-netlist:
 	@echo "netlist of $(EQUIV_ODB)"
 	@EQUIV_ODB=$(EQUIV_ODB) EQUIV_NETLIST=$(EQUIV_LAYOUT_DIR)/$(DESIGN_TOP).v \
 	EQUIV_COMPARED=$(EQUIV_LAYOUT_DIR)/$(DESIGN_TOP)_compared.v EQUIV_REMOVE_PORTS=scan_out \
-	  taskset -c $(EQUIV_CPUS) $(PNR_EXE) -threads $(EQUIV_THREADS) -no_splash -exit $(EQUIV_NETLIST_SCRIPT) \
+	  $(call pin,$(EQUIV_CPUS)) $(PNR_EXE) -threads $(EQUIV_THREADS) -no_splash -exit $(EQUIV_NETLIST_SCRIPT) \
 	  > $(EQUIV_LAYOUT_DIR)/netlist.log 2>&1 || { tail -20 $(EQUIV_LAYOUT_DIR)/netlist.log; exit 1; }
 
 # Proofs

@@ -15,10 +15,10 @@ TOOLS_FILES := tools/tools.mk $(SYNTH_SCRIPT)
 define synthesize
 	DESIGN_TOP=$(DESIGN_TOP) DESIGN_RTL="$(RTL)" DESIGN_SDC=$(FUNC_SDC) SYNTH_DIR=$(SYNTH_DIR) \
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) \
-	/usr/bin/time -f "%e s %M KB" -o $(1).time taskset -c $(CPUS) $(SYNTH_EXE) $(SYNTH_SCRIPT) > $(1) 2>&1 || { tail -30 $(1); exit 1; }
+	/usr/bin/time -f "%e s %M KB" -o $(1).time $(call pin,$(CPUS)) $(SYNTH_EXE) $(SYNTH_SCRIPT) > $(1) 2>&1 || { tail -30 $(1); exit 1; }
 endef
 
 # $(call layout,script,log), with the wall time and peak memory beside the log
 define layout
-	/usr/bin/time -f "%e s %M KB" -o $(2).time taskset -c $(CPUS) $(PNR_EXE) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+	/usr/bin/time -f "%e s %M KB" -o $(2).time $(call pin,$(CPUS)) $(PNR_EXE) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 endef
