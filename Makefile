@@ -2,7 +2,7 @@
 
 DESIGN_TOP := sae
 THREADS ?= 8
-CPUS ?= 7-14
+CPUS ?=
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD := build
 SYNTH_DIR := $(BUILD)/synth
@@ -21,6 +21,12 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan place cts route eco final views picture readme-picture clean FORCE
 all: final
+
+# CPU pinning
+# Runs keep their thread count everywhere, and are pinned to a CPU set only where one is given
+# (make CPUS=0-7), since no single set exists on every machine.
+# $(call pin,cpus)
+pin = $(if $(strip $(1)),taskset -c $(1))
 
 # Content stamps
 # A stamp holds the hashes of a step's inputs and is rewritten only when they change, so a step
@@ -112,13 +118,13 @@ VIEWER ?= openroad
 PICTURE_DEF ?= $(lastword $(wildcard $(FLOW_DIR)/place/$(DESIGN_TOP).def $(FLOW_DIR)/final/$(DESIGN_TOP).def))
 
 picture:
-	PICTURE_DEF=$(PICTURE_DEF) QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) \
+	PICTURE_DEF=$(PICTURE_DEF) QT_QPA_PLATFORM=offscreen $(call pin,$(CPUS)) \
 	  $(VIEWER) -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 
 # The README's small picture of the final layout, committed under runs/
 readme-picture: final
 	PICTURE_DEF=$(FLOW_DIR)/final/$(DESIGN_TOP).def PICTURE_PNG=runs/sae_layout.png PICTURE_WIDTH=640 \
-	  QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) \
+	  QT_QPA_PLATFORM=offscreen $(call pin,$(CPUS)) \
 	  $(VIEWER) -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture_readme.log 2>&1
 
 clean:

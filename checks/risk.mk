@@ -5,7 +5,7 @@ RISK_DIR ?= $(BUILD)/checks/risk
 RISK_STALL ?= u_scoreboard.stall*
 RISK_BROADCAST ?= u_issue.r_* u_issue.g_data*.bits*
 RISK_TIMER ?= openroad
-RISK_CPUS ?= 0-3
+RISK_CPUS ?= $(CPUS)
 RISK_THREADS ?= 2
 RISK_TIMEOUT ?= 30m
 
@@ -20,7 +20,7 @@ check-risk-paths:
 	@mkdir -p $(RISK_DIR)
 	@rm -f $(RISK_DIR)/SS.tsv $(RISK_DIR)/FF.tsv
 	@for corner in SS FF; do \
-	  RISK_CORNER=$$corner timeout $(RISK_TIMEOUT) taskset -c $(RISK_CPUS) \
+	  RISK_CORNER=$$corner timeout $(RISK_TIMEOUT) $(call pin,$(RISK_CPUS)) \
 	    $(RISK_TIMER) -threads $(RISK_THREADS) -no_splash -exit checks/risk_paths.tcl > $(RISK_DIR)/$$corner.log 2>&1 & \
 	done; wait
 	@grep -h '^  ' $(RISK_DIR)/SS.log $(RISK_DIR)/FF.log || true
