@@ -158,6 +158,17 @@ foreach box $channels {
   create_blockage -region $box -soft
 }
 
+# Parking mouths
+# The data wires of both parking macros come out of the rows in front of their pins and turn
+# east just above the macros, where they crossed the scoreboard's data register and its hold
+# buffers. Soft blockages keep the placer out of those two corners: the channel's mouth and a
+# stretch past it, and either side of the second macro's pin edge.
+set park_top [expr {$core_y0 + $park_height}]
+set mouth_top [expr {$park_top + $mouth_depth}]
+set east_pin_edge [expr {$park_right + $park_width}]
+create_blockage -region [list [expr {$core_x0 + $park_width}] $park_top [expr {$park_right + $mouth_reach}] $mouth_top] -soft
+create_blockage -region [list [expr {$east_pin_edge - $mouth_reach}] $park_top [expr {$east_pin_edge + $mouth_reach}] $mouth_top] -soft
+
 # Pins
 # Ingress on the west edge above the parking macros, drain and completion on the east edge
 # between the banks, and the register port, clocks, resets and scan on the north edge.

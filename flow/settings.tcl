@@ -25,6 +25,8 @@ set core_sites 3804
 set core_space 1.08
 set west_zone_width 90.0
 set parking_channel 10.0
+set mouth_reach 6.0
+set mouth_depth 6.0
 set tag_gap 0.96
 set bank_channel_least 5.0
 set macro_grid 0.432
