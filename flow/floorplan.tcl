@@ -160,14 +160,13 @@ foreach box $channels {
 
 # Parking mouths
 # The data wires of both parking macros come out of the rows in front of their pins and turn
-# east just above the macros, where they crossed the scoreboard's data register and its hold
-# buffers. Soft blockages keep the placer out of those two corners: the channel's mouth and a
-# stretch past it, and either side of the second macro's pin edge.
+# east just above the macros, towards the scoreboard's data register and the issue. A soft
+# blockage along the top of both macros, from the channel to past the second macro's pin edge,
+# keeps those rows for the wires.
 set park_top [expr {$core_y0 + $park_height}]
-set mouth_top [expr {$park_top + $mouth_depth}]
 set east_pin_edge [expr {$park_right + $park_width}]
-create_blockage -region [list [expr {$core_x0 + $park_width}] $park_top [expr {$park_right + $mouth_reach}] $mouth_top] -soft
-create_blockage -region [list [expr {$east_pin_edge - $mouth_reach}] $park_top [expr {$east_pin_edge + $mouth_reach}] $mouth_top] -soft
+create_blockage -region [list [expr {$core_x0 + $park_width}] $park_top [expr {$east_pin_edge + $mouth_reach}] \
+  [expr {$park_top + $mouth_depth}]] -soft
 
 # Pins
 # Ingress on the west edge above the parking macros, drain and completion on the east edge
