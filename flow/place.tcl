@@ -10,7 +10,17 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 set scan_record $flow_dir/place/scan_chains.txt
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
-# Every port that switches meets a buffer of its own before any logic.
+# Every port that switches meets a buffer of its own before any logic. A port whose net reaches
+# no cell gets none, since the buffer would drive nothing.
+set unloaded {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && ![llength [$net getITerms]]} {
+    $net setDoNotTouch 1
+    lappend unloaded [$bterm getName]
+  }
+}
+puts "place: no buffer on [llength $unloaded] ports without a load: $unloaded"
 buffer_ports -inputs -outputs
 
 estimate_parasitics -placement
