@@ -87,6 +87,8 @@ check-bad-inputs:
 	  $(MAKE) --no-print-directory check-vt VT_NETLIST=$(BAD)/slvt.def
 	@$(EXPECT_FAILURE) $(BAD)/clock.log 'tree pins over' \
 	  env CLOCK_EXTRA_SDC=$(CASES)/clock_slew_limit.sdc $(MAKE) --no-print-directory check-clock CHECKS_DIR=$(BAD) PLACED_DEF=
+	@$(EXPECT_FAILURE) $(BAD)/clock_ports.log 'port registers up to [0-9.]+ ps from their mean' \
+	  env CLOCK_EXTRA_SDC=$(CASES)/clock_port_register_late.sdc $(MAKE) --no-print-directory check-clock CHECKS_DIR=$(BAD)/ports PLACED_DEF=
 	@$(EXPECT_FAILURE) $(BAD)/reset_x.log 'rx_credit unknown' \
 	  $(MAKE) --no-print-directory check-reset-x CHECKS_DIR=$(BAD) \
 	  RESET_X_SOURCES="$(filter-out rtl/sae_ingress.v,$(RESET_X_SOURCES)) $(CASES)/sae_ingress_credit_unreset.v"

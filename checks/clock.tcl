@@ -184,6 +184,8 @@ proc scene_slew {name scene} {
 }
 
 set port_groups [dict create clk {rx_* drain_* cpl_*} reg_clk {cfg_*}]
+# The specification's limit on the port registers' clock arrivals around their mean, in ps
+set port_skew_limit 30.0
 set clock_ports [dict keys $port_groups]
 set over {}
 set no_limit {}
@@ -201,18 +203,30 @@ foreach port $clock_ports {
   }
 
   # Skew at the port registers, against their mean arrival
+  # A clock gate whose enable comes from a port (drain_ready) is clocked a gate delay and its
+  # branch ahead of its own flops, so it is kept apart and its lead on the mean is recorded.
   set port_arrivals {}
+  set gate_arrivals {}
   foreach register [port_registers [dict get $port_groups $port]] {
     set clock_pin [get_pins -quiet $register/CLK]
     if {![llength $clock_pin]} continue
     set arrival [get_property $clock_pin arrival_max_rise]
-    if {[string is double -strict $arrival]} { lappend port_arrivals $arrival }
+    if {![string is double -strict $arrival]} continue
+    if {[regexp {^(DFF|SDF|DHL|DLL|ASYNC)} [get_property [get_cells -of_objects $clock_pin] ref_name]]} {
+      lappend port_arrivals $arrival
+    } else {
+      lappend gate_arrivals $arrival
+    }
   }
+  if {![llength $port_arrivals]} { fail_check "$corner: no port register on $port" }
+  set mean [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}]
   set skew 0
-  if {[llength $port_arrivals]} {
-    set mean [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}]
-    foreach arrival $port_arrivals { set skew [expr {max($skew, abs($arrival - $mean))}] }
+  foreach arrival $port_arrivals { set skew [expr {max($skew, abs($arrival - $mean))}] }
+  if {$skew > $port_skew_limit} {
+    lappend over [format "%s %s: port registers up to %.1f ps from their mean, over %.0f ps" $corner $port $skew $port_skew_limit]
   }
+  set lead [expr {[llength $gate_arrivals] ? $mean - [tcl::mathfunc::min {*}$gate_arrivals] : 0}]
+  set gate_text [expr {[llength $gate_arrivals] ? [format ", %d clock gates up to %.1f ps ahead" [llength $gate_arrivals] $lead] : ""}]
 
   # Slew at every tree pin, in each mode
   foreach mode $mode_names {
@@ -239,11 +253,11 @@ foreach port $clock_ports {
     if {$pins_over} {
       lappend over [format "%s %s %s: %d tree pins over %s ps, worst %.1f ps at %s" $corner $mode $port $pins_over $limit $highest $highest_pin]
     }
-    puts [format "  %-4s %-5s %-7s %5d tree pins, slew up to %5.1f ps (limit %s), insertion %5.1f to %5.1f ps, %4d port registers within %4.1f ps of their mean" \
+    puts [format "  %-4s %-5s %-7s %5d tree pins, slew up to %5.1f ps (limit %s), insertion %5.1f to %5.1f ps, %4d port registers within %4.1f ps of their mean %.1f ps%s" \
       $corner $mode $port [llength $pins] $highest [expr {$limit eq "" ? "none" : "$limit ps"}] \
-      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $port_arrivals] $skew]
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $port_arrivals] $skew $mean $gate_text]
   }
-  lappend record [format "%s insertion %.0f ps, port skew %.1f ps" $port [tcl::mathfunc::max {*}$arrivals] $skew]
+  lappend record [format "%s insertion %.0f ps, port skew %.1f ps%s" $port [tcl::mathfunc::max {*}$arrivals] $skew $gate_text]
 }
 
 # Utilization of the routed design: cells, taps and macros over the core
