@@ -19,7 +19,7 @@ include tools/tools.mk
 -include models/model.mk
 -include signoff/signoff.mk
 
-.PHONY: all synth floorplan place cts route eco final views picture readme-picture clean FORCE
+.PHONY: all synth floorplan place cts route eco final views picture readme-picture congestion-picture clean FORCE
 all: final
 
 # CPU pinning
@@ -126,6 +126,15 @@ readme-picture: final
 	PICTURE_DEF=$(FLOW_DIR)/final/$(DESIGN_TOP).def PICTURE_PNG=runs/sae_layout.png PICTURE_WIDTH=640 \
 	  QT_QPA_PLATFORM=offscreen $(call pin,$(CPUS)) \
 	  $(VIEWER) -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture_readme.log 2>&1
+
+# The global router's overflow over the macros and blockages of the global-route layout. The
+# marker view needs OpenROAD's window, drawn offscreen.
+CONGESTION_PNG ?= $(FLOW_DIR)/groute/congestion.png
+
+congestion-picture: $(FLOW_DIR)/groute/$(DESIGN_TOP).odb
+	PICTURE_DEF=$(FLOW_DIR)/groute/$(DESIGN_TOP).def PICTURE_REPORT=$(FLOW_DIR)/groute/congestion.rpt \
+	  PICTURE_PNG=$(CONGESTION_PNG) PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen $(call pin,$(CPUS)) \
+	  $(VIEWER) -gui -no_splash flow/congestion.tcl > $(FLOW_DIR)/groute/congestion_picture.log 2>&1
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
