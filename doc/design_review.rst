@@ -117,8 +117,11 @@ first full sign-off of the routed block.
        could not both face the expander side by side in the 90 um west zone.
      - medium
      - One is mirrored, so both pin edges share one 10 um channel that opens
-       north (76.5 um in all).
-     - ``check-floorplan`` in CI, and the placement and routing of r1
+       north (76.5 um in all). The run gr-overflow turned the second one too:
+       it now faces the rows east of it, where its read data goes, and the
+       channel carries the first macro's wires alone.
+     - ``check-floorplan`` in CI, and the placement and routing of r1 and of
+       gr-overflow
    * - S1
      - An update held in S kept a stale park decision. With L#1 parked, the
        stream L#0, K#0, L#2 made L#2 park after L#1 had replayed, and nothing

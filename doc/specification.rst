@@ -690,10 +690,11 @@ Data flows from west to east.
      - Contents
    * - West, x 0 to 90 um
      - Ingress register and FIFO along the west pins, expander, scoreboard and
-       issue. The two parking data macros sit on the south edge, one of them
-       mirrored (MY), so that both pin edges face one shared channel of about
-       10 um that opens to the north (33.25 + 10 + 33.25 = 76.5 um). The tag
-       macro sits next to the scoreboard
+       issue. The two parking data macros sit on the south edge, both mirrored
+       (MY) so that their pin edges face east (33.25 + 10 + 33.25 = 76.5 um).
+       The first faces a 10 um channel that opens to the north, and the second
+       faces the rows before the first bank, where the issue's data register
+       takes its read data. The tag macro sits next to the scoreboard
    * - North of the west zone
      - Register block, scan and clock pins
    * - East, x 90 to 204 um
@@ -711,6 +712,15 @@ Every macro has its pins on its left edge (M4). Each pin edge faces a channel
 of at least 5 um, which also takes the hold buffers on the macro inputs.
 Macros are placed on the manufacturing grid by a script that finds them by
 query, and the channels carry soft blockages.
+
+The parking data macros' 1,040 signal wires leave the rows in front of their
+pins and turn east just above the macros, towards the scoreboard's data
+register and the issue. Over a macro only M5 to M7 are free, so a wire that
+crosses one runs on M6 alone. The placer is kept out of the 6 um of rows along
+the top of both macros (a soft blockage from the channel to 6 um past the
+second macro's pin edge), so that those wires fan out there. With both
+macros facing east and this band, global routing overflows by 55 tracks instead
+of 163, and no longer at the parking macros (run record "gr-overflow").
 
 .. list-table:: Pins per edge
    :header-rows: 1
@@ -741,14 +751,64 @@ wires them.
 Clocking
 ========
 
-The core tree is built for low skew at the port registers, within 30 ps of the
-mean, so that the port budgets hold at every pin. The SRAM clock pins join the
-register tree rather than a tree of their own. Clock gates are the kit's ICG
-cells behind ``sae_icg``, one per group of up to 64 flops that share a load
-enable (FIFO entries, lane stage registers, parking and issue data, drain
-data), placed with their flops. That way the enable path is timed against a
-clock arrival close to the flops'. Control flops are not gated. The test enable
-of every gate is ``scan_en``.
+The core tree is built for low skew at the port registers, so that the port
+budgets hold at every pin. The SRAM clock pins join the register tree rather
+than a tree of their own. Clock gates are the kit's ICG cells behind
+``sae_icg``, one per group of up to 64 flops that share a load enable (FIFO
+entries, lane stage registers, parking and issue data, drain data), placed
+with their flops, so that the enable path is timed against a clock arrival
+close to the flops'. Control flops are not gated. The test enable of every gate
+is ``scan_en``.
+
+Port registers
+--------------
+
+A port register is a flop whose data pin an input port reaches, or which
+launches a path to an output port. Every port but the two readies is
+registered at the pin, so these are the ingress, drain and completion
+registers on ``clk`` (1,173 flops) and the register port's on ``reg_clk``
+(73). We aim to clock every port register within 30 ps of the mean arrival of
+the port registers of its clock, at SS and at FF. Three figures are quoted
+around this aim, and they count different things.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 60 16
+
+   * - Figure
+     - What it counts
+     - Limit
+   * - Port register spread (``check-clock``)
+     - The latest rising arrival at each port register's clock pin,
+       propagated through the routed tree with the final parasitics, at SS
+       and at FF, without the OCV derate, against the mean of the port
+       registers of the same clock. The aim is written in this figure
+     - 30 ps
+   * - Port skew (sign-off)
+     - The registers on port paths at each corner, with each arrival taken
+       midway between early and late under the 5% OCV derate, against the
+       mean arrival of all the registers of the clock, which is where the
+       port budgets count from
+     - sign-off's own
+   * - Clock gate lead (``check-clock``)
+     - How far ahead of the port registers' mean the clock gates on port
+       paths are clocked, counted as the spread
+     - recorded
+
+The 27 clock gates of the drain's output register and skid buffer take
+``drain_ready`` on their enables, so that port reaches them too. A gate is
+clocked ahead of its flops by its own delay and the branch behind it, up to
+69 ps ahead of the port registers' mean at SS and 40 ps at FF in the layout of
+the run record "gr-overflow". The ``drain_ready`` paths are timed against that
+earlier edge, so they have about 300 ps rather than the 370 ps of the budget
+table. The gates are not held to the aim, because a gate clocked at the mean
+would clock its 64 output flops late by the same amount, and ``drain_data``
+would pay for it. Counted with the gates, as ``check-clock`` did up to the r3
+layout, the spread read 73 ps. The port registers alone lie within 15 ps of
+their mean at SS and 8 ps at FF. That mean is 21 ps after the mean of all the
+registers of ``clk`` at SS and 12 ps at FF, because the port registers sit at
+the edges of the block, and this is most of the 21 ps of port skew that
+sign-off read on r3.
 
 Power grid
 ==========
