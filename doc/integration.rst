@@ -41,14 +41,13 @@ Clocks
 ``clk`` runs at 1.175 GHz and ``reg_clk`` at 200 MHz. The two are asynchronous,
 so no phase or frequency relationship is needed between them, and the block
 synchronizes every crossing itself. In scan shift both clocks run at 100 MHz
-with ``scan_en`` high. Both clocks must run during any reset. Inside the block
-the port registers of ``clk`` are clocked on average 296 ps after the ``clk``
-pin at SS and 179 ps at FF, every one of them within 15 ps of that mean, and
-those of ``reg_clk`` 86 ps and 51 ps after theirs, within 2 ps (routed
-layout, extracted wires, no OCV derate). The port budgets count from the mean
-arrival over all the block's registers, 275 ps at SS and 166 ps at FF on
-``clk``, so the port registers are clocked about 20 ps after the edge that the
-budgets assume.
+with ``scan_en`` high. Both clocks must run during any reset. The port budgets
+count from the mean clock arrival at the block's registers, which is 275 ps
+after the ``clk`` pin at SS, 206 ps at TT and 167 ps at FF, and 79, 59 and
+47 ps after the ``reg_clk`` pin. Every port register is clocked within 14 ps
+of that mean on ``clk`` (8 ps at FF) and within 1 ps on ``reg_clk`` (the
+sign-off of the routed layout, midway between early and late arrival under
+the 5% OCV derate).
 
 Resets
 ======

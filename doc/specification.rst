@@ -780,9 +780,9 @@ around this aim, and they count different things.
      - Limit
    * - Port register spread (``check-clock``)
      - The latest rising arrival at each port register's clock pin,
-       propagated through the routed tree with the final parasitics, at SS
-       and at FF, without the OCV derate, against the mean of the port
-       registers of the same clock. The aim is written in this figure
+       propagated through the routed tree with the final parasitics and the
+       constraints' 5% late derate, at SS and at FF, against the mean of the
+       port registers of the same clock. The aim is written in this figure
      - 30 ps
    * - Port skew (sign-off)
      - The registers on port paths at each corner, with each arrival taken
@@ -805,10 +805,9 @@ table. The gates are not held to the aim, because a gate clocked at the mean
 would clock its 64 output flops late by the same amount, and ``drain_data``
 would pay for it. Counted with the gates, as ``check-clock`` did up to the r3
 layout, the spread read 73 ps. The port registers alone lie within 15 ps of
-their mean at SS and 8 ps at FF. That mean is 21 ps after the mean of all the
-registers of ``clk`` at SS and 12 ps at FF, because the port registers sit at
-the edges of the block, and this is most of the 21 ps of port skew that
-sign-off read on r3.
+their mean at SS and 8 ps at FF, and sign-off reads 14 ps of port skew at SS
+and 8 ps at FF on the same layout (21 ps on r3), within its limit of 5% of the
+period.
 
 Power grid
 ==========

@@ -192,10 +192,13 @@ floorplan and 71.6% routed, and 72,984 placed cells::
 
 Sign-off's timing on the final layout (``signoff run --only slack,clocks,electrical``)
 gave setup +10.2 ps at SS and hold +10.2 ps at FF in func (shift: +347 and +10.2 ps),
-against +28.9 and +9.8 ps on r3::
+against +28.9 and +9.8 ps on r3, and 14.3 ps of port skew and 31.3 ps of clock skew
+against 21.1 and 38.4 ps::
 
    PASS  electrical   13 of 13 items passed, 457 s
    PASS  slack        42 of 42 items passed, 458 s
+   PASS  clocks       16 of 16 items passed, 1936 s
+   port_skew/func/SS/clk: 0.014287 ns (at most 0.04255), u_drain.record[7]$_DFFE_PP_/CLK at 0.2893, mean 0.275
 
 The worst setup paths at SS run from ``drain_ready`` into the enables of the drain's
 skid buffer clock gates, which are clocked well ahead of the port registers (see the
