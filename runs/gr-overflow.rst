@@ -170,8 +170,14 @@ over, and none at the parking macros (``gr-overflow-after.png``). Most are in th
 x = 48 to 56 um, y = 70 to 90 um, where the expander's crossbar runs its 512-bit output
 east and south to the scoreboard's data register and crosses the M5 strap pairs at
 x = 50.0 and 55.4 um. That is logic in the open core rather than the floorplan around
-the macros. The three attempts did not reach zero, so 55 tracks is the best figure, and
-detailed routing stays clean.
+the macros. Across x = 50.16 um, 688 nets cross between y = 75 and 95 um, and all but
+two run from the expander's registers to the scoreboard's. The three attempts did not
+reach zero, so 55 tracks is the best figure, and detailed routing stays clean.
+
+Most of the 55 tracks sit on the gcell edge between the two straps of one M5 pair, which
+the router counts against both of its gcells. Moving the grid's M5 pitch to a whole number
+of gcells would clear that edge, but it would fit the grid to the global router's tiling
+and change nothing that the detailed router sees, so it was not done.
 
 Routed result
 -------------
