@@ -215,7 +215,8 @@ The project's own checks passed on this layout: ``check-floorplan`` (15 items),
 ``check-flow`` (10 items, the two pending rows open), ``check-clock``, ``check-vt``
 (SLVT 1.1%), ``check-scan`` (16 chains) and ``check-reset-x``, and
 ``check-bad-inputs`` saw every check fail on its bad input. The equivalence proof of the
-ECO stage's netlist against the RTL passed.
+ECO stage's netlist against the RTL passed, and so did sign-off's early check on the
+placed layout (``make ci-early``: lock, placement, exceptions, constrained and sdc).
 
-Not run: the whole sign-off, its early check, and the routed flow on other placement
-draws.
+Not run: the whole sign-off (power, IR drop, DRC and LVS among it) and the routed flow on
+other placement draws.
