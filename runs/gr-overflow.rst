@@ -217,6 +217,11 @@ The project's own checks passed on this layout: ``check-floorplan`` (15 items),
 ``check-bad-inputs`` saw every check fail on its bad input. The equivalence proof of the
 ECO stage's netlist against the RTL passed, and so did sign-off's early check on the
 placed layout (``make ci-early``: lock, placement, exceptions, constrained and sdc).
+Sign-off's grid, macro and IR checks passed on the final layout, with the turned macro on
+its mirrored macro grid and the same drop as r3::
 
-Not run: the whole sign-off (power, IR drop, DRC and LVS among it) and the routed flow on
-other placement draws.
+   drop/VDD 1.0017 % (at most 3), 7.01 mV at u_parking.u_tag.u_macro (8.425, 51.984)
+   drop/VSS 1.1933 % (at most 3), 8.35 mV at u_parking.u_tag.u_macro (8.425, 51.6)
+
+Not run: the rest of the whole sign-off (power, DRC, LVS, routing and the function
+checks among it) and the routed flow on other placement draws.
