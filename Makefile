@@ -2,7 +2,7 @@
 
 DESIGN_TOP := sae
 THREADS ?= 8
-CPUS ?= 7-14
+CPUS ?=
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD := build
 
@@ -24,8 +24,14 @@ include tools/tools.mk
 -include signoff/signoff.mk
 include tb/bench.mk
 
-.PHONY: all synth floorplan place cts route eco final views picture unit-picture readme-picture clean FORCE
+.PHONY: all synth floorplan place cts route eco final views picture unit-picture readme-picture congestion-picture clean FORCE
 all: final
+
+# CPU pinning
+# Runs keep their thread count everywhere, and are pinned to a CPU set only where one is given
+# (make CPUS=0-7), since no single set exists on every machine.
+# $(call pin,cpus)
+pin = $(if $(strip $(1)),taskset -c $(1))
 
 # Content stamps
 # A stamp holds the hashes of a step's inputs and is rewritten only when they change, so a step
@@ -146,18 +152,27 @@ VIEWER ?= openroad
 PICTURE_DEF ?= $(lastword $(wildcard $(FLOW_DIR)/place/$(DESIGN_TOP).def $(FLOW_DIR)/final/$(DESIGN_TOP).def))
 
 picture:
-	PICTURE_DEF=$(PICTURE_DEF) QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) \
+	PICTURE_DEF=$(PICTURE_DEF) QT_QPA_PLATFORM=offscreen $(call pin,$(CPUS)) \
 	  $(VIEWER) -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 
 # The placed design coloured by unit, committed under runs/ beside the routed picture
 unit-picture: place
-	taskset -c $(CPUS) python3 flow/unit_picture.py $(FLOW_DIR)/place/$(DESIGN_TOP).def runs/sae_units.png 640
+	$(call pin,$(CPUS)) python3 flow/unit_picture.py $(FLOW_DIR)/place/$(DESIGN_TOP).def runs/sae_units.png 640
 
 # The README's small picture of the final layout, committed under runs/
 readme-picture: final
 	PICTURE_DEF=$(FLOW_DIR)/final/$(DESIGN_TOP).def PICTURE_PNG=runs/sae_layout.png PICTURE_WIDTH=640 \
-	  QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) \
+	  QT_QPA_PLATFORM=offscreen $(call pin,$(CPUS)) \
 	  $(VIEWER) -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture_readme.log 2>&1
+
+# The global router's overflow over the macros and blockages of the global-route layout. The
+# marker view needs OpenROAD's window, drawn offscreen.
+CONGESTION_PNG ?= $(FLOW_DIR)/groute/congestion.png
+
+congestion-picture: $(FLOW_DIR)/groute/$(DESIGN_TOP).odb
+	PICTURE_DEF=$(FLOW_DIR)/groute/$(DESIGN_TOP).def PICTURE_REPORT=$(FLOW_DIR)/groute/congestion.rpt \
+	  PICTURE_PNG=$(CONGESTION_PNG) PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen $(call pin,$(CPUS)) \
+	  $(VIEWER) -gui -no_splash flow/congestion.tcl > $(FLOW_DIR)/groute/congestion_picture.log 2>&1
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR)

@@ -15,7 +15,7 @@ VIEWS_MARGIN_PS := 2
 $(VIEWS_CHECK_DIR)/ports_%.tsv: $(VIEWS_TABLE_INPUTS)
 	@mkdir -p $(@D)
 	@rm -f $@
-	-@VIEWS_CORNER=$* VIEWS_TABLE=$@ taskset -c $(CPUS) $(PNR_EXE) -threads $(THREADS) -no_splash -exit \
+	-@VIEWS_CORNER=$* VIEWS_TABLE=$@ $(call pin,$(CPUS)) $(PNR_EXE) -threads $(THREADS) -no_splash -exit \
 	  checks/views_timing.tcl > $(VIEWS_CHECK_DIR)/ports_$*.log 2>&1
 
 # $(call check_views,views folder,tables folder)

@@ -12,8 +12,8 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # Outline
-# The core takes the cells and macros at the planned utilization, in a 3:2 rectangle. Flops
-# count at the size of the scan twins that replace them after the floorplan.
+# The rows and sites are the frozen outline. The cell and macro area is reported against it, with
+# flops at the size of the scan twins that replace them after the floorplan.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -28,14 +28,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-if {$core_rows eq ""} {
-  set core_width [expr {sqrt($core_area * $core_aspect)}]
-  set core_rows [expr {int(round($core_width / $core_aspect / $row_height))}]
-  set core_sites [expr {int(round($core_width / $site_width))}]
-}
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %d rows x %d sites" \
-  $cell_area $macro_area $core_rows $core_sites]
+set core_area [expr {$core_rows * $row_height * $core_sites * $site_width}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, %.1f%% of the core of %d rows x %d sites" \
+  $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $core_rows $core_sites]
 initialize_floorplan -rows $core_rows -sites $core_sites -core_space $core_space -site $site
 source $platform/openRoad/make_tracks.tcl
 align_tracks
@@ -136,16 +131,16 @@ foreach bank {0 1} y [list [expr {$core_y1 - $stage_height}] $core_y0] {
 }
 
 # Parking buffer
-# The two data macros sit on the south edge of the west zone, the first one mirrored, so that
-# both pin edges face one channel that opens north towards the scoreboard and the issue. The
-# tag macro stands on the west edge above the first data macro, mirrored so that its pins face
-# the scoreboard, which leaves the channel's mouth open for the data wires. The gap between the
-# two macros holds no row.
+# The two data macros sit on the south edge of the west zone, both mirrored so that their pin
+# edges face east. The first faces a channel that opens north towards the scoreboard, and the
+# second faces the open rows between it and the first bank, where the issue's data register
+# and the lanes take its read data. The tag macro stands on the west edge above the first data
+# macro, mirrored so that its pins face the scoreboard.
 set parking [macros_of $parking_data_macro]
 lassign [macro_size [lindex $parking 0]] park_width park_height
 set park_right [expr {$core_x0 + $park_width + $parking_channel}]
 put_macro [lindex $parking 0] $core_x0 $core_y0 MY
-put_macro [lindex $parking 1] $park_right $core_y0 R0
+put_macro [lindex $parking 1] $park_right $core_y0 MY
 lappend channels [list [expr {$core_x0 + $park_width}] $core_y0 $park_right [expr {$core_y0 + $park_height}]]
 set tag [lindex [macros_of $parking_tag_macro] 0]
 put_macro $tag $core_x0 [expr {$core_y0 + $park_height + $tag_gap}] MY
@@ -162,6 +157,16 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 foreach box $channels {
   create_blockage -region $box -soft
 }
+
+# Parking mouths
+# The data wires of both parking macros come out of the rows in front of their pins and turn
+# east just above the macros, towards the scoreboard's data register and the issue. A soft
+# blockage along the top of both macros, from the channel to past the second macro's pin edge,
+# keeps those rows for the wires.
+set park_top [expr {$core_y0 + $park_height}]
+set east_pin_edge [expr {$park_right + $park_width}]
+create_blockage -region [list [expr {$core_x0 + $park_width}] $park_top [expr {$east_pin_edge + $mouth_reach}] \
+  [expr {$park_top + $mouth_depth}]] -soft
 
 # Pins
 # Ingress on the west edge above the parking macros, drain and completion on the east edge
