@@ -1,7 +1,7 @@
 # Bench runs in the simulator, included by the top Makefile
 
 BENCH_DIR := $(BUILD)/bench
-BENCH_CPU ?= 13
+BENCH_CPU ?=
 BENCH_RESET_RUNS := +test=reset_core +test=reset_reg +test=reset_both +test=reset_regack \
   +test=reset_portalive
 export BENCH_CPU
