@@ -17,9 +17,9 @@ case "${1:-}" in
 esac
 
 cell_models=${FLOW_HOME:?FLOW_HOME must point at the flow scripts}/platforms/asap7/verilog/stdcell
-pin=()
+pin=""
 if [ -n "${BENCH_CPU:-}" ]; then
-  pin=(taskset -c "$BENCH_CPU")
+  pin="taskset -c $BENCH_CPU"
 fi
 mkdir -p "$dir"
 
@@ -56,7 +56,7 @@ while read -r plusargs; do
   name=$(echo "$plusargs" | sed 's/ +period_ns=.*//; s/^+//; s/ +/,/g')
   log="$dir/run.$name.log"
   # shellcheck disable=SC2086
-  "${pin[@]}" poppy sim --top sae_tb --timescale 1ns/1ps --threads 1 --seed "$seed" \
+  $pin poppy sim --top sae_tb --timescale 1ns/1ps --threads 1 --seed "$seed" \
     $start_args $size_args \
     -f "$dir/files.f" "$root"/rtl/macros/*.v "$cell_models/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
     $plusargs > "$log" 2>&1
