@@ -125,6 +125,17 @@ if {[report drc.rpt flow-router-drc drc]} {
     [expr {$violations ? "$violations router violations ([join [lmap {kind count} $listed {string cat "$count $kind"}] {, }])" : "no router violation"}]
 }
 
+# Global route
+# The overflow is read from the global-route stage of the same flow, whichever stage is gated.
+set groute_overflow [file join [file dirname $stage_dir] groute overflow.txt]
+if {![file exists $groute_overflow]} {
+  result flow-groute-overflow 0 "no $groute_overflow"
+} elseif {![regexp {^overflow edges (\d+) tracks (\d+)} [read_file $groute_overflow] -> edges tracks]} {
+  result flow-groute-overflow 0 "$groute_overflow has no overflow line"
+} else {
+  result flow-groute-overflow [expr {$tracks == 0}] "$tracks tracks over capacity on $edges gcell edges after global route"
+}
+
 # Slack
 if {[report timing_summary.txt {flow-setup-slack flow-hold-slack} summary]} {
   set worst [dict create setup {} hold {}]
