@@ -77,11 +77,12 @@ dict for {port entry} $port_clocks {
 
 # Setup requirement
 # The views' setup arcs carry the block's own derates, since the chip's derates never reach a
-# check inside a model, so the inputs are timed with them.
+# check inside a model, so the inputs are timed with them. A reset input reaches registers of
+# both clocks, and only the paths captured by the port's own clock stand for its arc.
 dict for {port entry} $port_clocks {
   lassign $entry direction clock
   if {$direction ne "input"} continue
-  set path [lindex [find_timing_paths -path_delay max -from [get_ports $port]] 0]
+  set path [lindex [find_timing_paths -path_delay max -from [get_ports $port] -to [get_clocks $clock]] 0]
   set start [lindex [get_property $path points] 0]
   if {[get_property $start arrival] != 0} {
     lappend rows [list input $port $clock unset]
