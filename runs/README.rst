@@ -72,3 +72,57 @@ reports and the diagnosis.
      - as r3
      - 0 router, 0 KLayout
      - as r3
+   * - gr-overflow, r3 floorplan again (``gr-overflow.rst``)
+     - a0bdea4
+     - global route
+     - +17.2 ps (flow)
+     - 0
+     - +10.0 ps (flow)
+     - 163 tracks (177 first pass), at the second parking macro's pin edge and the channel mouth
+     - not routed (r3: 0)
+     - 12,174 um2 / 28,119 um2
+   * - gr-overflow 1, second parking macro faces east
+     - e65fa61
+     - global route
+     - +11.3 ps (flow)
+     - 0
+     - +10.0 ps (flow)
+     - 49 (118)
+     - not routed
+     - 12,260 um2 / 28,119 um2
+   * - gr-overflow 2, two mouth blockages
+     - 208dfc4
+     - global route
+     - +9.2 ps (flow)
+     - 0
+     - +10.0 ps (flow)
+     - 65 (111)
+     - not routed
+     - 12,359 um2 / 28,119 um2
+   * - gr-overflow 2b, one band over both parking macros
+     - 4f93c4c
+     - final; sign-off slack, clocks, electrical, grid and IR
+     - +10.2 ps
+     - 0
+     - +10.2 ps
+     - 55 (90), none at the parking macros, all in the expander's crossbar
+     - 0 router
+     - 12,263 um2 / 28,119 um2
+   * - gr-overflow 3, routability-driven placement
+     - not committed
+     - global route
+     - +3.6 ps (flow)
+     - 0
+     - +10.1 ps (flow)
+     - 257 (1,585)
+     - not routed
+     - not counted
+   * - r5, sign-off after the closure changes (``r5-closure-signoff.rst``)
+     - 40dbd62
+     - GDS and whole sign-off, recorded: SIGNOFF PASS
+     - +16.1 ps
+     - 0
+     - +9.7 ps
+     - 21 tracks on 18 edges (53 in the last pass), in the expander's crossbar
+     - 0 router, 0 KLayout
+     - 12,181 um2 / 28,119 um2
