@@ -755,11 +755,13 @@ width, and the expected tables and ZERO flags do not depend on the lanes. The
 and the floorplan below, with a lane pair in each macro column, assumes 16.
 
 At 16 lanes the 8-lane logic sits in generate branches that are not built, and
-the synthesized netlist is byte for byte the one of the RTL at the freeze. The
-equivalence check also proves the current RTL equal to the netlist of the
-freeze commit (Tools, section Equivalence with the frozen RTL). At 16 lanes the
-first layout already has fewer placed cells than the 82,000 of the estimate,
-so fewer lanes would only move the size further from it.
+the synthesized netlist of the commit that added them (fe47e29) is byte for
+byte the one of the RTL at the freeze. The equivalence check also proves that
+commit's RTL equal to the netlist of the freeze commit (Tools, section
+Equivalence with the frozen RTL). The register port's hold through a core
+reset and the overrun halt came after it and change the 16-lane design on
+purpose. With them, synthesis gives 59,177 cells and 17,490 flops at 16 lanes
+(run r5).
 
 .. list-table:: First estimate at 16 lanes
    :header-rows: 1
@@ -1045,10 +1047,10 @@ throughput targets.
 The workload run also gives the activity for the power figure.
 
 At 8 lanes the whole bench runs through ``make bench-lanes8``, and the bench
-takes the lanes' peak from the ID register. Before that target existed, the
-twelve runs were made once on a copy of the top whose ``LANES`` default was 8,
-and all passed, the workload run at 100.0% of the 8-lane peak and the hot-line
-run at 3.00 cycles per update. A directed test of the two-beat issue
+takes the lanes' peak from the ID register. All twelve entries pass there, the
+workload run at 100.0% of the 8-lane peak and the hot-line run at 3.00 cycles
+per update, held to the same bound as at 16 lanes. The target takes about 10 s
+and runs in CI. A directed test of the two-beat issue
 (``tests/two_beat``) builds the top at 8 and at 16 lanes. It drains a stride-1
 flit of 0.0 to 15.0, dependent pairs at R distances 3 to 6, a chain of three,
 half lines and a burst of independent lines, and it checks that a build at 12
