@@ -126,3 +126,12 @@ reports and the diagnosis.
      - 21 tracks on 18 edges (53 in the last pass), in the expander's crossbar
      - 0 router, 0 KLayout
      - 12,181 um2 / 28,119 um2
+   * - r6, release 1.0 (``r6-release.rst``)
+     - 446572f
+     - GDS, whole sign-off and ``--release``: SIGNOFF PASS both
+     - +16.1 ps
+     - 0
+     - +9.7 ps
+     - 21 tracks on 18 edges, as r5
+     - 0 router, 0 KLayout
+     - 12,181 um2 / 28,119 um2
