@@ -4,36 +4,50 @@ Bluetail-SAE integration notes
 
 The scatter-add engine is delivered as one hard macro, ``sae``, placed once per
 scale-up port between the link's receive layer on its west side and a NoC stop
-on its east side. The core of the first routed layout (run r1) is 205.0 x
-136.6 um, and the outline is fixed at RTL freeze. The block holds its own clock trees and power grid
-up to M9. The hand-off views are the GDS, the LEF abstract, Liberty views at
-each sign-off corner, the scan-inserted netlist, SPEF and SDC, all built by the
-repository's make.
+on its east side. The outline was fixed at RTL freeze: the die is 207.576 x
+139.05 um (28,863 um2) and the core 205.416 x 136.89 um, 1.08 um inside it. The
+block holds its own clock trees and power grid up to M9, routes its signals on
+M2 to M7, and has its pins on M4 to M7 and its supply pins on M9. Release 1.0
+is the layout of run r6, and every figure below is from that run unless it
+names another.
 
-Port sides
-==========
+Outline and pins
+================
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 50 12 24
+   :widths: 12 44 10 14 20
 
    * - Edge
      - Ports
      - Pins
+     - Layers
      - Faces
    * - West
      - Ingress link (``rx_*``) and ``rx_credit``
      - 537
+     - M4, M6
      - Receive layer, abutted
    * - East
      - Drain (``drain_*``) and completion (``cpl_*``)
      - 620
+     - M4, M6
      - NoC stop
    * - North
      - Register port (``cfg_*``), scan, ``clk``, ``rst_n``, ``reg_clk``,
        ``reg_rst_n``
      - 112
+     - M5, M7
      - Chip control
+   * - Top
+     - ``VDD`` and ``VSS``
+     - 29 and 28
+     - M9
+     - Chip grid
+
+The south edge has no pins. The LEF abstract gives the block's own wires, its
+grid up to M9 and its 19 SRAM macros as obstructions, so a chip route over the
+block can only take the tracks left between them.
 
 Clocks
 ======
@@ -41,13 +55,48 @@ Clocks
 ``clk`` runs at 1.175 GHz and ``reg_clk`` at 200 MHz. The two are asynchronous,
 so no phase or frequency relationship is needed between them, and the block
 synchronizes every crossing itself. In scan shift both clocks run at 100 MHz
-with ``scan_en`` high. Both clocks must run during any reset. The port budgets
-count from the mean clock arrival at the block's registers, which is 275 ps
-after the ``clk`` pin at SS, 206 ps at TT and 167 ps at FF, and 79, 59 and
-47 ps after the ``reg_clk`` pin. Every port register is clocked within 14 ps
-of that mean on ``clk`` (8 ps at FF) and within 1 ps on ``reg_clk`` (the
-sign-off of the routed layout, midway between early and late arrival under
-the 5% OCV derate).
+with ``scan_en`` high. Both clocks must run during any reset.
+
+The port budgets count from the mean clock arrival at the block's port
+registers. The chip's tree should deliver its own launching and capturing
+flops for these ports at the same time, so that the block's budgets hold as
+given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 42
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+     - Counts
+   * - ``clk``, mean arrival at the port registers
+     - 262 ps
+     - 197 ps
+     - 160 ps
+     - The 1,200 registers on port paths, from the ``clk`` pin, with
+       parasitics, midway between early and late under the 5% derate
+   * - ``clk``, port-register spread
+     - 20 ps
+     - 16 ps
+     - 14 ps
+     - The largest distance of one of those registers from the mean
+   * - ``clk``, largest insertion delay
+     - 305 ps
+     -
+     - 190 ps
+     - Any clock pin, the macros' included (``check-clock``)
+   * - ``reg_clk``, mean arrival at the port registers
+     - 89 ps
+     - 66 ps
+     - 54 ps
+     - The 73 registers of the register port, within 3 ps of the mean
+
+The drain's 27 clock gates that ``drain_ready`` enables are clocked up to
+72 ps ahead of the port registers at SS (42 ps at FF). Their paths from
+``drain_ready`` are timed inside the block, and the chip sees only the
+``drain_ready`` setup arc in the Liberty views.
 
 Resets
 ======
@@ -56,8 +105,26 @@ Resets
 are asserted asynchronously, must stay low for at least 8 cycles of their own
 clock, and may be released at any time, since the block synchronizes the
 release. Both must be applied after power-up, and after that either can be used
-alone. What each does at the ports is given in the
-Bluetail-SAE interface, section Resets.
+alone. What each does at the ports is given in the Bluetail-SAE interface,
+section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Reset
+     - Minimum length
+     - Notes
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - Also reaches the register port through its own synchronizer on
+       ``reg_clk``. A register access that has not been acknowledged when
+       ``rst_n`` falls is held and performed once after the core's release,
+       and ``cfg_ack`` never rises while the core is in reset
+   * - ``reg_rst_n``
+     - 8 ``reg_clk`` cycles
+     - An access that it interrupts is abandoned and must be repeated by the
+       requester
 
 The core reset must also reset the receive layer's credit counter, so that a
 reset of the core alone neither strands nor over-grants credits. That counter
@@ -66,8 +133,7 @@ its first credit after that, so the counter sees every credit.
 
 The NoC stop is not in the block's reset. A core reset withdraws a drain beat
 or completion record that is on offer without a handshake, and the NoC stop
-must drop it. The epoch in the bank is lost and sends no record. A register
-access that a register port reset interrupts must be repeated by the requester.
+must drop it. The epoch in the bank is lost and sends no record.
 
 Sender rules
 ============
@@ -84,7 +150,10 @@ receive layer and the peers behind it they mean the following.
 * Every epoch carries exactly the programmed flit count, and epochs alternate
   banks. A flit of the next epoch of a bank may follow the last flit of the
   current one at once.
-* A flit is sent only against a credit.
+* A flit is sent only against a credit. A flit that finds the FIFO full halts
+  the ingress until the next core reset: the block takes no flit and returns
+  no credit until then, and STATUS.overrun stays set. Software must reset the
+  core, and the receive layer's credit counter with it.
 
 The interface gives the outcome of each broken rule. Three of them show in STATUS
 and are recovered by a flush or a core reset, and the others are not detected
@@ -98,8 +167,9 @@ records leave in the order of the drains. A record can arrive before, during or
 after the beats of the next drain, which belongs to the other bank, so a record
 does not mark the end of the beats in front of it. The records of the two banks
 need not follow epoch order either, and the bank field of each record names its
-bank. Within one bank, beats and records always come in order. The drained data of an epoch that a flush hit is undefined, so
-software should use only the counts and flags of its record.
+bank. Within one bank, beats and records always come in order. The drained
+data of an epoch that a flush hit is undefined, so software should use only
+the counts and flags of its record.
 
 I/O budgets
 ===========
@@ -126,22 +196,75 @@ I/O budgets
      - 2 ns on the 10 ns shift clock
      -
 
-The block's timing views are built against a BUFx4 driver on every input, a 4
-fF load on the ingress outputs and 10 fF on the other outputs. An integration
-whose drivers or loads differ must check the port paths again with the
-Liberty views.
+The block is signed off against a BUFx4 driver on every input, a 4 fF load on
+the ingress outputs and 10 fF on the other outputs. The Liberty views are
+written without the drivers (see Hand-off views), so the chip's own drivers
+and loads give their delays. An integration whose drivers or loads differ
+from these must check the port paths again with the views.
 
 Power
 =====
 
-The block's supply pins are on M9, where the chip grid connects to them. Inside, the grid runs from the M9 mesh through M8, straps on M5 and M6
-and rails on M1 and M2. The static IR drop within the block is held to the
-specification's limit per rail at the power of the sustained workload. The
-drops of the block and the chip grid add, so the chip must leave the block its
-share. That share is the drop which sign-off measures for the block: 1.0% on VDD
-and 1.2% on VSS at about 207 mW of sustained workload at TT, fed over the 29 VDD
-and 28 VSS pins on M9 (run record "ir-grid"). The chip grid may therefore take up to
-about 1.8% of the supply at the block's pins on the worse rail.
+The sustained workload (``+test=workload`` of the testbench, back-to-back
+single-pass epochs at 99.2% of the peak line rate) draws 205.6 mW at TT, of
+which 161.2 mW is in the SRAM macros, 8.8 mW in the clock network and 2.6 mW
+leakage. The SRAM figures rest on the macros' typical view and are estimates.
+
+The block's supply pins are on M9, where the chip grid connects to them.
+Inside, the grid runs from the M9 mesh through M8, straps on M5 and M6 and
+rails on M1 and M2. The drops of the block and the chip grid add, so the chip
+must leave the block its share of the specification's 3% per rail. That share
+is the drop which sign-off measures for the block at the workload's power, fed
+at the 29 VDD and 28 VSS pins: 1.00% on VDD (7.0 mV) and 1.19% on VSS (8.4 mV),
+both at the parking tag macro. The chip grid may therefore take up to 2.0% of
+the supply on VDD and 1.8% on VSS at the block's pins.
+
+Release figures
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - Target
+     - Release 1.0 (r6)
+   * - Setup slack, SS, func
+     - 0 or more at 851 ps
+     - +16.1 ps
+   * - Hold slack, FF / SS
+     - 0 or more
+     - +9.7 / +27.9 ps
+   * - Setup slack, shift, SS
+     - 0 or more at 10 ns
+     - +368 ps
+   * - Stall and broadcast, worst setup / hold
+     - 0 or more
+     - +62 / +24 ps and +92 / +12 ps
+   * - Line rate, sustained workload
+     - 95% of peak or more
+     - 99.2%
+   * - Hot line
+     - one update in 3 cycles
+     - 3.00 cycles per update
+   * - SLVT share
+     - 35% of cells at most
+     - 2.0%
+   * - Static IR drop, worst rail
+     - 3%
+     - 1.19%
+   * - Placed cells
+     - about 73,000 plus 19 macros
+     - 72,208 plus 19 macros
+   * - Die area
+     - 28,878 um2 at most
+     - 28,863 um2
+   * - Power, workload at TT
+     -
+     - 205.6 mW
+   * - DRC, LVS
+     - clean
+     - 0 router and 0 KLayout violations, LVS passes
 
 Hand-off views
 ==============
@@ -195,7 +318,7 @@ input, the setup requirement at the pin is compared, and for each output the lat
 early clock to output at the load that the block's constraints give it. The tables are read by
 linear interpolation, which on the present layout leaves at most 0.5 ps, so 2 ps is four times
 that and still below the smallest fault among the check's bad inputs (10 ps on one arc). The
-figures below are those of the layout built from commit 3a28976, as ``check-views`` printed
+figures below are those of the release run r6, as ``check-views`` printed
 them (in ps, the clock to output given from the earliest to the latest output).
 
 .. list-table::
@@ -209,36 +332,36 @@ them (in ps, the clock to output given from the earliest to the latest output).
      - Largest gap
    * - SS
      - ``clk``
-     - 89.3 (``cpl_ready``)
-     - 359.1 to 498.4
+     - 105.3 (``cpl_ready``)
+     - 355.2 to 495.6
      - 0.5
    * - SS
      - ``reg_clk``
-     - 108.9 (``cfg_wdata[4]``)
-     - 196.4 to 323.3
-     - 0.2
+     - 117.2 (``cfg_req``)
+     - 195.6 to 329.5
+     - 0.4
    * - TT
      - ``clk``
-     - 54.1 (``cpl_ready``)
-     - 265.8 to 364.8
+     - 60.1 (``cpl_ready``)
+     - 263.8 to 358.5
      - 0.3
    * - TT
      - ``reg_clk``
-     - 70.6 (``cfg_wdata[4]``)
-     - 144.6 to 226.4
+     - 76.6 (``cfg_req``)
+     - 144.2 to 231.7
      - 0.3
    * - FF
      - ``clk``
-     - 38.7 (``cpl_ready``)
-     - 211.6 to 288.2
+     - 38.5 (``cpl_ready``)
+     - 210.2 to 286.0
      - 0.3
    * - FF
      - ``reg_clk``
-     - 47.4 (``cfg_wdata[4]``)
-     - 114.4 to 170.6
-     - 0.2
+     - 53.5 (``cfg_req``)
+     - 114.5 to 175.7
+     - 0.3
 
 The latest output on ``clk`` is a scan output, which the functional mode leaves idle. The
-latest functional one is ``cpl_valid``, at 488.5 ps at SS. The SRAM macros have a typical view
+latest functional one is ``drain_valid``, at 488.4 ps at SS. The SRAM macros have a typical view
 only, so any SS or FF figure through them is an estimate, but no port's worst path passes
 through a macro.
