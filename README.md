@@ -12,50 +12,56 @@ macros: 16 staging register files, two parking data RAMs and one parking tag RAM
 
 ## Targets and measured results
 
-Figures come from the whole sign-off of run r3 (a clean clone of commit 9ee896f built with
-`make final`, signed off with the project's own checks after it), or from the bench. Run r4
-signed off the same layout again after r3's figures were recorded. Run records are in `runs/`.
+Release 1.0 is commit 446572f. Its figures come from run r6, a clean clone of that commit built
+and signed off with `make signoff` (every stage to GDS, the whole sign-off and the project's own
+checks) and then `signoff run signoff/sae.toml --release`, or from the bench. The run records
+are in `runs/`, and the release notes in `doc/release_notes.rst`.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 1.0 (r6) | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV (10% on the SRAMs) | 851 ps, slack >= 0 | +28.9 ps | r3 |
-| Hold at SS and FF | slack >= 0 | +29.6 ps at SS, +9.8 ps at FF | r3 |
-| Register port clock | 5 ns, asynchronous | met (in the same slack figures) | r3 |
-| Scan shift, both clocks | 10 ns | setup +327 ps, hold +9.8 ps | r3 |
-| Worst slack through the stall register | reported | setup +57 ps at SS, hold +19 ps at FF | r3, `check-risk-paths` |
-| Worst slack through the broadcast register | reported | setup +106 ps at SS, hold +12 ps at FF | r3, `check-risk-paths` |
-| Line rate, sustained workload on independent lines | >= 95% of peak | 99.2% | bench `+test=workload` |
-| Hot line | one update every 3 cycles | 3.00 cycles per update | bench `+test=hotline` |
-| SLVT share of cells | <= 35% | 1.8% | r3, `check-vt` |
-| Static IR drop per rail, 2.5 mW per SRAM | <= 3% | 1.0% VDD, 1.2% VSS (8.4 mV) | r3 |
-| Outline | about 3:2 at 66% starting utilization | die 207.6 x 139.1 um, core 205.4 x 136.9 um, 66.6% at the floorplan, 71.4% final | r3, `check-floorplan` |
-| Placed cells | about 73,000 (plan) | 72,558 plus 19 macros (59,486 synthesized) at 16 lanes, the top of the range | r3 |
-| Router DRC, KLayout DRC, LVS | clean | 0, 0, pass | r3 |
-| Power, sustained workload at TT | | 206.0 mW (161 mW in the macros) | r3 |
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV (10% on the SRAMs) | 851 ps, slack >= 0 | +16.1 ps | sign-off |
+| Hold at SS and FF | slack >= 0 | +27.9 ps at SS, +9.7 ps at FF | sign-off |
+| Register port clock | 5 ns, asynchronous | met (in the same slack figures) | sign-off |
+| Scan shift, both clocks | 10 ns | setup +368 ps, hold +9.7 ps | sign-off |
+| Worst slack through the stall register | reported | setup +62 ps at SS, hold +24 ps at FF | `check-risk-paths` |
+| Worst slack through the broadcast register | reported | setup +92 ps at SS, hold +12 ps at FF | `check-risk-paths` |
+| Line rate, sustained workload on independent lines | >= 95% of peak | 99.2% (8 lanes: 100.0% of their peak) | bench `+test=workload` |
+| Hot line | one update every 3 cycles | 3.00 cycles per update (also at 8 lanes) | bench `+test=hotline` |
+| SLVT share of cells | <= 35% | 2.0% | `check-vt` |
+| Static IR drop per rail, 2.5 mW per SRAM | <= 3% | 1.00% VDD, 1.19% VSS (8.4 mV) | sign-off |
+| Outline | about 3:2 at 66%, fixed at RTL freeze | die 207.6 x 139.1 um (28,863 um2, goal 28,878), 66.6% at the floorplan, 71.3% final | sign-off, `check-floorplan` |
+| Placed cells | about 73,000 (plan) | 72,208 plus 19 macros (59,177 synthesized) at 16 lanes | sign-off |
+| Global-route overflow | none | 21 tracks on 18 gcell edges, open (see below) | `check-flow` |
+| Router DRC, KLayout DRC, LVS | clean | 0, 0, pass | sign-off |
+| Power, sustained workload at TT | | 205.6 mW (161 mW in the macros) | sign-off |
 
 The SRAMs are the kit's fake macros with a typical-only timing view and no layout, so slack on
 paths through them, their share of the power and the IR drop at their pins are estimates.
 
 ## Status
 
-**Signed off.** Run r4 gave SIGNOFF PASS on the r3 layout (commit 55c6db4; the flow's inputs
-are those of 9ee896f), with every check passing or not applicable, and the project's own checks
-passed on the same layout.
+**Signed off, release 1.0.** Run r6 gave SIGNOFF PASS in the whole sign-off and again with
+`--release`, and the project's own checks passed on the same layout. Run r5, a clean clone of
+40dbd62 with the same design inputs, gave the same verdict and recorded the figures that the
+record check compares.
 
-In r3 every check passed except the record check, which failed only because its pending row
-had nothing left under it. The project's own checks (`make checks
-check-risk-paths`) all passed on the r3 layout: floorplan and scan targets, SLVT share, clock
-tree (insertion 310 ps at SS, 187 ps at FF), the four-state reset run, the scan shift through all
-16 chains, the flow gate and the stall and broadcast paths.
+Open points, each in `signoff/pending` or the documents:
 
-Open points, each in `signoff/pending` or the documents: the 8-lane build is synthesized and
-simulated but not laid out; the router's own timer reports two unconstrained endpoints and the two
-asynchronous resets without an input delay, which sign-off judges clean; mutants that no port
-can show are explained in `tb/README.rst`.
+- Global routing ends with 21 tracks over capacity on 18 gcell edges, all in the expander's
+  crossbar where its nets cross pairs of M5 straps. Three floorplan attempts took it down from
+  163 tracks and moved it away from the parking macros (`runs/gr-overflow.rst`). Detailed
+  routing is clean. It is held open in the flow gate as `flow-groute-overflow`.
+- The router's own timer reports the two unused `cfg_addr` inputs as unconstrained endpoints
+  and the two asynchronous resets without an input delay. Sign-off's constrained and sdc checks
+  pass on them.
+- The 8-lane build is synthesized (47,508 cells) and passes the whole bench, but is not laid out.
+- Three mutants that no port can show are explained in `tb/README.rst`.
 
-**RTL freeze.** The RTL is frozen at commit c0e8de9, with the die outline at 207.6 x 139.1 um
-(core 205.4 x 136.9 um, 3:2, sized at 66% of the measured cell and macro area). Later RTL changes
-need a reason from a report, a review or a failing test.
+**RTL freeze.** The RTL was frozen at commit c0e8de9 with the die outline at 207.6 x 139.1 um
+(core 205.4 x 136.9 um). The changes after it each have a row in the design review (L4 to L7):
+the register port holds an access through a core reset, an overrun halts the ingress until the
+core reset, a FLUSH marks nothing of a bank that waits for the drain, and the two-beat path
+builds 8 lanes (proved to leave the 16-lane netlist unchanged, `make equiv-frozen`).
 
 The design is one level, so the sign-off timing is the flat timing of the whole block.
 
@@ -65,15 +71,20 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, the layout flow
-at full size through detailed routing, the flow's own gates (`check-floorplan`,
-`check-flow`), the equivalence proof of the routed netlist against the RTL, and the
-sign-off command's early check on the placed design. `make signoff` rebuilds everything from a
-clean checkout to GDS and runs the whole sign-off and the project's own checks (`make
-checks`). `make model` runs the protocol models (outside CI, needs the Debian package rumur).
-`make views` writes the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and
-SDC of each mode) into `build/views/` with a generated manifest, and `make check-views` holds
-them to the final layout (integration notes, section Hand-off views).
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the whole bench
+in the project's simulator in four states, from random start values and at 8 lanes (`make bench
+bench-lanes8`), the layout flow at full size through detailed routing and the ECO stage, the
+flow's own gates (`check-floorplan`, `check-flow`), the equivalence proof of the routed netlist
+against the RTL, and the sign-off command's early check on the placed design.
+
+`make signoff` rebuilds everything from a clean checkout to GDS and runs the whole sign-off and
+the project's own checks (`make checks check-risk-paths check-views`). `make views` writes the
+hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode) into
+`build/views/` with a generated manifest (integration notes, section Hand-off views). `make
+model` runs the protocol models (outside CI, needs the Debian package rumur, about 4 minutes).
+`make equiv-frozen` proves the 16-lane netlist of the two-beat change equal to the frozen RTL.
+`THREADS` (8) fixes the thread count of every layout run, and `CPUS` pins the tools to a CPU set
+only where it is given (for example `make signoff CPUS=0-7`).
 
 The project needs the installed sign-off command `signoff`, the OpenROAD flow scripts with the
 ASAP7 platform (`FLOW_HOME`), OpenROAD, KLayout, Verilator and Yosys. Synthesis, place and
