@@ -15,6 +15,10 @@ through a register port on its own clock.
 This page is what the testbench and the reference model are written from. The
 pipeline behind it is described in the Bluetail-SAE specification.
 
+This is revision 1 of the interface, built by release 1.1. It adds the
+PARK_PEAK register and a revision field in ID to revision 0 (release 1.0), and
+changes nothing else. Software tells the two apart by ID[15:8].
+
 Ports
 =====
 
@@ -634,9 +638,10 @@ Register map
    * - 0x00
      - ID
      - RO
-     - 0x5AE10010
-     - [31:8] 0x5AE100, [7:0] adder lanes, 16 (0x10) or 8 (0x08), which
-       makes the reset value 0x5AE10008 at 8 lanes
+     - 0x5AE10110
+     - [31:16] 0x5AE1, [15:8] interface revision, 1 (0 in release 1.0),
+       [7:0] adder lanes, 16 (0x10) or 8 (0x08), which makes the value
+       0x5AE10108 at 8 lanes
    * - 0x04
      - CTRL
      - WO
@@ -672,6 +677,12 @@ Register map
      - RO
      - 0
      - [31:0] completion records taken since the core reset
+   * - 0x20
+     - PARK_PEAK
+     - RO
+     - 0
+     - [6:0] largest value of STATUS.parked since the core reset or the last
+       CLEAR (see `Parking peak`_). Revision 1 only, reads 0 in revision 0
 
 Every other address reads 0 and ignores writes, as does a write to a read-only
 register. Bits not listed read 0.
@@ -708,8 +719,27 @@ register. Bits not listed read 0.
      - flushed
      - Sticky. A flush has taken place
 
-CLEAR clears the two sticky bits, range_error and flushed, and nothing else.
-STATUS.overrun, DROPPED and EPOCHS are cleared only by a core reset.
+CLEAR clears the two sticky bits, range_error and flushed, and restarts
+PARK_PEAK. STATUS.overrun, DROPPED and EPOCHS are cleared only by a core reset.
+
+Parking peak
+------------
+
+PARK_PEAK lets software see how close real traffic comes to the 64 entries of
+the parking buffer while it sets the peers' window (sender rule 2). It follows
+the count that STATUS.parked reads, the entries in use at a ``clk`` edge. At
+every ``clk`` edge PARK_PEAK takes the larger of its own value and that count,
+so it reaches a new peak one cycle after STATUS.parked does. A read of
+PARK_PEAK therefore never returns less than a STATUS.parked value read before
+it, unless a CLEAR or a core reset came between. A FLUSH discards parked
+entries but leaves PARK_PEAK as it is.
+
+A core reset sets PARK_PEAK to 0. CLEAR does not set it to 0. It loads the count
+at the ``clk`` edge at which CLEAR takes effect, so after a CLEAR PARK_PEAK holds
+the largest count from that edge on. Take a buffer that holds 40 entries, has
+peaked at 57, and rises to 41 at the edge of a CLEAR. PARK_PEAK then reads 41,
+not 0 and not 57, and it stays at 41 when the count falls again. A CLEAR with
+nothing parked restarts it at 0.
 
 Flushing an epoch
 -----------------
@@ -853,6 +883,11 @@ Where requests meet
        FLITS only while no epoch is about to start.
    * - CLEAR at the same edge as a sticky event
      - The event wins and the bit stays set.
+   * - CLEAR at the edge at which STATUS.parked reaches a new peak
+     - The count wins. PARK_PEAK loads the new count at that edge, so the peak
+       is kept, and it holds the largest count from that edge on.
+   * - FLUSH after a peak
+     - PARK_PEAK keeps its value while the walk discards the entries.
    * - A flit while the FIFO is full
      - An overrun. The flit is dropped and the ingress halts until the core
        reset. The flits already in the FIFO are processed as normal, and every

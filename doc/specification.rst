@@ -131,7 +131,7 @@ Units
        completion record
    * - ``sae_regs``
      - Register port front end on ``reg_clk``, the handshake crossing, the
-       register map in the core domain
+       register map in the core domain, and from revision 1 the parking peak
    * - ``sae_icg``, ``sae_sync``, ``sae_reset_sync``, ``sae_ram_*``
      - Wrappers for the clock gate, synchronizer, reset synchronizer and each
        SRAM kind
@@ -1013,6 +1013,31 @@ the first stage of a synchronizer. The six reset synchronizer flops stay off
 the chains, because the kit has no scan flop with an asynchronous clear. At
 about 15,500 flops a chain holds roughly 1,000 flops (estimate), about 10 us
 per load at the 100 MHz shift clock. ``scan_en`` gets a buffer tree of its own.
+
+Revision 1
+==========
+
+Revision 1 of the interface adds the PARK_PEAK register at 0x20 and sets
+ID[15:8] to 1. It is built as an ECO on the routed layout of release 1.0, so
+the outline, the pins, the placement of every 1.0 cell and the clock tree stay
+as signed off, and the 1.0 sources still build the 1.0 layout unchanged. The
+change to the sources is a patch that the build applies to a copy.
+
+The peak is a 7-bit register in ``sae_regs`` beside the sticky bits. Its next
+value is the parking count when CLEAR takes effect, else the larger of the
+count and itself, and a core reset clears it. The count is the
+``parked_count`` register of ``sae_parking``, the same value that STATUS.parked
+reads, so the peak lags STATUS.parked by one cycle and needs no other timing.
+The compare and the select are a short path between two registers, and the
+peak reaches the read data through the existing read select,
+which now also decodes index 8 (0x20). ID[8] is set by the same decode for
+index 0. Under a core reset, CLEAR and FLUSH the register behaves as the
+interface states (Parking peak).
+
+The seven new flops are scan flops and join a scan chain of the core clock.
+Nothing else in the pipeline changes, so the throughput, the hot line and the
+risk paths are those of release 1.0 apart from the timing that the new cells'
+loads add to the nets they tap.
 
 Verification
 ============
