@@ -176,3 +176,6 @@ congestion-picture: $(FLOW_DIR)/groute/$(DESIGN_TOP).odb
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR)
+
+# Release 1.1 ECO
+include eco/eco.mk
