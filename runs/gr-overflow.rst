@@ -5,7 +5,8 @@ Every layout from r1 to r3 routed clean in detail, but its global route ended ov
 capacity at the parking macros: 177 tracks after the router's first pass, 318 when it
 rerouted around the cells that timing repair had added, and 163 tracks on 157 gcell
 edges after its last pass. This record follows that overflow from its cause to the
-floorplan that now routes with 55 tracks, none of them at the parking macros. Each
+floorplan of commit 4f93c4c, which routed with 55 tracks, none of them at the parking
+macros, and gives the figures of the released layout at the end. Each
 attempt was judged at the global-route stage, on the netlist of the r3 layout
 (59,486 cells), with the outline held at the frozen 507 rows by 3,804 sites.
 
@@ -14,8 +15,8 @@ Map and cause
 
 The flow's own count of the congestion report, before and after::
 
-   groute/overflow.txt, r3 floorplan:   overflow edges 134 tracks 157
-   groute/overflow.txt, final:          overflow edges 45 tracks 49
+   groute/overflow.txt, r3 floorplan:        overflow edges 134 tracks 157
+   groute/overflow.txt, 4f93c4c floorplan:   overflow edges 45 tracks 49
 
 The congestion report lists 134 gcell edges over capacity on the r3 floorplan (commit
 a0bdea4, the same layout as r3), 157 tracks in all (``groute/overflow.txt``). The
@@ -165,16 +166,36 @@ that ran both ways.
 What is left
 ------------
 
-The 55 tracks left on the final layout lie on 54 edges, all but one of them one track
-over, and none at the parking macros (``gr-overflow-after.png``). Most are in the column
+Two counts of the overflow appear in these records. The router prints one after each
+of its passes (GRT-9038), and the flow counts the congestion report that it writes at the
+end of the stage (``groute/overflow.txt``), after the incremental reroute that follows
+timing repair. The flow gate and the pending list read the second.
+
+.. list-table:: Overflow left, by layout
+   :header-rows: 1
+
+   * - Layout
+     - Router's last pass
+     - Congestion report
+   * - 4f93c4c, attempt 2 with one band
+     - 55 tracks on 54 edges
+     - 49 tracks on 45 edges
+   * - Release 1.0, 446572f (r5 and r6, the same final DEF)
+     - 53 tracks on 52 edges
+     - 21 tracks on 18 edges
+
+On the layout of 4f93c4c the 55 tracks lay on 54 edges, all but one of them one track
+over, and none at the parking macros (``gr-overflow-after.png``). The released layout
+has the same floorplan, and its 21 tracks sit in the same column. Most are in the column
 x = 48 to 56 um, y = 70 to 90 um, where the expander's crossbar runs its 512-bit output
 east and south to the scoreboard's data register and crosses the M5 strap pairs at
 x = 50.0 and 55.4 um. That is logic in the open core rather than the floorplan around
 the macros. Across x = 50.16 um, 688 nets cross between y = 75 and 95 um, and all but
 two run from the expander's registers to the scoreboard's. The three attempts did not
-reach zero, so 55 tracks is the best figure, and detailed routing stays clean.
+reach zero. The best figure is that of the released layout, 21 tracks on 18 edges in the
+congestion report, and detailed routing stays clean.
 
-Most of the 55 tracks sit on the gcell edge between the two straps of one M5 pair, which
+Most of the tracks left sit on the gcell edge between the two straps of one M5 pair, which
 the router counts against both of its gcells. Moving the grid's M5 pitch to a whole number
 of gcells would clear that edge, but it would fit the grid to the global router's tiling
 and change nothing that the detailed router sees, so it was not done.
