@@ -17,7 +17,8 @@ pipeline behind it is described in the Bluetail-SAE specification.
 
 This is revision 1 of the interface, built by release 1.1. It adds the
 PARK_PEAK register and a revision field in ID to revision 0 (release 1.0), and
-changes nothing else. Software tells the two apart by ID[15:8].
+CLEAR also restarts PARK_PEAK. Nothing else changes. Software tells the two
+revisions apart by ID[15:8].
 
 Ports
 =====
@@ -725,21 +726,45 @@ PARK_PEAK. STATUS.overrun, DROPPED and EPOCHS are cleared only by a core reset.
 Parking peak
 ------------
 
-PARK_PEAK lets software see how close real traffic comes to the 64 entries of
-the parking buffer while it sets the peers' window (sender rule 2). It follows
-the count that STATUS.parked reads, the entries in use at a ``clk`` edge. At
-every ``clk`` edge PARK_PEAK takes the larger of its own value and that count,
-so it reaches a new peak one cycle after STATUS.parked does. A read of
-PARK_PEAK therefore never returns less than a STATUS.parked value read before
-it, unless a CLEAR or a core reset came between. A FLUSH discards parked
-entries but leaves PARK_PEAK as it is.
+PARK_PEAK shows how full the parking buffer has been. It follows the count
+that STATUS.parked reads, the entries parked at a ``clk`` edge, and takes the
+larger of its own value and that count at every edge, so it reaches a new peak
+one cycle after STATUS.parked does. Here the count at an edge is the value held
+just before it, which is what a read sampled at that edge returns. A FLUSH
+discards parked entries but leaves PARK_PEAK as it is, and a core reset sets it
+to 0.
 
-A core reset sets PARK_PEAK to 0. CLEAR does not set it to 0. It loads the count
-at the ``clk`` edge at which CLEAR takes effect, so after a CLEAR PARK_PEAK holds
-the largest count from that edge on. Take a buffer that holds 40 entries, has
-peaked at 57, and rises to 41 at the edge of a CLEAR. PARK_PEAK then reads 41,
-not 0 and not 57, and it stays at 41 when the count falls again. A CLEAR with
-nothing parked restarts it at 0.
+An update enters the count at the edge at which it parks and leaves it at the
+edge at which it is woken, which is when its predecessor enters the lanes and
+three cycles before it is applied itself. A chain of k parked updates to one
+line therefore empties one entry every three cycles, over 3k cycles, and the
+entries of other lines stay parked meanwhile.
+
+CLEAR does not set PARK_PEAK to 0. It loads the count at the edge at which CLEAR
+takes effect, so a peak that is still parked at that edge is kept, and from
+then on PARK_PEAK is the largest count at that edge or any later one. Take a
+buffer that has peaked at 57 and holds 40 entries when a CLEAR takes effect,
+and then rises to 41 and falls again. PARK_PEAK reads 40 after the CLEAR, and
+41 from one cycle after the count reaches 41, never 0 and never 57. A CLEAR with nothing parked restarts it at 0. A
+peak that comes between a read of PARK_PEAK and a later CLEAR is seen in
+neither, unless it is still parked when CLEAR takes effect.
+
+PARK_PEAK counts parked entries only. Sender rule 2 counts every update ahead of
+its due number from the time its flit is sent, including those still in the
+FIFO and the pipeline, so PARK_PEAK never exceeds that count and can be far
+below it. A value below 64 means that the buffer never filled, so STATUS.stuck
+cannot have been set since the CLEAR. A value of 64 means that the buffer was
+full at some edge, which the rules allow, and does not tell whether the engine
+stalled.
+
+The value is exact while nothing is parked or on its way to the engine from
+before the CLEAR until the read. With traffic in flight the read returns the
+value at one ``clk`` edge between the rise of ``cfg_req`` and the rise of
+``cfg_ack``, and the edge at which CLEAR takes effect lies in the same window
+of its own access. A testbench that cannot predict the count cycle by cycle
+can check that a read is at least every STATUS.parked value read since the
+CLEAR's ``cfg_ack``, and at most the largest count that can occur from the
+CLEAR's ``cfg_req`` on.
 
 Flushing an epoch
 -----------------
@@ -883,11 +908,18 @@ Where requests meet
        FLITS only while no epoch is about to start.
    * - CLEAR at the same edge as a sticky event
      - The event wins and the bit stays set.
-   * - CLEAR at the edge at which STATUS.parked reaches a new peak
-     - The count wins. PARK_PEAK loads the new count at that edge, so the peak
-       is kept, and it holds the largest count from that edge on.
+   * - CLEAR at the edge at which the count reaches a new peak
+     - CLEAR loads the count held before that edge, and the next edge takes
+       the new count, so the new peak is kept.
+   * - CLEAR at the edge after a new peak
+     - CLEAR loads the count held before that edge, which is the peak, so it
+       is kept even if the count falls at that edge.
    * - FLUSH after a peak
      - PARK_PEAK keeps its value while the walk discards the entries.
+   * - FLUSH and CLEAR in one write (CTRL = 3), or CLEAR during the walk
+     - CLEAR takes effect before the walk has discarded the entries that it
+       will, so PARK_PEAK restarts at the count left at that edge (64 after a
+       stall). A second CLEAR after the walk restarts it at what is left.
    * - A flit while the FIFO is full
      - An overrun. The flit is dropped and the ingress halts until the core
        reset. The flits already in the FIFO are processed as normal, and every
@@ -910,7 +942,8 @@ Where requests meet
        its flits wait at the FIFO head and none of its updates can have parked
        (see `Flushing an epoch`_).
    * - A register read while the value changes
-     - Returns the value at one ``clk`` edge, old or new.
+     - Returns the value at one ``clk`` edge between the rise of ``cfg_req``
+       and the rise of ``cfg_ack``, old or new.
    * - A register access and a core reset
      - An access whose ``cfg_ack`` rose before ``rst_n`` fell is complete, and
        the reset clears a register that it wrote. Any other access, including
