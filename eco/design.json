@@ -62,7 +62,7 @@
       "+test=hotline",
       "+test=opcodes",
       "+test=fpspecial",
-      "+test=park",
+      "+test=park,parkpeak",
       "+test=flush,overrun",
       "+test=backpressure",
       "+test=regs",

@@ -25,3 +25,5 @@ $(ECO_SRC)/patched: $(ECO_DIR)/sources.sha
 
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/patched
+
+include eco/bench.mk
