@@ -25,3 +25,73 @@ $(ECO_SRC)/patched: $(ECO_DIR)/sources.sha
 
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/patched
+
+# Synthesis of the patched sources
+# This netlist is the ECO's reference for sign-off, and its stages serve the equivalence check.
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
+
+$(ECO_SYNTH_DIR)/inputs.sha: $(ECO_SRC)/patched $(SDC_FILES) $(TOOLS_FILES) FORCE
+	$(call stamp,$(ECO_RTL) $(SDC_FILES) $(TOOLS_FILES))
+
+$(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha
+	@mkdir -p $(@D)
+	$(call synthesize,$(@D)/synth.log,$(ECO_RTL),$(@D),16)
+
+.PHONY: eco-synth
+eco-synth: $(ECO_NETLIST)
+
+# Patch logic
+# The new logic of revision 1 is synthesized alone, with the libraries and cell choices of the
+# full synthesis, at the core clock's period (ps).
+ECO_PATCH_TOP := sae_park_peak_patch
+ECO_PATCH_RTL := eco/$(ECO_PATCH_TOP).v
+ECO_PATCH_PERIOD := 851
+ECO_PATCH_DIR := $(ECO_DIR)/patch
+ECO_PATCH_NETLIST := $(ECO_PATCH_DIR)/$(ECO_PATCH_TOP).v
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+
+include tools/eco.mk
+
+$(ECO_PATCH_DIR)/inputs.sha: $(ECO_PATCH_RTL) $(ECO_TOOLS_FILES) FORCE
+	$(call stamp,$(ECO_PATCH_RTL) $(ECO_TOOLS_FILES))
+
+$(ECO_PATCH_NETLIST): $(ECO_PATCH_DIR)/inputs.sha
+	$(call synthesize_patch,$(ECO_PATCH_TOP),$(ECO_PATCH_RTL),$(@D),$(ECO_PATCH_PERIOD))
+
+.PHONY: eco-patch
+eco-patch: $(ECO_PATCH_NETLIST)
+
+# ECO layout
+# The stage reads the final 1.0 database and, where a sign-off run has left them, its slow and
+# fast parasitics, and writes its own final folder with the same files as the 1.0 final stage.
+ECO_BASE_ODB := $(FLOW_DIR)/final/$(DESIGN_TOP).odb
+ECO_BASE_RECORD := $(FLOW_DIR)/cts/scan_chains.txt
+ECO_SPEF_DIR := $(BUILD)/signoff/$(DESIGN_TOP)/parasitics
+ECO_FINAL := $(ECO_FLOW_DIR)/final
+ECO_LAYOUT_INPUTS := eco/park_peak.tcl $(ECO_PATCH_NETLIST) $(ECO_BASE_ODB) $(ECO_BASE_RECORD) \
+  flow/reports.tcl checks/scan_chains.tcl $(FLOW_COMMON) $(wildcard $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef)
+
+$(ECO_FINAL)/inputs.sha: $(ECO_LAYOUT_INPUTS) FORCE
+	$(call stamp,$(ECO_LAYOUT_INPUTS))
+
+$(ECO_FINAL)/$(DESIGN_TOP).odb: $(ECO_FINAL)/inputs.sha
+	@echo "ECO stage park_peak"
+	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_BASE_RECORD=$(ECO_BASE_RECORD) ECO_PATCH_NETLIST=$(ECO_PATCH_NETLIST) \
+	ECO_SPEF_DIR=$(ECO_SPEF_DIR) FLOW_DIR=$(ECO_FLOW_DIR) $(call layout,eco/park_peak.tcl,$(ECO_FINAL)/park_peak.log)
+
+$(ECO_FINAL)/$(DESIGN_TOP).def $(ECO_FINAL)/$(DESIGN_TOP).v $(ECO_FINAL)/$(DESIGN_TOP)_logic.v \
+  $(ECO_FINAL)/$(DESIGN_TOP).spef $(ECO_FINAL)/scan_chains.txt: $(ECO_FINAL)/$(DESIGN_TOP).odb
+
+$(ECO_FINAL)/gds.sha: $(ECO_FINAL)/$(DESIGN_TOP).def flow/gds_merge.py FORCE
+	$(call stamp,$(ECO_FINAL)/$(DESIGN_TOP).def flow/gds_merge.py)
+
+$(ECO_FINAL)/$(DESIGN_TOP).gds: $(ECO_FINAL)/gds.sha
+	python3 flow/gds_merge.py $(ECO_FINAL)/$(DESIGN_TOP).def $@ > $(ECO_FINAL)/gds.log 2>&1 || { cat $(ECO_FINAL)/gds.log; exit 1; }
+
+.PHONY: eco-layout
+eco-layout: $(ECO_FINAL)/$(DESIGN_TOP).odb $(ECO_FINAL)/$(DESIGN_TOP).gds
+
+# Equivalence of the ECO layout with the patched RTL, and the same proof on a bad netlist
+.PHONY: eco-equiv
+eco-equiv: eco-equiv-proof
