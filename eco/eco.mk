@@ -65,8 +65,8 @@ eco-patch: $(ECO_PATCH_NETLIST)
 # ECO layout
 # The stage reads the final 1.0 database and, where a sign-off run has left them, its slow and
 # fast parasitics, and writes its own final folder with the same files as the 1.0 final stage.
-ECO_BASE_ODB := $(FLOW_DIR)/final/$(DESIGN_TOP).odb
-ECO_BASE_RECORD := $(FLOW_DIR)/cts/scan_chains.txt
+ECO_BASE_ODB := $(BUILD)/flow/final/$(DESIGN_TOP).odb
+ECO_BASE_RECORD := $(BUILD)/flow/cts/scan_chains.txt
 ECO_SPEF_DIR := $(BUILD)/signoff/$(DESIGN_TOP)/parasitics
 ECO_FINAL := $(ECO_FLOW_DIR)/final
 ECO_LAYOUT_INPUTS := eco/park_peak.tcl $(ECO_PATCH_NETLIST) $(ECO_BASE_ODB) $(ECO_BASE_RECORD) \

@@ -248,7 +248,7 @@ while {1} {
     set box [$inst getBBox]
     incr free [expr {[$box getDX] * [$box getDY]}]
     lassign [$inst getLocation] x y
-    lappend taken_out [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient]]
+    lappend taken_out [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient] [$inst getSourceType]]
     dict unset fillers [$inst getName]
     dict unset held [$inst getName]
     dict unset places [$inst getName]
@@ -440,7 +440,7 @@ if {$violations} { error "eco: $violations router DRC violations, see $dir/drc.r
 set restored 0
 set removed {}
 foreach entry $taken_out {
-  lassign $entry name master x y orient
+  lassign $entry name master x y orient source
   set cell [$db findMaster $master]
 
   set overlap ""
@@ -459,6 +459,7 @@ foreach entry $taken_out {
   set inst [odb::dbInst_create $block $cell $name]
   $inst setOrient $orient
   $inst setLocation $x $y
+  $inst setSourceType $source
   $inst setPlacementStatus PLACED
   incr restored
 }
