@@ -135,3 +135,12 @@ reports and the diagnosis.
      - 21 tracks on 18 edges, as r5
      - 0 router, 0 KLayout
      - 12,181 um2 / 28,119 um2
+   * - eco-park-peak, revision 1 ECO on r6 (``eco-park-peak.rst``)
+     - 8140681
+     - ECO stage to GDS, sign-off slack, equiv, rtl and structure: pass
+     - +16.1 ps
+     - 0
+     - +9.7 ps
+     - as r6 (incremental route)
+     - 0 router, KLayout not run
+     - design area 20,059 um2, 6 um2 over r6 / 28,119 um2
