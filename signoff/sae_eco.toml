@@ -41,6 +41,31 @@ reason = "scan flops are swapped in and stitched by the layout flow; the RTL tie
 [power]
 workload = "test=workload"
 
+# Release 1.0 layout as the start
+# The seven PARK_PEAK flops are new sinks of the core clock tree. The fillers and decaps that
+# make room for the new cells are not listed, because the placement item leaves fill out and
+# an entry that matches no change fails.
+[frozen]
+start = "build/flow/final/sae.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_regs.parked_peak*"]
+reason = "the PARK_PEAK register of revision 1 adds seven flops, which the ECO connects to leaves of the release 1.0 core clock tree"
+
+# Size of the change against the 1.0 layout
+# Nothing of release 1.0 may move. The other figures are recorded for the run record.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "cells_removed"
+
+[[goal]]
+figure = "nets_rerouted"
+
 # Ports that the locked limits leave without a budget in a mode. In func the scan ports are
 # timed like the core's fastest edge interface (the port-register chain like the register port),
 # and in shift every other port gets the scan ports' 2 ns on the 10 ns shift clock.
