@@ -31,6 +31,8 @@ RESET_X_SOURCES = $(RTL) $(sort $(wildcard rtl/macros/*.v))
 # Flow gate: the ECO stage on the routed database, which holds the hold repair, and the stage before it
 FLOW_GATE_STAGE ?= eco
 FLOW_GATE_PREVIOUS ?= droute
+FLOW_GATE_PREVIOUS_DEF ?= $(FLOW_DIR)/$(FLOW_GATE_PREVIOUS)/$(DESIGN_TOP).def
+FLOW_GATE_OVERFLOW ?=
 PENDING ?= signoff/pending
 
 .PHONY: checks check-floorplan check-vt check-clock check-reset-x check-scan check-flow check-bad-inputs
@@ -68,8 +70,8 @@ check-flow:
 	@rm -f $(CHECKS_DIR)/flow/layout_checks.txt
 	@LAYOUT_DEF=$(FLOW_DIR)/$(FLOW_GATE_STAGE)/$(DESIGN_TOP).def LAYOUT_REPORT=$(CHECKS_DIR)/flow/layout_checks.txt \
 	  $(CHECK_TCL) tools/layout_checks.tcl > $(CHECKS_DIR)/flow/layout_checks.log 2>&1 || true
-	@tclsh checks/flow.tcl $(FLOW_DIR)/$(FLOW_GATE_STAGE) $(FLOW_DIR)/$(FLOW_GATE_PREVIOUS)/$(DESIGN_TOP).def \
-	  $(CHECKS_DIR)/flow/layout_checks.txt $(PENDING)
+	@tclsh checks/flow.tcl $(FLOW_DIR)/$(FLOW_GATE_STAGE) $(FLOW_GATE_PREVIOUS_DEF) \
+	  $(CHECKS_DIR)/flow/layout_checks.txt $(PENDING) $(FLOW_GATE_OVERFLOW)
 
 # Bad inputs
 # Each check runs once on an input that it must fail, and the run passes only on that failure.

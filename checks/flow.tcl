@@ -1,6 +1,6 @@
-# Gate on the flow's reports after routing: tclsh flow.tcl STAGE_DIR PREVIOUS_DEF COUNTS PENDING
+# Gate on the flow's reports after routing: tclsh flow.tcl STAGE_DIR PREVIOUS_DEF COUNTS PENDING [OVERFLOW]
 
-lassign $argv stage_dir previous_def layout_checks pending_file
+lassign $argv stage_dir previous_def layout_checks pending_file overflow_file
 set stage [file tail $stage_dir]
 
 # Items
@@ -126,8 +126,9 @@ if {[report drc.rpt flow-router-drc drc]} {
 }
 
 # Global route
-# The overflow is read from the global-route stage of the same flow, whichever stage is gated.
-set groute_overflow [file join [file dirname $stage_dir] groute overflow.txt]
+# The overflow is read from the global-route stage of the same flow, whichever stage is gated,
+# unless another report is given.
+set groute_overflow [expr {$overflow_file ne "" ? $overflow_file : [file join [file dirname $stage_dir] groute overflow.txt]}]
 if {![file exists $groute_overflow]} {
   result flow-groute-overflow 0 "no $groute_overflow"
 } elseif {![regexp {^overflow edges (\d+) tracks (\d+)} [read_file $groute_overflow] -> edges tracks]} {
