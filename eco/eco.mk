@@ -25,3 +25,6 @@ $(ECO_SRC)/patched: $(ECO_DIR)/sources.sha
 
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/patched
+
+# Own checks and views of the ECO
+include eco/signoff.mk
