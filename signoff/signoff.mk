@@ -5,12 +5,14 @@ SIGNOFF_CONFIG := signoff/sae.toml
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CORES ?= 8
 PLACED_DEF := $(FLOW_DIR)/place/$(DESIGN_TOP).def
+ECO_SIGNOFF_CONFIG := signoff/sae_eco.toml
+ECO_SIGNOFF_RUN := $(SIGNOFF_OUT)/sae_eco
 
 -include checks/checks.mk
 include checks/risk.mk
 include tools/equiv.mk
 
-.PHONY: ci ci-function ci-flow ci-early signoff signoff-function
+.PHONY: ci ci-function ci-flow ci-early ci-eco-function ci-eco-flow signoff signoff-function
 
 # Function checks on the sources alone
 ci-function:
@@ -26,12 +28,28 @@ ci-early: place
 ci-flow: eco
 	$(MAKE) check-floorplan check-flow equiv-route EQUIV_STAGE=eco
 
-ci: ci-function ci-flow ci-early
+# Release 1.1 ECO: function checks on the patched sources, then the ECO stage on the 1.0 final
+# database, once that is seen to equal the release, and the proof of its netlist against the
+# patched RTL
+ci-eco-function: eco-sources
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-eco-function
 
-# Whole sign-off from a clean build
+ci-eco-flow: ci-flow
+	$(MAKE) $(FLOW_DIR)/final/$(DESIGN_TOP).odb
+	$(MAKE) check-release-def
+	$(MAKE) eco-layout eco-equiv
+
+ci: ci-function ci-flow ci-early ci-eco-function ci-eco-flow
+
+# Whole sign-off from a clean build, of release 1.0 and then of the ECO on its final database.
+# The 1.0 final DEF must equal the release before the ECO starts from it.
 signoff: final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sae
 	$(MAKE) checks check-risk-paths check-views
+	$(MAKE) check-release-def
+	$(MAKE) eco-sources eco-layout
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_RUN)
+	$(MAKE) eco-checks eco-check-views
 
 # Protocol models, outside CI
 .PHONY: model
