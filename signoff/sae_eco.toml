@@ -49,22 +49,28 @@ workload = "test=workload"
 start = "build/flow/final/sae.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_regs.parked_peak*"]
-reason = "the PARK_PEAK register of revision 1 adds seven flops, which the ECO connects to leaves of the release 1.0 core clock tree"
+reason = "the PARK_PEAK register of revision 1 adds seven flops on a leaf of the release 1.0 core clock tree"
 
 # Size of the change against the 1.0 layout
-# Nothing of release 1.0 may move. The other figures are recorded for the run record.
+# Bounds from the estimate in the run record of the revision 1 ECO (section Estimate). These
+# figures leave fillers and decaps out, so the patch's 45 cells are all that may be added, and
+# no cell of 1.0 may go or move. The rerouted nets are the 45 new ones and the 30 nets of 1.0
+# whose pins change.
+[[goal]]
+figure = "cells_added"
+max = 45
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
-figure = "cells_added"
-
-[[goal]]
-figure = "cells_removed"
-
-[[goal]]
 figure = "nets_rerouted"
+max = 75
 
 # Ports that the locked limits leave without a budget in a mode. In func the scan ports are
 # timed like the core's fastest edge interface (the port-register chain like the register port),
