@@ -33,6 +33,7 @@ FLOW_GATE_STAGE ?= eco
 FLOW_GATE_PREVIOUS ?= droute
 FLOW_GATE_PREVIOUS_DEF ?= $(FLOW_DIR)/$(FLOW_GATE_PREVIOUS)/$(DESIGN_TOP).def
 FLOW_GATE_OVERFLOW ?=
+FLOW_GATE_LOG ?=
 PENDING ?= signoff/pending
 
 .PHONY: checks check-floorplan check-vt check-clock check-reset-x check-scan check-flow check-bad-inputs
@@ -70,8 +71,9 @@ check-flow:
 	@rm -f $(CHECKS_DIR)/flow/layout_checks.txt
 	@LAYOUT_DEF=$(FLOW_DIR)/$(FLOW_GATE_STAGE)/$(DESIGN_TOP).def LAYOUT_REPORT=$(CHECKS_DIR)/flow/layout_checks.txt \
 	  $(CHECK_TCL) tools/layout_checks.tcl > $(CHECKS_DIR)/flow/layout_checks.log 2>&1 || true
-	@tclsh checks/flow.tcl $(FLOW_DIR)/$(FLOW_GATE_STAGE) $(FLOW_GATE_PREVIOUS_DEF) \
-	  $(CHECKS_DIR)/flow/layout_checks.txt $(PENDING) $(FLOW_GATE_OVERFLOW)
+	@FLOW_GATE_OVERFLOW=$(FLOW_GATE_OVERFLOW) FLOW_GATE_LOG=$(FLOW_GATE_LOG) \
+	  tclsh checks/flow.tcl $(FLOW_DIR)/$(FLOW_GATE_STAGE) $(FLOW_GATE_PREVIOUS_DEF) \
+	  $(CHECKS_DIR)/flow/layout_checks.txt $(PENDING)
 
 # Bad inputs
 # Each check runs once on an input that it must fail, and the run passes only on that failure.

@@ -1,7 +1,11 @@
-# Gate on the flow's reports after routing: tclsh flow.tcl STAGE_DIR PREVIOUS_DEF COUNTS PENDING [OVERFLOW]
+# Gate on the flow's reports after routing: tclsh flow.tcl STAGE_DIR PREVIOUS_DEF COUNTS PENDING
 
-lassign $argv stage_dir previous_def layout_checks pending_file overflow_file
+lassign $argv stage_dir previous_def layout_checks pending_file
 set stage [file tail $stage_dir]
+
+# A stage outside the flow's own folders may name its log and the overflow report it is held to
+set log_name [expr {[info exists ::env(FLOW_GATE_LOG)] && $::env(FLOW_GATE_LOG) ne "" ? $::env(FLOW_GATE_LOG) : "$stage.log"}]
+set overflow_file [expr {[info exists ::env(FLOW_GATE_OVERFLOW)] ? $::env(FLOW_GATE_OVERFLOW) : ""}]
 
 # Items
 # Each item has a key of the project's own, which a row of signoff/pending can hold open.
@@ -37,10 +41,10 @@ proc report {name keys text_name} {
 }
 
 # Stage log
-if {[report $stage.log {flow-stage flow-sdc-unmatched} log]} {
+if {[report $log_name {flow-stage flow-sdc-unmatched} log]} {
   set errors [regexp -all -inline -line {^(?:Error:.*|\[ERROR [^\]]+\].*)$} $log]
   result flow-stage [expr {![llength $errors]}] \
-    [expr {[llength $errors] ? "the stage ended with [lindex $errors end]" : "$stage.log ends without an error"}]
+    [expr {[llength $errors] ? "the stage ended with [lindex $errors end]" : "$log_name ends without an error"}]
   set unmatched [regexp -all -inline -line {^\[WARNING STA-\d+\].*(?:not found|does nothing|matches nothing|is empty).*$} $log]
   result flow-sdc-unmatched [expr {![llength $unmatched]}] \
     [expr {[llength $unmatched] ? "[llength $unmatched] constraints match nothing, first: [lindex $unmatched 0]" : "every constraint matched"}]
