@@ -2,8 +2,8 @@
 
 RELEASE_FLOW := $(BUILD)/flow
 RELEASE_VIEWS := $(BUILD)/views
-ECO_FLOW := $(ECO_DIR)/flow
-ECO_FINAL := $(ECO_FLOW)/final
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_FINAL := $(ECO_FLOW_DIR)/final
 ECO_VIEWS := $(ECO_DIR)/views
 ECO_CHECKS := $(BUILD)/checks/eco
 ECO_CASES := tests/cases/eco
@@ -12,7 +12,7 @@ ECO_BAD := $(ECO_CHECKS)/bad
 # The 1.0 rules again, on the ECO's layout
 # The flow folder points at the ECO, whose stage writes the final database and GDS itself. Both
 # are taken as given, so that the 1.0 stage rules never remake them from a 1.0 stage.
-ECO_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FLOW_DIR=$(ECO_FLOW) \
+ECO_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FLOW_DIR=$(ECO_FLOW_DIR) \
   -o $(ECO_FINAL)/$(DESIGN_TOP).odb -o $(ECO_FINAL)/$(DESIGN_TOP).gds
 
 # Release 1.0 database
@@ -28,11 +28,14 @@ check-release-def:
 # The ECO has no floorplan, placement or clock-tree stage of its own, so check-floorplan takes
 # its final DEF as the placed design and the 1.0 floorplan stage for the utilization there,
 # since the ECO keeps the outline, rows and macros of 1.0. check-flow holds the ECO stage's
-# reports to the 1.0 final DEF that it starts from, and reads the overflow of its own global
-# route. check-scan takes the chain record that the ECO writes after stitching its new flops.
+# log and reports to the 1.0 final DEF that it starts from. Its overflow is that of the 1.0
+# global route, because the ECO routes its nets inside that route and writes no overflow
+# report of its own. check-scan takes the chain record that the ECO writes after stitching its
+# new flops.
 ECO_GATE_STAGE ?= final
+ECO_GATE_LOG ?= park_peak.log
 ECO_SCAN_RECORD ?= $(ECO_FINAL)/scan_chains.txt
-ECO_OVERFLOW ?= $(ECO_FLOW)/$(ECO_GATE_STAGE)/overflow.txt
+ECO_OVERFLOW ?= $(RELEASE_FLOW)/groute/overflow.txt
 ECO_RISK_RUN ?= $(ECO_SIGNOFF_RUN)
 ECO_CHECK_NAMES := floorplan vt clock reset-x scan flow risk-paths
 
@@ -59,7 +62,7 @@ eco-check-scan:
 
 eco-check-flow:
 	@$(ECO_MAKE) check-flow CHECKS_DIR=$(ECO_CHECKS) FLOW_GATE_STAGE=$(ECO_GATE_STAGE) \
-	  FLOW_GATE_PREVIOUS_DEF=$(RELEASE_DEF) FLOW_GATE_OVERFLOW=$(ECO_OVERFLOW)
+	  FLOW_GATE_PREVIOUS_DEF=$(RELEASE_DEF) FLOW_GATE_OVERFLOW=$(ECO_OVERFLOW) FLOW_GATE_LOG=$(ECO_GATE_LOG)
 
 eco-check-risk-paths:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-risk-paths \
