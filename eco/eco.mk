@@ -97,3 +97,6 @@ eco-layout: $(ECO_FINAL)/$(DESIGN_TOP).odb $(ECO_FINAL)/$(DESIGN_TOP).gds
 eco-equiv: eco-equiv-proof
 
 include eco/bench.mk
+
+# Own checks and views of the ECO
+include eco/signoff.mk
