@@ -9,6 +9,9 @@ eco_bench = env BENCH_DESIGN=$(1) BENCH_SOURCES=$(abspath $(2)) tools/bench_sim.
 
 .PHONY: eco-bench eco-bench-lanes8 eco-regs eco-bad-inputs
 
+# CI runs the patched bench at both lane counts and the register block test, as it does the 1.0 bench
+ci: eco-bench eco-bench-lanes8 eco-regs
+
 # Every entry at 16 lanes, then the reset runs from a random start
 eco-bench: $(ECO_SRC)/patched
 	@status=0; \
