@@ -8,7 +8,9 @@ through it step by step and reported only faults they could show, each with its
 failing case. The plan was then fixed, and a second review of the fixed plan
 found six more cases (S1 to S6). Rows L1 to L3 are faults found later by the
 bench, the four-state runs and sign-off, in the same form, and the rows from L4
-on were found by a review of the RTL as built. The table keeps
+on were found by a review of the RTL as built. Rows R1 to R11 come from the
+same kind of review of revision 1 (the parking peak and the ID revision, built
+as an ECO), made on its specification before the patch was written. The table keeps
 every finding with its fix and the run that covers it. Bench runs are named by
 their ``+test`` option, model runs by their ``make`` target, and r1 is the
 first full sign-off of the routed block.
@@ -259,6 +261,110 @@ first full sign-off of the routed block.
        elaboration. At 16 lanes the netlist is unchanged (commit 0938baf).
      - ``make bench-lanes8``, the whole bench at 8 lanes. The directed test
        in ``tests/two_beat``, and ``make equiv-frozen`` for 16 lanes
+
+   * - R1
+     - A CLEAR during a chain of 63 parked updates to one line. The count
+       falls by one every three cycles, so a CLEAR that takes effect 88
+       cycles into the chain loads 33. A model that frees every entry when
+       the chain's first update arrives expects 0, and one that frees each
+       entry when it is applied expects 34.
+     - medium
+     - The interface says that an entry leaves the count when it is woken,
+       three cycles before it is applied, that a read is exact only while
+       nothing is in flight, and how a bench bounds it otherwise.
+     - ``+test=park,parkpeak``, which holds every PARK_PEAK read between the
+       bounds that the interface gives, and the register block test in
+       ``make eco-regs``
+   * - R2
+     - A CLEAR at the edge after a new peak (counts 56, 57, 56). The text
+       said that CLEAR loads the count at its edge and took that as the
+       value after the edge, which gives 56, where the register keeps 57.
+     - low
+     - The count at an edge is the value held before it, as a read sampled
+       there returns. The example and the rows for a CLEAR at and after a
+       new peak say so.
+     - ``make eco-regs``, which sweeps the CLEAR over 48 offsets around a
+       peak and checks every edge
+   * - R3
+     - CLEAR restarts the peak and clears the sticky bits. A monitor that
+       restarts the peak every second also clears a range_error that an
+       error handler has not read yet, and a peak between a read and the
+       next CLEAR is seen in neither interval.
+     - medium
+     - None in the register. CLEAR restarting the peak with the sticky
+       bits is the behaviour asked for. The interface says that CLEAR now
+       restarts the peak and states the gap between a read and a CLEAR.
+     - ``+test=park,parkpeak`` (CLEAR restarts at 40, not 0 and not 64)
+   * - R4
+     - Eight FP32 flits at stride 6 with sequence numbers 0 to 7 touch the
+       same 16 lines. Each update is due when it arrives, so nothing parks
+       and PARK_PEAK reads 0, while sender rule 2 counts up to 112 updates
+       ahead of their due number.
+     - medium
+     - The interface says that PARK_PEAK counts parked entries only, never
+       exceeds the rule 2 count, and what a value below 64 and a value of
+       64 tell.
+     - Text only
+   * - R5
+     - The seven new flops must join a scan chain, which changes the
+       scan-inserted netlist and one chain's length.
+     - medium
+     - The flops are spliced into chain 11 between two ``clk`` flops of
+       ``sae_regs``, away from its ends, so ``scan_out`` keeps its driver.
+       Chain 11 grows from 1,158 to 1,165 flops. The release notes say so.
+     - ``check-scan`` on the ECO layout (every chain shifted), and shift
+       timing in the ECO's whole sign-off
+   * - R6
+     - The frozen clock tree gains seven sinks, and fill must be taken out
+       where the new cells go.
+     - low
+     - Frozen means that no clock cell is added, moved or resized. The new
+       flops hang on an existing leaf net, and the sign-off configuration
+       names them as the tree's only exception.
+     - Sign-off's frozen check, and ``check-clock`` on the ECO layout
+   * - R7
+     - The new logic taps ``parked_count``, which also feeds the full-buffer
+       term of the stall register, a risk path.
+     - low
+     - The stall and broadcast slack are reported again on the ECO layout.
+     - ``check-risk-paths`` on the ECO's whole sign-off run
+   * - R8
+     - Revision 1 named no run for PARK_PEAK or the ID revision, no 8-lane
+       run and no sign-off configuration.
+     - medium
+     - The specification lists the runs and the ECO's sign-off
+       configuration, with its frozen table and goals.
+     - ``make eco-bench eco-bench-lanes8 eco-regs``, and the ECO's whole
+       sign-off
+   * - R9
+     - A read while the value changes could be taken at any edge, even
+       after ``cfg_ack``.
+     - low
+     - The value is that of one edge between the rise of ``cfg_req`` and
+       the rise of ``cfg_ack``.
+     - Text only
+   * - R10
+     - The outputs table says ``cfg_rdata`` holds through a core reset, and
+       the text says that the read data of an access completed just before
+       it is undefined.
+     - low
+     - One sentence now says both, and that the requester must not use the
+       data.
+     - Text only
+   * - R11
+     - CTRL = 3 (FLUSH and CLEAR in one write). The flush walk starts after
+       the CLEAR's edge, so PARK_PEAK restarts at the count before the walk
+       (64 after a stall), not 0.
+     - low
+     - A row of the interface's table of where requests meet says so.
+     - Not run. It follows from the CLEAR rule, which ``make eco-regs``
+       checks
+
+The same review found one fault outside revision 1. A FLUSH written while the
+core is in reset, or caught by the reset, is performed after the release and
+marks epochs 0 and 1, so their early updates are discarded. The RTL is frozen
+at release 1.0 and revision 1 does not change it, so the interface now states
+the outcome in its table of where requests meet. No run covers it.
 
 The first review also recomputed and found sound the pin counts against the
 edges, the macro area, the east zone's macro rows and lane columns, the room

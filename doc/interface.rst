@@ -874,8 +874,10 @@ also after the core has performed it and while its acknowledge is on its way to
 performed again, so the register holds the written value when ``cfg_ack`` rises.
 An access whose ``cfg_ack`` rose at a ``reg_clk`` edge before ``rst_n`` fell is
 complete, and the reset then clears what it wrote.
-The read data of such an access is undefined. A write issued while the core is
-in reset is performed after the release, on top of the reset values.
+The read data of such an access is undefined, although ``cfg_rdata`` holds it
+through the reset, so a requester must not use it. A write issued while the core
+is in reset is performed after the release, on top of the reset values. A FLUSH
+among them marks the first epoch of each bank after the release.
 
 Where requests meet
 ===================
@@ -951,6 +953,10 @@ Where requests meet
        ``cfg_ack`` rises for it only then.
    * - A register access during a register port reset
      - Abandoned, and must be repeated.
+   * - FLUSH written while the core is in reset, or caught by it
+     - Performed after the release, so it marks epochs 0 and 1. Their
+       updates that are not due on arrival are discarded, and their records
+       carry the flushed bit.
    * - Both banks close at the same edge
      - They drain one after the other, in either order. The records say which
        bank they belong to.
