@@ -1034,10 +1034,43 @@ which now also decodes index 8 (0x20). ID[8] is set by the same decode for
 index 0. Under a core reset, CLEAR and FLUSH the register behaves as the
 interface states (Parking peak).
 
-The seven new flops are scan flops and join a scan chain of the core clock.
-Nothing else in the pipeline changes, so the throughput, the hot line and the
-risk paths are those of release 1.0 apart from the timing that the new cells'
-loads add to the nets they tap.
+The seven new flops are scan flops. They are spliced into chain 11 between two
+``clk`` flops of ``sae_regs`` (``dropped_total`` bits 28 and 19), away from the
+chain's ends, so that chain grows from 1,158 to 1,165 flops and every other
+chain keeps its length. Nothing else in the pipeline changes, so the
+throughput, the hot line and the risk paths are those of release 1.0 apart
+from the timing that the new cells' loads add to the nets they tap.
+
+The patched testbench checks revision 1 as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Checks
+   * - Every run
+     - ID reads 0x5AE10110, or 0x5AE10108 at 8 lanes, at the start
+   * - ``+test=park,parkpeak``
+     - PARK_PEAK is 0 after the core reset and in the first access after it,
+       follows the buffer in steps up to 64 entries, holds while the count
+       falls, restarts at the count on CLEAR (40, not 0 and not 64), is 0
+       after a CLEAR with nothing parked and keeps its value through a FLUSH.
+       A sweep of 40 rounds moves the CLEAR across a one-entry peak. Every
+       read is held between the bounds of the interface (Parking peak)
+   * - ``make eco-regs``
+     - The register block alone at 16 and 8 lanes, with ``parked_count`` and
+       CLEAR driven directly and the peak checked at every ``clk`` edge. A
+       sweep over 48 offsets puts the CLEAR on the edge of a new peak
+   * - ``make eco-bench eco-bench-lanes8``
+     - The whole patched bench at both lane counts, with the random-start
+       reset runs at 16 lanes
+
+The ECO has its own sign-off configuration with the same locked limits. Its
+``[frozen]`` table holds the ports, pins, pin order, outline and placement of
+the 1.0 layout, and its clock tree except for the seven new flops, and its
+goals bound the cells added, removed and moved and the nets routed again by the
+estimate in the ECO's run record.
 
 Verification
 ============
