@@ -65,11 +65,13 @@ eco-patch: $(ECO_PATCH_NETLIST)
 # ECO layout
 # The stage reads the final 1.0 database and, where a sign-off run has left them, its slow and
 # fast parasitics, and writes its own final folder with the same files as the 1.0 final stage.
+# It also reads the 1.0 abstract, inside whose obstructions the new wires must stay.
 ECO_BASE_ODB := $(BUILD)/flow/final/$(DESIGN_TOP).odb
 ECO_BASE_RECORD := $(BUILD)/flow/cts/scan_chains.txt
 ECO_SPEF_DIR := $(BUILD)/signoff/$(DESIGN_TOP)/parasitics
+ECO_BASE_LEF := $(BUILD)/views/$(DESIGN_TOP).lef
 ECO_FINAL := $(ECO_FLOW_DIR)/final
-ECO_LAYOUT_INPUTS := eco/park_peak.tcl $(ECO_PATCH_NETLIST) $(ECO_BASE_ODB) $(ECO_BASE_RECORD) \
+ECO_LAYOUT_INPUTS := eco/park_peak.tcl $(ECO_PATCH_NETLIST) $(ECO_BASE_ODB) $(ECO_BASE_RECORD) $(ECO_BASE_LEF) \
   flow/reports.tcl checks/scan_chains.tcl $(FLOW_COMMON) $(wildcard $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef)
 
 $(ECO_FINAL)/inputs.sha: $(ECO_LAYOUT_INPUTS) FORCE
@@ -78,7 +80,7 @@ $(ECO_FINAL)/inputs.sha: $(ECO_LAYOUT_INPUTS) FORCE
 $(ECO_FINAL)/$(DESIGN_TOP).odb: $(ECO_FINAL)/inputs.sha
 	@echo "ECO stage park_peak"
 	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_BASE_RECORD=$(ECO_BASE_RECORD) ECO_PATCH_NETLIST=$(ECO_PATCH_NETLIST) \
-	ECO_SPEF_DIR=$(ECO_SPEF_DIR) FLOW_DIR=$(ECO_FLOW_DIR) $(call layout,eco/park_peak.tcl,$(ECO_FINAL)/park_peak.log)
+	ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_BASE_LEF=$(ECO_BASE_LEF) FLOW_DIR=$(ECO_FLOW_DIR) $(call layout,eco/park_peak.tcl,$(ECO_FINAL)/park_peak.log)
 
 $(ECO_FINAL)/$(DESIGN_TOP).def $(ECO_FINAL)/$(DESIGN_TOP).v $(ECO_FINAL)/$(DESIGN_TOP)_logic.v \
   $(ECO_FINAL)/$(DESIGN_TOP).spef $(ECO_FINAL)/scan_chains.txt: $(ECO_FINAL)/$(DESIGN_TOP).odb

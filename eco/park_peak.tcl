@@ -2,7 +2,8 @@
 #
 # The synthesized patch is read into the signed-off layout beside the register block. Every 1.0
 # cell is held in place, fillers give way only where a new cell lands, and only the nets whose
-# pins changed are routed again.
+# pins changed are routed, with every other wire held as it is and new wire kept inside the
+# obstructions of the 1.0 abstract.
 
 source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] .. flow reports.tcl]
@@ -23,6 +24,7 @@ set_dont_use_cells
 
 set db [ord::get_db]
 set block [ord::get_db_block]
+set tech [$db getTech]
 set dbu [$block getDefUnits]
 
 # Parasitics
@@ -51,12 +53,6 @@ set before [dict create \
 puts "eco: 1.0 layout, parasitics $parasitics"
 puts [format "eco: 1.0 slack setup %.1f ps (slow), hold %.1f ps (fast), %.1f ps (slow)" \
   [dict get $before setup_slow] [dict get $before hold_fast] [dict get $before hold_slow]]
-
-# Routing session
-# The incremental session opens before the first edit, so that it sees every net that changes.
-set_routing_layers -signal $signal_layers -clock $clock_layers
-lassign [split $signal_layers -] bottom_layer top_layer
-global_route -start_incremental
 
 # Nets of the 1.0 netlist
 # Flops are found by the register name of synthesis, without the escapes that the database
@@ -99,6 +95,7 @@ for {set bit 0} {$bit < 6} {incr bit} {
 
 # Read data bits whose next value changes: the patch takes the old D net and drives a new one.
 set read_bits [dict create]
+set lost_pins [dict create]
 foreach {bit port} {0 rdata_d[0] 1 rdata_d[1] 2 rdata_d[2] 3 rdata_d[3] 4 rdata_d[4] 5 rdata_d[5] 6 rdata_d[6] 8 rdata8_d} {
   set flop [find_flop "u_regs.core_rdata\[$bit\]$"]
   set data [$flop findITerm D]
@@ -107,6 +104,7 @@ foreach {bit port} {0 rdata_d[0] 1 rdata_d[1] 2 rdata_d[2] 3 rdata_d[3] 4 rdata_
   set old_port [expr {$port eq "rdata8_d" ? "rdata8_d_old" : "rdata_d_old\[$bit\]"}]
   dict set port_nets $old_port $old
   $data disconnect
+  dict set lost_pins [$old getName] 1
   set new [odb::dbNet_create $block "u_regs.park_peak_read_$bit"]
   $data connect $new
   dict set port_nets $port $new
@@ -237,12 +235,313 @@ foreach inst [$block getInsts] {
   if {$status eq "PLACED"} { dict set held [$inst getName] $status }
 }
 
+# Room in the rows
+# Cells that reach into the largest square are kept with their boxes, so that the free pieces of
+# each row in the square can be counted without another pass over the design.
+set square_limit [expr {20 * $dbu}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set nearby [dict create]
+foreach inst [$block getInsts] {
+  if {$inst in $new_insts} continue
+  set box [$inst getBBox]
+  if {[$box xMax] > $center_x - $square_limit && [$box xMin] < $center_x + $square_limit &&
+      [$box yMax] > $center_y - $square_limit && [$box yMin] < $center_y + $square_limit} {
+    dict set nearby [$inst getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# Free pieces of the rows that lie wholly inside the square, as lists of start and end
+proc free_pieces {half} {
+  global block nearby center_x center_y site_width
+  set pieces {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] < $center_y - $half || [$row_box yMax] > $center_y + $half} continue
+    set origin [$row_box xMin]
+    set left [expr {max([$row_box xMin], $center_x - $half)}]
+    set left [expr {$origin + (($left - $origin + $site_width - 1) / $site_width) * $site_width}]
+    set right [expr {min([$row_box xMax], $center_x + $half)}]
+    set right [expr {$origin + (($right - $origin) / $site_width) * $site_width}]
+    set taken {}
+    dict for {name box} $nearby {
+      lassign $box x1 y1 x2 y2
+      if {$y1 < [$row_box yMax] && $y2 > [$row_box yMin] && $x1 < $right && $x2 > $left} {
+        lappend taken [list $x1 $x2]
+      }
+    }
+    set here $left
+    foreach span [lsort -integer -index 0 $taken] {
+      lassign $span x1 x2
+      if {$x1 > $here} { lappend pieces [list $here $x1] }
+      set here [expr {max($here, $x2)}]
+    }
+    if {$here < $right} { lappend pieces [list $here $right] }
+  }
+  return $pieces
+}
+
+# The new cells, widest first, each take the first piece that holds them. A piece may not be
+# left one site long, since the library keeps such gaps out of the rows.
+proc cells_fit {pieces} {
+  global new_insts site_width
+  set widths {}
+  foreach inst $new_insts { lappend widths [[$inst getMaster] getWidth] }
+  set widths [lsort -integer -decreasing $widths]
+  set lengths [lmap piece $pieces {expr {[lindex $piece 1] - [lindex $piece 0]}}]
+  foreach width $widths {
+    set found 0
+    for {set index 0} {$index < [llength $lengths]} {incr index} {
+      set rest [expr {[lindex $lengths $index] - $width}]
+      if {$rest == 0 || $rest >= 2 * $site_width} {
+        lset lengths $index $rest
+        set found 1
+        break
+      }
+    }
+    if {!$found} { return 0 }
+  }
+  return 1
+}
+
+# Wires around the patch
+# Every 1.0 wire stays, so a new pin can only be reached where its M2 track is free. The M2 and
+# M3 shapes near the patch are kept by row, from the wires, their vias and the power rails.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set m2 [$tech findLayer M2]
+set m3 [$tech findLayer M3]
+set obstacles [dict create]
+
+proc add_obstacle {layer x1 y1 x2 y2} {
+  global obstacles row_height m2 m3 center_x center_y square_limit
+  if {$layer ne $m2 && $layer ne $m3} return
+  if {$x2 < $center_x - 2 * $square_limit || $x1 > $center_x + 2 * $square_limit ||
+      $y2 < $center_y - 2 * $square_limit || $y1 > $center_y + 2 * $square_limit} return
+  for {set row [expr {$y1 / $row_height}]} {$row <= $y2 / $row_height} {incr row} {
+    dict lappend obstacles [list [$layer getName] $row] [list $x1 $y1 $x2 $y2]
+  }
+}
+
+proc add_via {via x y} {
+  foreach box [$via getBoxes] {
+    add_obstacle [$box getTechLayer] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+      [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]
+  }
+}
+
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set box [$wire getBBox]
+    if {[$box xMax] > $center_x - 2 * $square_limit && [$box xMin] < $center_x + 2 * $square_limit &&
+        [$box yMax] > $center_y - 2 * $square_limit && [$box yMin] < $center_y + 2 * $square_limit} {
+      $shapes begin $wire
+      while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getVia] }
+          lassign [$shape getViaXY] x y
+          add_via $via $x $y
+        } else {
+          add_obstacle [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+        }
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getBlockVia] }
+        lassign [$box getViaXY] x y
+        add_via $via $x $y
+      } else {
+        add_obstacle [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+}
+
+# True if no M2 or M3 shape comes near the box: within the spacing across the layer's direction,
+# and within the end-to-end spacing of 31 nm along it.
+proc clear_of {layer x1 y1 x2 y2} {
+  global obstacles row_height
+  set spacing [[[ord::get_db_tech] findLayer $layer] getSpacing]
+  set along 32
+  if {$layer eq "M2"} {
+    lassign [list $along $spacing] margin_x margin_y
+  } else {
+    lassign [list $spacing $along] margin_x margin_y
+  }
+  set x1 [expr {$x1 - $margin_x}]
+  set y1 [expr {$y1 - $margin_y}]
+  set x2 [expr {$x2 + $margin_x}]
+  set y2 [expr {$y2 + $margin_y}]
+  for {set row [expr {$y1 / $row_height}]} {$row <= $y2 / $row_height} {incr row} {
+    if {![dict exists $obstacles [list $layer $row]]} continue
+    foreach box [dict get $obstacles [list $layer $row]] {
+      lassign $box a1 b1 a2 b2
+      if {$a1 < $x2 && $a2 > $x1 && $b1 < $y2 && $b2 > $y1} { return 0 }
+    }
+  }
+  return 1
+}
+
+# A pin can be reached where a via from M1 lands on a free piece of an M2 track over it, and that
+# piece leads within two M3 tracks to a free place for a via up to M3. The sizes are those of the
+# kit's VIA12 and VIA23.
+set m2_tracks [[$block findTrackGrid $m2] getGridY]
+set m3_tracks [[$block findTrackGrid $m3] getGridX]
+set m3_pitch [expr {[lindex $m3_tracks 1] - [lindex $m3_tracks 0]}]
+
+proc pin_landings {iterm} {
+  global m2_tracks m3_tracks m3_pitch
+  set landings {}
+  foreach geometry [$iterm getGeometries] {
+    lassign $geometry layer box
+    if {[$layer getName] ne "M1"} continue
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {[$box xMax] - [$box xMin] > 40} continue
+    foreach y $m2_tracks {
+      if {$y - 11 < [$box yMin] || $y + 11 > [$box yMax]} continue
+      if {![clear_of M2 [expr {$x - 14}] [expr {$y - 9}] [expr {$x + 14}] [expr {$y + 9}]]} continue
+      foreach x3 $m3_tracks {
+        if {abs($x3 - $x) > 2 * $m3_pitch} continue
+        if {[clear_of M2 [expr {min($x, $x3) - 14}] [expr {$y - 9}] [expr {max($x, $x3) + 14}] [expr {$y + 9}]] &&
+            [clear_of M3 [expr {$x3 - 9}] [expr {$y - 14}] [expr {$x3 + 9}] [expr {$y + 14}]]} {
+          lappend landings [list $x $y]
+          break
+        }
+      }
+    }
+  }
+  return $landings
+}
+
+# Pins side by side need landings on different tracks, because two vias on one M2 track closer
+# than three M1 pitches break the end-of-line rules. Each pin of a group takes a landing in turn,
+# fewest choices first, with backtracking.
+proc landings_fit {pins taken} {
+  if {![llength $pins]} { return 1 }
+  set rest [lassign $pins pin]
+  foreach landing [lindex $pin 1] {
+    lassign $landing x y
+    set free 1
+    foreach used $taken {
+      lassign $used used_x used_y
+      if {$used_y == $y && abs($used_x - $x) < 108} {
+        set free 0
+        break
+      }
+    }
+    if {$free && [landings_fit $rest [concat $taken [list $landing]]]} { return 1 }
+  }
+  return 0
+}
+
+# A pin on M2, as the scan flops have, is reached by a via up to a free place on an M3 track.
+proc m2_pin_reachable {box} {
+  global m3_tracks
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach x3 $m3_tracks {
+    if {$x3 - 9 < [$box xMin] || $x3 + 9 > [$box xMax]} continue
+    if {[clear_of M3 [expr {$x3 - 9}] [expr {$y - 14}] [expr {$x3 + 9}] [expr {$y + 14}]]} { return 1 }
+  }
+  return 0
+}
+
+# M2 shapes of a placed cell, pins and obstructions, in the design's coordinates
+proc cell_m2_shapes {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer box
+      if {[$layer getName] eq "M2"} { lappend found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+    }
+  }
+  set cell [$inst getBBox]
+  set master [$inst getMaster]
+  set orient [$inst getOrient]
+  foreach box [$master getObstructions] {
+    if {[[$box getTechLayer] getName] ne "M2"} continue
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    if {$orient in {MY R180}} {
+      lassign [list [expr {[$master getWidth] - $x2}] [expr {[$master getWidth] - $x1}]] x1 x2
+    }
+    if {$orient in {MX R180}} {
+      lassign [list [expr {[$master getHeight] - $y2}] [expr {[$master getHeight] - $y1}]] y1 y2
+    }
+    lappend found [list [expr {[$cell xMin] + $x1}] [expr {[$cell yMin] + $y1}] [expr {[$cell xMin] + $x2}] [expr {[$cell yMin] + $y2}]]
+  }
+  return $found
+}
+
+# New cells whose M2 shapes come near a 1.0 wire, or that have a pin which no free track reaches.
+# The end-of-line rules of M2 reach further than its spacing, hence the margin on the cell's shapes.
+proc cells_blocked {} {
+  global new_insts
+  set blocked {}
+  set m1_pins {}
+  foreach inst $new_insts {
+    set ok 1
+    foreach box [cell_m2_shapes $inst] {
+      lassign $box x1 y1 x2 y2
+      if {![clear_of M2 [expr {$x1 - 18}] $y1 [expr {$x2 + 18}] $y2]} {
+        set ok 0
+        break
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      if {!$ok} break
+      if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+      set m2_pin ""
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer box
+        if {[$layer getName] eq "M2"} { set m2_pin $box }
+      }
+      if {$m2_pin ne ""} {
+        set ok [m2_pin_reachable $m2_pin]
+      } else {
+        set landings [pin_landings $iterm]
+        set ok [llength $landings]
+        lappend m1_pins [list $inst $landings [[$iterm getBBox] xMin] [[$iterm getBBox] xMax] [[$inst getBBox] yMin]]
+      }
+    }
+    if {!$ok} { lappend blocked $inst }
+  }
+  if {[llength $blocked]} { return $blocked }
+
+  # Groups of pins in one row with less than three M1 pitches between them
+  set groups {}
+  set group {}
+  foreach pin [lsort -integer -index 4 [lsort -integer -index 2 $m1_pins]] {
+    lassign $pin inst landings x1 x2 row
+    if {[llength $group] && ($row != $group_row || $x1 - $group_right >= 108)} {
+      lappend groups $group
+      set group {}
+    }
+    if {![llength $group]} { set group_row $row }
+    lappend group $pin
+    set group_right $x2
+  }
+  if {[llength $group]} { lappend groups $group }
+  foreach group $groups {
+    set sorted [lsort -command {apply {{a b} {expr {[llength [lindex $a 1]] - [llength [lindex $b 1]]}}}} $group]
+    if {![landings_fit $sorted {}]} { lappend blocked [lindex $sorted 0 0] }
+  }
+  return [lsort -unique $blocked]
+}
+
 # Legalization with every 1.0 cell locked
-# The free pieces of rows can be too short for a flop, so the square grows by half a micron
-# after a failed legalization, up to 20 um.
+# The square grows by half a micron until its fillers leave twice the patch's area free and
+# every new cell finds a piece of row, up to 20 um. A new cell that 1.0 wires block gets a
+# placement blockage over its place and is placed again.
 set taken_out {}
 set free 0
 set half $dbu
+set blockages {}
+set started 0
 while {1} {
   foreach inst [fillers_within $half] {
     set box [$inst getBBox]
@@ -252,25 +551,43 @@ while {1} {
     dict unset fillers [$inst getName]
     dict unset held [$inst getName]
     dict unset places [$inst getName]
+    dict unset nearby [$inst getName]
     odb::dbInst_destroy $inst
   }
-  if {$free >= 2 * $needed} {
-    dict for {name status} $held {
-      [$block findInst $name] setPlacementStatus LOCKED
-    }
+  if {$free < 2 * $needed || ![cells_fit [free_pieces $half]]} {
+    if {$half >= $square_limit} { error "eco: no room for the patch within 20 um of its place" }
+    incr half [expr {$dbu / 2}]
+    continue
+  }
+
+  dict for {name status} $held {
+    [$block findInst $name] setPlacementStatus LOCKED
+  }
+  if {!$started} {
     foreach inst $new_insts {
       $inst setLocation $center_x $center_y
       $inst setPlacementStatus PLACED
     }
-    set failed [catch {detailed_placement} message]
-    dict for {name status} $held {
-      [$block findInst $name] setPlacementStatus $status
-    }
-    if {!$failed} break
-    puts "eco: legalization failed within [expr {double($half) / $dbu}] um ($message)"
+    set started 1
   }
-  if {$half >= 20 * $dbu} { error "eco: no room for the patch within 20 um of its place" }
-  incr half [expr {$dbu / 2}]
+  detailed_placement
+  dict for {name status} $held {
+    [$block findInst $name] setPlacementStatus $status
+  }
+
+  set shut [cells_blocked]
+  if {![llength $shut]} break
+  if {[llength $blockages] >= 10 * [llength $new_insts]} { error "eco: new pins still shut in after [llength $blockages] blockages" }
+  foreach inst $shut {
+    set box [$inst getBBox]
+    set blockage [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend blockages $blockage
+    dict set nearby "blockage [llength $blockages]" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    puts "eco: [$inst getName] placed again, 1.0 wires block it at ([expr {double([$box xMin]) / $dbu}], [expr {double([$box yMin]) / $dbu}])"
+  }
+}
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
 }
 puts [format "eco: %d fillers taken out within %.1f um of (%.2f, %.2f)" [llength $taken_out] \
   [expr {double($half) / $dbu}] [expr {double($center_x) / $dbu}] [expr {double($center_y) / $dbu}]]
@@ -368,6 +685,7 @@ foreach inst $order {
   [$inst findITerm SI] connect $previous
   set previous [[$inst findITerm QN] getNet]
 }
+dict set lost_pins [[[$to findITerm SI] getNet] getName] 1
 [$to findITerm SI] disconnect
 [$to findITerm SI] connect $previous
 puts "eco: new flops stitched between [$from getName] and [$to getName]"
@@ -422,17 +740,201 @@ if {[dict get $placed_slack hold_fast] < 0 || [dict get $placed_slack hold_slow]
 }
 
 # Routing
-# Each net whose pins changed loses its wires and is routed again. All other wires stay.
+# Only the nets whose pins changed are routed. Every other net is held as a special net, with its
+# wires copied into fixed shapes, because the router otherwise moves neighbours and clock trunks
+# to make way. The held nets get their own wires back once the route is done.
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $changed_nets [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set fixed [odb::dbSWire_create $net ROUTED]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} { set via [$shape getVia] }
+      lassign [$shape getViaXY] x y
+      odb::dbSBox_create $fixed $via $x $y NONE
+    } else {
+      set box [$shape getBox]
+      odb::dbSBox_create $fixed [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+    }
+  }
+  $wire detach
+  $net setSpecial
+  lappend held_nets [list $net $wire $fixed]
+}
+
+# Changed 1.0 nets
+# A 1.0 net that lost a pin loses its wires, which would still reach that pin, and so does one
+# whose wires lie wholly on the ECO's layers. A net with wire above them keeps it, because its
+# upper wire may be all that holds the abstract closed there, and the router adds the branches
+# to the new pins. Such a net keeps the whole layer range, since a net with wire above its range
+# is routed anew.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+lassign [split $signal_layers -] bottom_layer top_layer
+set eco_layers M2-M4
+set eco_top [[$tech findLayer [lindex [split $eco_layers -] 1]] getRoutingLevel]
+
+proc top_level {wire} {
+  global shape shapes
+  set level 0
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    set layer [expr {[$shape isVia] ? [[$shape getTechVia] getTopLayer] : [$shape getTechLayer]}]
+    set level [expr {max($level, [$layer getRoutingLevel])}]
+  }
+  return $level
+}
+
+set kept_wires {}
 dict for {name net} $changed_nets {
   set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  if {$wire eq "NULL"} continue
+  if {[dict exists $lost_pins $name] || [top_level $wire] <= $eco_top} {
+    odb::dbWire_destroy $wire
+  } else {
+    lappend kept_wires $name
+  }
 }
-global_route -end_incremental
-detailed_route -output_drc $dir/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-set file [open $dir/drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $file]]
+puts "eco: [llength $held_nets] nets held, [dict size $changed_nets] routed, [llength $kept_wires] of them on their 1.0 wires"
+set_net_routing -layers $eco_layers [lmap name [dict keys $changed_nets] {
+  if {$name in $kept_wires} continue
+  set name
+}]
+
+# The chip is routed against the 1.0 abstract, so new wire must stay inside what its obstructions
+# already cover. Around the changed nets, every piece of a routing layer that the 1.0 abstract
+# leaves open gets a routing obstruction for the length of the route.
+proc read_abstract_obstructions {name} {
+  global dbu
+  set found [dict create]
+  set layer ""
+  set inside 0
+  set file [open $name]
+  while {[gets $file line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "OBS"} {
+      set inside 1
+    } elseif {$inside && [regexp {^LAYER\s+(\S+)\s*;$} $line -> layer]} {
+    } elseif {$inside && [regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;$} $line -> x1 y1 x2 y2]} {
+      dict lappend found $layer [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+    } elseif {$inside && $line eq "END"} {
+      break
+    }
+  }
+  close $file
+  if {![dict size $found]} { error "eco: no obstructions in $name" }
+  return $found
+}
+
+# Pieces of the window that no rectangle covers, band by band between the rectangles' edges
+proc open_pieces {rects x1 y1 x2 y2} {
+  set edges [list $y1 $y2]
+  set inside {}
+  foreach rect $rects {
+    lassign $rect a1 b1 a2 b2
+    if {$a2 <= $x1 || $a1 >= $x2 || $b2 <= $y1 || $b1 >= $y2} continue
+    set rect [list [expr {max($a1, $x1)}] [expr {max($b1, $y1)}] [expr {min($a2, $x2)}] [expr {min($b2, $y2)}]]
+    lappend inside $rect
+    lappend edges [lindex $rect 1] [lindex $rect 3]
+  }
+  set edges [lsort -integer -unique $edges]
+  set pieces {}
+  foreach bottom [lrange $edges 0 end-1] top [lrange $edges 1 end] {
+    set spans {}
+    foreach rect $inside {
+      lassign $rect a1 b1 a2 b2
+      if {$b1 <= $bottom && $b2 >= $top} { lappend spans [list $a1 $a2] }
+    }
+    set here $x1
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span a1 a2
+      if {$a1 > $here} { lappend pieces [list $here $bottom $a1 $top] }
+      set here [expr {max($here, $a2)}]
+    }
+    if {$here < $x2} { lappend pieces [list $here $bottom $x2 $top] }
+  }
+  return $pieces
+}
+
+set abstract [read_abstract_obstructions $::env(ECO_BASE_LEF)]
+set xs {}
+set ys {}
+dict for {name net} $changed_nets {
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { set box [$iterm getBBox]; set x [$box xCenter]; set y [$box yCenter] }
+    lappend xs $x
+    lappend ys $y
+  }
+}
+set margin [expr {5 * $dbu}]
+set die [$block getDieArea]
+set window [list [expr {max([$die xMin], [tcl::mathfunc::min {*}$xs] - $margin)}] \
+  [expr {max([$die yMin], [tcl::mathfunc::min {*}$ys] - $margin)}] \
+  [expr {min([$die xMax], [tcl::mathfunc::max {*}$xs] + $margin)}] \
+  [expr {min([$die yMax], [tcl::mathfunc::max {*}$ys] + $margin)}]]
+set fences {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < [[$tech findLayer $bottom_layer] getRoutingLevel] ||
+      [$layer getRoutingLevel] > [[$tech findLayer $top_layer] getRoutingLevel]} continue
+  set rects [expr {[dict exists $abstract [$layer getName]] ? [dict get $abstract [$layer getName]] : {}}]
+  set pieces [open_pieces $rects {*}$window]
+  foreach piece $pieces {
+    lappend fences [odb::dbObstruction_create $block $layer {*}$piece]
+  }
+  puts "eco: [$layer getName] [llength $pieces] open pieces of the 1.0 abstract fenced off"
+}
+
+# The held wires block their own tracks in the global route, so no share of a layer is kept
+# back for them. The database keeps the 1.0 global route's congestion markers, which would
+# otherwise stand in this route's report.
+foreach {layer adjustment} $groute_adjustments {
+  set_global_routing_layer_adjustment $layer 0
+}
+set markers [$block findMarkerCategory "Global route"]
+if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
+set congestion $dir/congestion.rpt
+file delete $congestion
+global_route -congestion_report_file $congestion -allow_congestion -verbose
+set overflow [report_overflow $congestion $dir/overflow.txt]
+puts "eco: global route overflow $overflow tracks"
+
+detailed_route -output_drc $dir/route_markers.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+
+# Held 1.0 wire that forms an edge of the abstract touches a fence. Such markers name the fence
+# and go once the fences do, so drc.rpt gets only the others.
+set file [open $dir/route_markers.rpt]
+set report [read $file]
 close $file
+set violations 0
+set at_fences 0
+set file [open $dir/drc.rpt w]
+foreach marker [lrange [split [regsub -all -line {^\s*violation type:} $report "\x01"] "\x01"] 1 end] {
+  if {[regexp {srcs:[^\n]*obstruction:} $marker]} {
+    incr at_fences
+  } else {
+    incr violations
+    puts -nonewline $file "violation type:$marker"
+  }
+}
+close $file
+puts "eco: router markers $violations, and $at_fences between held wire and a fence"
 if {$violations} { error "eco: $violations router DRC violations, see $dir/drc.rpt" }
+
+foreach fence $fences {
+  odb::dbObstruction_destroy $fence
+}
+foreach entry $held_nets {
+  lassign $entry net wire fixed
+  odb::dbSWire_destroy $fixed
+  $net clearSpecial
+  $wire attach $net
+}
 
 # Fill
 # A filler that was taken out and lies clear of every new cell goes back under its own name and
@@ -493,8 +995,9 @@ foreach channel [list stdout $summary] {
   puts $channel "cells_removed [llength $removed] (fillers under new cells)"
   puts $channel "cells_moved 0"
   puts $channel "fillers_restored $restored"
-  puts $channel "nets_rerouted [dict size $changed_nets]"
-  puts $channel "router_drc $violations"
+  puts $channel "nets_rerouted [dict size $changed_nets] ([llength $kept_wires] on their 1.0 wires: [join $kept_wires {, }])"
+  puts $channel "overflow_tracks $overflow"
+  puts $channel "router_drc $violations ($at_fences markers of held wire at fences left out)"
   puts $channel "parasitics_before $parasitics"
   foreach key {setup_slow hold_slow setup_fast hold_fast} {
     puts $channel [format "slack %-10s 1.0 %7.1f ps  eco %7.1f ps  new paths %s" $key \

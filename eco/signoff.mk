@@ -28,14 +28,13 @@ check-release-def:
 # The ECO has no floorplan, placement or clock-tree stage of its own, so check-floorplan takes
 # its final DEF as the placed design and the 1.0 floorplan stage for the utilization there,
 # since the ECO keeps the outline, rows and macros of 1.0. check-flow holds the ECO stage's
-# log and reports to the 1.0 final DEF that it starts from. Its overflow is that of the 1.0
-# global route, because the ECO routes its nets inside that route and writes no overflow
-# report of its own. check-scan takes the chain record that the ECO writes after stitching its
-# new flops.
+# log and reports to the 1.0 final DEF that it starts from, and its overflow is that of the
+# ECO's own global route of the changed nets. check-scan takes the chain record that the ECO
+# writes after stitching its new flops.
 ECO_GATE_STAGE ?= final
 ECO_GATE_LOG ?= park_peak.log
 ECO_SCAN_RECORD ?= $(ECO_FINAL)/scan_chains.txt
-ECO_OVERFLOW ?= $(RELEASE_FLOW)/groute/overflow.txt
+ECO_OVERFLOW ?= $(ECO_FINAL)/overflow.txt
 ECO_RISK_RUN ?= $(ECO_SIGNOFF_RUN)
 ECO_CHECK_NAMES := floorplan vt clock reset-x scan flow risk-paths
 
