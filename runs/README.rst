@@ -144,3 +144,12 @@ reports and the diagnosis.
      - as r6 (incremental route)
      - 0 router, KLayout not run
      - design area 20,059 um2, 6 um2 over r6 / 28,119 um2
+   * - eco-park-peak, second run with held wires (``eco-park-peak.rst``)
+     - 64aefaf
+     - ECO stage to GDS, sign-off frozen, slack and size goals: pass, 75 nets rerouted
+     - +16.1 ps
+     - 0
+     - +9.7 ps
+     - 0 tracks (the ECO's own route)
+     - 0 router, KLayout not run
+     - as the first run, with 64 fillers removed and 34 added

@@ -43,8 +43,8 @@ been run once on a scratch copy while it was written, and its figures were not u
        outputs that the patch reads, the 8 old D nets, and the clock leaf, the
        ``scan_en`` branch and the chain step that the new flops join.
 
-Run
----
+First run
+---------
 
 ``make eco-layout`` on the release 1.0 build, with the sign-off parasitics of the 1.0
 layout present, took 14 s in the ECO stage (8 threads, 1.9 GB) and 20 s with the patch
@@ -103,6 +103,176 @@ two DEFs shows 81 of the 1.0 nets with other wires. The 30 are among them, and t
 router moved 51 neighbours to make way, one of them the clock net
 ``clknet_6_3__f_clk``, whose pin access near the new cells shifted by 0.1 um. Routing
 the clock nets first (``detailed_route -first_nets``) left the same 81 nets changed.
+
+Second run: held wires and the 1.0 abstract
+--------------------------------------------
+
+The first run left three faults. Sign-off's ``frozen`` check counted 126 rerouted nets,
+because the detailed router moved 51 unchanged neighbours (and the clock trunk
+``clknet_6_3__f_clk``) to reach the new pins. Its abstract blocked new area on M3 to M7
+(71 um2 on M6, 40 on M7, 17 on M5, 11 on M4, 1 on M3), so a chip routed against the 1.0
+LEF could short to the new wires. And the flow gate failed on the log, because the
+legalization loop caught ``DPL-0036`` and tried again.
+
+We changed the stage as follows.
+
+* Before the route, every net whose pins did not change is made a special net, with
+  the shapes of its wire copied into fixed special wires, and its own wire is
+  detached. The router then cannot move it. After the route the special wires go and
+  each net gets its own wire back, so its DEF entry is exactly that of 1.0. This runs
+  in the same session on the 1.0 database, with no splice through a DEF.
+* Around the changed nets, every piece of M2 to M7 that the 1.0 abstract leaves open
+  gets a routing obstruction for the length of the route, so new metal stays inside
+  what the abstract already blocks. The obstructions touch held 1.0 wire along the
+  abstract's edges, and the router reports those contacts (about 40,000 markers, all
+  naming an obstruction). They are left out of ``drc.rpt``, and every other marker
+  counts.
+* New and rewired nets are routed on M2 to M4. A 1.0 net that only gained pins and has
+  wire above M4 keeps its wire (``net280``, the ``scan_en`` branch, and three flop
+  outputs). It keeps its whole layer range too, because the router routes a net anew
+  when it has wire above its range. Every other changed 1.0 net is routed anew.
+* With held wires the router cannot make room at a new pin, so the placement checks
+  each new cell against the held M2 and M3 shapes: its own M2 pins and obstructions
+  (the scan flops have both) must clear them, every M1 pin needs a via landing on a
+  free M2 track with a way up to M3, and pins side by side need landings on different
+  tracks. A cell that fails gets a placement blockage over its place and is legalized
+  again. Twelve cells failed in the first round, then four, two and one. The
+  blockages are removed afterwards.
+* Before each legalization the stage counts the free pieces of the rows in the square
+  and packs the new cells into them, widest first, leaving no one-site gap. It calls
+  the legalizer only once they fit, so the log holds no error line.
+* The global route now covers only the changed nets and writes its own
+  ``congestion.rpt`` and ``overflow.txt``, which the flow gate reads. The 1.0
+  congestion markers kept in the database are deleted first. Layer adjustments are
+  set to zero, since the held wires already take their tracks, and with the flow's
+  adjustments the report listed edges below capacity, which the overflow summary
+  counted as -11 tracks.
+
+Attempts on the way, each from ``make eco-layout``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Attempt
+     - Result
+   * - Held wires, changed 1.0 nets routed anew on M2 and M3
+     - ``DRT-0073``: seven new pins with no access point, shut in by held M2 wire
+   * - Pin landings checked before routing
+     - 29 violations, the scan flops' own M2 shapes short to held wire
+   * - M2 shapes of new cells checked as well
+     - one end-of-line violation between two pins of one AO21 that share the only
+       free track, also with M4 allowed
+   * - Landings of neighbouring pins on different tracks
+     - router DRC 0, 75 nets, but the abstract gained area on M3 to M7. Nets with
+       wire on M5 to M7 were routed anew, since that lay above their range.
+   * - Nets with upper wire keep it and their range, no fences
+     - abstract gained 42 um2 on M6 and M7, mostly from the long branches of the
+       ``parked_count`` outputs
+   * - Fences on the open pieces, shrunk by one spacing
+     - the shrunk bands left gaps between them, and new wire still added 1 um2
+       on M4
+   * - Fences on the open pieces as they are (this run)
+     - no area added on any layer, router DRC 0
+
+Results
+^^^^^^^
+
+The figures come from ``signoff run signoff/sae_eco.toml --only frozen,goals,slack -j 4``
+on the final layout (``frozen`` passed 7 of 7 items in 82 s, ``slack`` 42 of 42 in 289 s,
+and the four size goals passed), from
+``final/eco_summary.txt`` and from ``make eco-check-views``. The obstruction areas are
+the union of each layer's rectangles compared with those of 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Goal
+     - First run
+     - Second run
+   * - cells_added (sign-off, fill left out)
+     - 45
+     - 45
+     - 45
+   * - cells_removed
+     - 0
+     - 0
+     - 0
+   * - cells_moved
+     - 0
+     - 0
+     - 0
+   * - nets_rerouted
+     - 75
+     - 126
+     - 75
+   * - Fillers and decaps removed, new fillers
+     -
+     - 66, 22
+     - 64, 34
+   * - Blocked area added to the abstract
+     - none
+     - 140 um2 on M3 to M7
+     - none
+   * - Blocked area lost from the abstract
+     - none
+     - not measured
+     - 0.20 um2 on M3, 2.43 on M5, 1.03 on M7
+   * - Global-route overflow
+     -
+     - 1.0's report
+     - 0 tracks
+   * - Router DRC
+     - 0
+     - 0
+     - 0
+   * - Sign-off slack, setup at SS and hold at FF
+     -
+     - +16.1 ps, +9.7 ps
+     - +16.1 ps, +9.7 ps
+   * - ECO stage time
+     -
+     - 14 s
+     - 18 s, 2.3 GB
+
+The DEF of the ECO differs from the 1.0 DEF in 45 added nets and 30 changed ones, all
+of them among the 75, and in no other net, pin or special net::
+
+   eco: 74812 nets held, 75 routed, 4 of them on their 1.0 wires
+   eco: global route overflow 0 tracks
+   eco: router markers 0, and 40260 between held wire and a fence
+   cells_added 79 (45 patch cells, 34 fillers)
+   cells_removed 64 (fillers under new cells)
+   nets_rerouted 75 (4 on their 1.0 wires: _000103_, _000104_, _000105_, net280)
+
+The new cells now lie up to 6 um from their start, so the chain step moved: the seven
+new flops join chain 11 between ``u_regs.core_rdata[4]`` and ``u_regs.core_rdata[27]``
+on ``clknet_leaf_165_clk``. The flow extraction gives the same whole-design slack as in
+the first run (setup +9.0 ps at SS, hold +10.4 ps at FF), and the new paths have
++207.0 ps setup and +34.4 ps hold at FF.
+
+Left open
+^^^^^^^^^
+
+The abstract is still not equal to that of 1.0. No new area is blocked, so a chip routed
+against the 1.0 LEF cannot short to the ECO's wires, but ``check-eco-lef`` fails because
+3.7 um2 of 1.0 blockage is gone (10 rectangles replaced on M3, 25 on M5 and 9 on M7).
+The detailed route does not repeat exactly between runs: the run before this one lost
+0.45 um2 on M3 and 2.34 on M5, with the same nets and figures otherwise.
+The router shortens or moves parts of the four kept nets' 1.0 wires while it adds their
+branches (``net280`` keeps 470 of its 580 path segments). The loss on M3 was not
+traced to a net. Handing over the 1.0 LEF unchanged would be safe for the chip, since
+it covers every ECO shape, but the comparison asks for equality. Holding the kept nets'
+1.0 wire as fixed metal of their own net, so that only the branches are new, was not
+tried.
+
+``make eco-layout eco-equiv eco-checks eco-views eco-check-views`` passes all but two
+parts: ``check-eco-lef`` as above, and ``eco-check-risk-paths``, which needs a whole
+sign-off run of the ECO in ``build/signoff/sae_eco``. The equivalence proof of the ECO
+netlist passed in 10 s. Not run for this run: the whole sign-off of the ECO (DRC, LVS,
+antennas and IR drop).
 
 Timing
 ------
