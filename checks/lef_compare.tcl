@@ -111,4 +111,4 @@ foreach layer [lsort -unique [concat [dict keys $release_obstructions] [dict key
 item obstructions [expr {![llength $layer_faults]}] \
   [expr {[llength $layer_faults] ? "rectangles differ on [join $layer_faults {, }]" : "$rectangles rectangles on [dict size $obstructions] layers equal"}]
 
-finish "$lef_name equals $release_name in outline, pins and obstructions"
+finish "$lef_name against $release_name in outline, pins and obstructions"

@@ -1035,11 +1035,12 @@ index 0. Under a core reset, CLEAR and FLUSH the register behaves as the
 interface states (Parking peak).
 
 The seven new flops are scan flops. They are spliced into chain 11 between two
-``clk`` flops of ``sae_regs`` (``dropped_total`` bits 28 and 19), away from the
-chain's ends, so that chain grows from 1,158 to 1,165 flops and every other
-chain keeps its length. Nothing else in the pipeline changes, so the
-throughput, the hot line and the risk paths are those of release 1.0 apart
-from the timing that the new cells' loads add to the nets they tap.
+``clk`` flops of ``sae_regs`` (``core_rdata`` bits 4 and 27), which share a
+clock leaf with them and lie away from the chain's ends, so that chain grows
+from 1,158 to 1,165 flops and every other chain keeps its length. Nothing
+else in the pipeline changes, so the throughput, the hot line and the risk
+paths are those of release 1.0 apart from the timing that the new cells' loads
+add to the nets they tap.
 
 The patched testbench checks revision 1 as follows.
 
