@@ -15,3 +15,19 @@ sae,setup_slack_ns,0.016117
 sae,synth_cells,59177
 sae,timed_endpoints,78114
 sae,wire_length_um,634188
+sae_eco,bench_cycles,2539
+sae_eco,bench_hot_line_cycles_per_update,3
+sae_eco,bench_line_rate_pct,99.2
+sae_eco,cell_area_um2,12187.2
+sae_eco,core_area_um2,28119.4
+sae_eco,die_area_um2,28863.4
+sae_eco,excepted_endpoints,468
+sae_eco,exceptions,16
+sae_eco,hold_slack_ns,0.009733
+sae_eco,max_delays_ns,5.851
+sae_eco,period_ns,0.851
+sae_eco,power_mw,204.858
+sae_eco,setup_slack_ns,0.016134
+sae_eco,synth_cells,59333
+sae_eco,timed_endpoints,78142
+sae_eco,wire_length_um,635117
