@@ -98,6 +98,12 @@ eco-layout: $(ECO_FINAL)/$(DESIGN_TOP).odb $(ECO_FINAL)/$(DESIGN_TOP).gds
 .PHONY: eco-equiv
 eco-equiv: eco-equiv-proof
 
+# Picture of the patch among the 1.0 cells, committed under runs/
+.PHONY: eco-picture
+eco-picture: $(ECO_FINAL)/$(DESIGN_TOP).def
+	$(call pin,$(CPUS)) python3 eco/eco_picture.py $(ECO_FINAL)/$(DESIGN_TOP).def \
+	  $(ECO_FINAL)/eco_summary.txt runs/eco_park_peak.png 800
+
 include eco/bench.mk
 
 # Own checks and views of the ECO
