@@ -9,7 +9,8 @@ on its east side. The outline was fixed at RTL freeze: the die is 207.576 x
 block holds its own clock trees and power grid up to M9, routes its signals on
 M2 to M7, and has its pins on M4 to M7 and its supply pins on M9. Release 1.0
 is the layout of run r6, and every figure below is from that run unless it
-names another.
+names another. Release 1.1 is an ECO on that layout, and its section at the
+end lists what it changes.
 
 Outline and pins
 ================
@@ -365,3 +366,48 @@ The latest output on ``clk`` is a scan output, which the functional mode leaves 
 latest functional one is ``drain_valid``, at 488.4 ps at SS. The SRAM macros have a typical view
 only, so any SS or FF figure through them is an estimate, but no port's worst path passes
 through a macro.
+
+Release 1.1
+===========
+
+Release 1.1 is revision 1 of the interface: the PARK_PEAK register at 0x20 and a
+revision field in ID[15:8], which reads 1 (ID = 0x5AE10110). Software can read ID
+first and use PARK_PEAK only where the revision is 1 or more. The block is built as an
+ECO on the routed layout of release 1.0, so everything a chip integrates stays as it was.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.1 against 1.0
+   * - Outline, pins, pin order, supply pins
+     - Unchanged, and sign-off's frozen check holds them to the 1.0 layout
+   * - Placement and clock tree
+     - Every 1.0 cell stays where it was. The seven new flops hang on an existing
+       leaf of the ``clk`` tree, which gains seven sinks
+   * - LEF abstract
+     - Outline and pins equal to 1.0. The obstructions block no area that 1.0 leaves
+       open but miss 3.7 um2 of 1.0 blockage on M3, M5 and M7, so the 1.0 abstract,
+       which covers every shape of 1.1, can stay in the chip's database
+   * - Timing views
+     - Written again from the 1.1 layout and held to it by the view check. Of the
+       extremes that the check prints, the latest clock to output (``scan_out[8]``)
+       moved by +4.8 ps at SS and +3.3 ps at TT, and the others by 0.1 ps at most
+   * - Scan
+     - Chain 11 grows from 1,158 to 1,165 flops, and the other fifteen keep their
+       lengths. Test patterns must be generated again for chain 11
+   * - Cells
+     - 45 logic cells added (7 scan flops), 64 fillers and decaps under them replaced
+       by 34 smaller ones
+
+The change is a base-layer ECO, not a metal-only one. A metal-only ECO rewires spare
+cells that the layout already holds, but this layout has none, since every cell in it
+serves the function, and the change needs seven new flops and 38 gates. The new cells
+are placed in free sites beside the register block, in the place of fillers and
+decaps, so the diffusion, poly and contact layers change as well as the metal. The
+cost is a new set of masks for the base layers and for every metal and via layer that
+the new wires touch (M1 to M4, and M5 and M7 where four 1.0 nets gained a branch),
+against only the changed metal masks for a spare-cell ECO. The layout and timing of
+the rest of the block carry over, so the block is signed off again in one run rather
+than closed again.

@@ -257,22 +257,84 @@ Left open
 ^^^^^^^^^
 
 The abstract is still not equal to that of 1.0. No new area is blocked, so a chip routed
-against the 1.0 LEF cannot short to the ECO's wires, but ``check-eco-lef`` fails because
-3.7 um2 of 1.0 blockage is gone (10 rectangles replaced on M3, 25 on M5 and 9 on M7).
-The detailed route does not repeat exactly between runs: the run before this one lost
-0.45 um2 on M3 and 2.34 on M5, with the same nets and figures otherwise.
-The router shortens or moves parts of the four kept nets' 1.0 wires while it adds their
-branches (``net280`` keeps 470 of its 580 path segments). The loss on M3 was not
-traced to a net. Handing over the 1.0 LEF unchanged would be safe for the chip, since
-it covers every ECO shape, but the comparison asks for equality. Holding the kept nets'
-1.0 wire as fixed metal of their own net, so that only the branches are new, was not
-tried.
+against the 1.0 LEF cannot short to the ECO's wires, but 3.7 um2 of 1.0 blockage is gone
+(0.20 um2 on M3, 2.43 on M5 and 1.03 on M7, with 44 of the 1.0 rectangles replaced by
+37). The router shortens or moves parts of the four kept nets' 1.0 wires while it adds
+their branches (``net280`` keeps 470 of its 580 path segments), and these four are the
+only changed nets with wire above M4. The loss on M3 was not traced to a net. Holding
+the kept nets' 1.0 wire as fixed metal of their own net, so that only the branches are
+new, was not tried. The three attempts in the table above that aimed at the abstract
+took the added area from 140 um2 to none, and ``check-eco-lef`` now holds the item open
+under the pending row ``eco-lef-obstructions``. The same areas came out of every later
+build of these inputs, including the whole sign-off run below. An earlier version of
+the stage lost 0.45 um2 on M3 and 2.34 on M5.
 
-``make eco-layout eco-equiv eco-checks eco-views eco-check-views`` passes all but two
-parts: ``check-eco-lef`` as above, and ``eco-check-risk-paths``, which needs a whole
-sign-off run of the ECO in ``build/signoff/sae_eco``. The equivalence proof of the ECO
-netlist passed in 10 s. Not run for this run: the whole sign-off of the ECO (DRC, LVS,
-antennas and IR drop).
+Whole sign-off
+--------------
+
+``signoff run signoff/sae_eco.toml -j 8 --record`` on this layout, built by ``make
+eco-layout`` after the 1.0 sign-off run of the same build, gave SIGNOFF PASS in 21 min
+and wrote the ECO's row of ``runs/signoff.csv``::
+
+   PASS  frozen       7 of 7 items passed, 307 s
+   PASS  lvs          7 of 7 items passed, 436 s
+   PASS  gatesim      24 of 24 items passed, 1068 s
+   PASS  drc          3 of 3 items passed, 1184 s
+   PASS  mutants      2 of 2 items passed, 1257 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS sae_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.0 (r6)
+     - ECO
+     - Limit
+   * - Setup at SS, functional
+     - +16.1 ps
+     - +16.1 ps
+     - 0
+   * - Hold at FF
+     - +9.7 ps
+     - +9.7 ps
+     - 0
+   * - Setup at SS, scan shift
+     - +367.9 ps
+     - +237.5 ps
+     - 0
+   * - Static IR drop, VDD and VSS
+     - 1.00%, 1.19%
+     - 1.00%, 1.19%
+     - 3%
+   * - Power, workload at TT
+     - 205.6 mW
+     - 204.9 mW
+     -
+   * - Synthesized cells
+     - 59,177
+     - 59,333
+     -
+   * - Wire length
+     - 634,188 um
+     - 635,117 um
+     -
+   * - Router DRC, KLayout DRC, LVS
+     - 0, 0, pass
+     - 0, 0, pass
+     - clean
+   * - Mutants caught, all and control
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+     - 85%, 70%
+
+The worst shift path at SS runs from ``u_regs.command_index`` to ``u_regs.core_rdata[4]``
+in both layouts, and in the ECO it passes the patch's new read select, which costs it
+130 ps. The power figure is lower although cells were added: the patched workload run
+takes 2,539 cycles against 2,481, since every run now reads ID and PARK_PEAK as well, and
+the power is averaged over the run. The three surviving mutants are those of 1.0, none
+in the new logic.
 
 Timing
 ------
@@ -294,34 +356,40 @@ Timing
      - +9.7 ps
      -
    * - Flow extraction, setup at SS
+     - +15.8 ps
      - +9.0 ps
-     - +9.0 ps
-     - +235.9 ps
+     - +207.0 ps
    * - Flow extraction, hold at SS
+     - +27.9 ps
      - +29.9 ps
-     - +29.9 ps
-     - +61.5 ps
+     - +78.4 ps
    * - Flow extraction, hold at FF
+     - +10.2 ps
      - +10.4 ps
-     - +10.4 ps
-     - +24.3 ps
+     - +34.4 ps
 
-The sign-off rows come from ``signoff run signoff/sae_eco.toml --only slack`` (42 of 42
-items passed, both modes) and the 1.0 release figures. The new paths end at the seven
-new flops and at the eight read data bits that the patch feeds. Before routing, with
-pin loads alone on the new nets, their hold slack at FF was +16.8 ps, so no hold
-buffer was added.
+The 1.0 column of the flow rows is the stage's own timing of the 1.0 layout with the
+sign-off parasitics, and the ECO column its timing after the ECO with the flow's
+extraction, so the two columns differ in their parasitics as well. Sign-off itself
+finds the worst paths of 1.0 unchanged. The new paths end at the seven new flops and at
+the eight read data bits that the patch feeds. Before routing, with pin loads alone on
+the new nets, their hold slack at FF was +28.1 ps, so no hold buffer was added.
+
+The stall and broadcast registers keep the slack of release 1.0
+(``make eco-check-risk-paths`` on the sign-off run above): stall setup +62 ps at SS and
+hold +24 ps at FF, broadcast setup +92 ps at SS and hold +12 ps at FF.
 
 Checks
 ------
 
-The ECO netlist is equivalent to the patched RTL (``make eco-equiv``, exit 0 in 13 s),
+The ECO netlist is equivalent to the patched RTL (``make eco-equiv``, exit 0 in 17 s),
 and the same proof on a copy with one AND4 of the patch made an OR4 ends as not
 equivalent at ``cfg_rdata[1]`` (exit 1 in 54 s). Sign-off's ``equiv``, ``rtl`` and
 ``structure`` checks pass on the ECO layout. The scan check traces all 16 chains and
-shifts 1,536 bits through them (chain 11 now holds 1,165 flops with 1,171 inversions),
-given the stage's own chain record (``SCAN_RECORD=build/eco/flow/final/scan_chains.txt``),
-because the check looks for the record in the ``cts`` and ``place`` folders only.
-
-Not run here: the whole sign-off of the ECO (DRC, LVS, antennas, IR drop, the
-frozen-layout comparison) and the bench on the ECO netlist.
+shifts 1,536 bits through them (chain 11 now holds 1,165 flops), given the stage's own
+chain record, because the check looks for the record in the ``cts`` and ``place``
+folders only. ``make eco-checks`` passes every item on this layout, with the two 1.0
+rows of the router's own timer open, and reports the 1.0 row ``flow-groute-overflow`` as
+idle there, since the ECO's own route has no overflow. ``make eco-check-views`` passes,
+with the abstract comparison held open as above. Sign-off's ``gatesim`` ran the patched
+bench on the ECO netlist from four start states.
