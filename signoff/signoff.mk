@@ -42,12 +42,13 @@ ci-eco-flow: ci-flow
 ci: ci-function ci-flow ci-early ci-eco-function ci-eco-flow
 
 # Whole sign-off from a clean build, of release 1.0 and then of the ECO on its final database.
-# The 1.0 final DEF must equal the release before the ECO starts from it.
+# The 1.0 final DEF must equal the release before the ECO starts from it. The ECO's sign-off
+# takes the synthesis of the patched RTL as its netlist, which the ECO stage itself never needs.
 signoff: final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sae
 	$(MAKE) checks check-risk-paths check-views
 	$(MAKE) check-release-def
-	$(MAKE) eco-sources eco-layout
+	$(MAKE) eco-sources eco-synth eco-layout
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_RUN)
 	$(MAKE) eco-checks eco-check-views
 
