@@ -2,6 +2,94 @@
 Bluetail-SAE release notes
 ==========================
 
+Release 1.1
+===========
+
+Release 1.1 is revision 1 of the interface, built as an ECO on the routed
+layout of release 1.0. It adds the read-only PARK_PEAK register at 0x20, the
+largest parking count since the core reset or the last CLEAR, so that software
+can see how close the traffic comes to the 64 entries of sender rule 2 while it
+sets the peers' window. ID[15:8] becomes a revision field and reads 1, so ID
+reads 0x5AE10110 (0x5AE10108 at 8 lanes). The outline, pins, pin order, the
+placement of every 1.0 cell and the clock tree are those of 1.0.
+
+Release 1.1 is commit 27a7e3f. Run r8 built it from a clean clone with ``make
+signoff``, which rebuilt the 1.0 layout (its final DEF has the release's
+checksum), signed off both configurations with the project's own checks and ran
+the ECO on the 1.0 database, and then ran ``signoff run signoff/sae_eco.toml
+--release``. Every sign-off gave SIGNOFF PASS. The run record is
+``runs/r8-release-1-1.rst``, and the ECO's own record ``runs/eco-park-peak.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Limit or goal
+     - Release 1.0 (r6)
+     - Release 1.1 (r8)
+   * - Setup slack at SS, 851 ps
+     - 0 or more
+     - +16.1 ps
+     - +16.1 ps
+   * - Hold slack at FF and SS
+     - 0 or more
+     - +9.7 and +27.9 ps
+     - +9.7 and +27.9 ps
+   * - Scan shift setup at SS, 10 ns
+     - 0 or more
+     - +368 ps
+     - +238 ps
+   * - Stall register, worst setup and hold
+     - reported
+     - +62 and +24 ps
+     - +62 and +24 ps
+   * - Broadcast register, worst setup and hold
+     - reported
+     - +92 and +12 ps
+     - +92 and +12 ps
+   * - Static IR drop per rail
+     - 3% at most
+     - 1.00% VDD, 1.19% VSS
+     - 1.00% VDD, 1.19% VSS
+   * - Router DRC, KLayout DRC, LVS
+     - clean
+     - 0, 0, pass
+     - 0, 0, pass
+   * - Power, sustained workload at TT
+     -
+     - 205.6 mW
+     - 204.9 mW
+   * - Cells added, removed, moved
+     - 45, 0, 0 at most
+     -
+     - 45, 0, 0
+   * - Nets routed again
+     - 75 at most
+     -
+     - 75
+   * - Scan chain 11
+     -
+     - 1,158 flops
+     - 1,165 flops
+
+Sign-off counts cells without fill. Under the new cells 64 fillers and decaps
+gave way to 34 smaller fillers. The whole patched bench passes at 16 and at 8
+lanes, with a new run for PARK_PEAK (``+test=park,parkpeak``) and a test of the
+register block alone (``make eco-regs``). The ECO netlist is proved equal to
+the patched RTL.
+
+Known and open in release 1.1:
+
+* The abstract's outline and pins equal those of 1.0, but its obstructions miss
+  3.7 um2 of 1.0 blockage on M3, M5 and M7 where the router reshaped 1.0 wire.
+  They block no area that 1.0 leaves open, so the 1.0 abstract stays valid for
+  the chip. The item is held open as ``eco-lef-obstructions``.
+* A CLEAR that would load 0 instead of the count is caught only by the register
+  block test, since the ports cannot show at which edge the CLEAR took effect.
+* The open points of release 1.0 below stand for release 1.1 as well. The
+  ECO's own global route of its 75 nets has no overflow.
+
 Release 1.0
 ===========
 

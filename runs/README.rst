@@ -153,3 +153,33 @@ reports and the diagnosis.
      - 0 tracks (the ECO's own route)
      - 0 router, KLayout not run
      - as the first run, with 64 fillers removed and 34 added
+   * - eco-park-peak, whole sign-off of the ECO, recorded (``eco-park-peak.rst``)
+     - 9025f9c
+     - ECO to GDS, whole sign-off with ``--record``: SIGNOFF PASS, 45 cells added, 75 nets
+       rerouted
+     - +16.1 ps
+     - 0
+     - +9.7 ps
+     - 0 tracks (the ECO's own route)
+     - 0 router, 0 KLayout
+     - 12,187 um2 / 28,119 um2
+   * - r7, first try of release 1.1 (``r8-release-1-1.rst``)
+     - c2ec444
+     - 1.0 whole sign-off and own checks pass, ECO sign-off FAIL (no patched synthesis
+       netlist)
+     - +16.1 ps
+     - 0
+     - +9.7 ps
+     - as r6
+     - 0 router, 0 KLayout
+     - as the recorded ECO run
+   * - r8, release 1.1 (``r8-release-1-1.rst``)
+     - 27a7e3f
+     - 1.0 and ECO to GDS, both whole sign-offs, own checks and ``--release``: SIGNOFF PASS
+       all
+     - +16.1 ps
+     - 0
+     - +9.7 ps
+     - 21 tracks on 18 edges in the 1.0 route, 0 in the ECO's own
+     - 0 router, 0 KLayout
+     - 12,187 um2 / 28,119 um2
