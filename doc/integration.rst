@@ -374,6 +374,7 @@ Release 1.1 is revision 1 of the interface: the PARK_PEAK register at 0x20 and a
 revision field in ID[15:8], which reads 1 (ID = 0x5AE10110). Software can read ID
 first and use PARK_PEAK only where the revision is 1 or more. The block is built as an
 ECO on the routed layout of release 1.0, so everything a chip integrates stays as it was.
+The figures of this section come from the release run r8.
 
 .. list-table::
    :header-rows: 1
