@@ -71,8 +71,21 @@ ECO_BASE_RECORD := $(BUILD)/flow/cts/scan_chains.txt
 ECO_SPEF_DIR := $(BUILD)/signoff/$(DESIGN_TOP)/parasitics
 ECO_BASE_LEF := $(BUILD)/views/$(DESIGN_TOP).lef
 ECO_FINAL := $(ECO_FLOW_DIR)/final
+
+# Which changed 1.0 nets keep their wire in the ECO's route: every one that only gained pins
+# (gained, release 1.1.1), or only those with wire above M4 (upper, release 1.1). The rule is a
+# stage input, kept in a file that changes only with it.
+ECO_KEPT_WIRES ?= gained
+ECO_KEPT_RULE := $(ECO_FINAL)/kept_wires.txt
+
+$(ECO_KEPT_RULE): FORCE
+	@mkdir -p $(@D)
+	@echo $(ECO_KEPT_WIRES) > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+
 ECO_LAYOUT_INPUTS := eco/park_peak.tcl $(ECO_PATCH_NETLIST) $(ECO_BASE_ODB) $(ECO_BASE_RECORD) $(ECO_BASE_LEF) \
-  flow/reports.tcl checks/scan_chains.tcl $(FLOW_COMMON) $(wildcard $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef)
+  $(ECO_KEPT_RULE) flow/reports.tcl checks/scan_chains.tcl $(FLOW_COMMON) \
+  $(wildcard $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef)
 
 $(ECO_FINAL)/inputs.sha: $(ECO_LAYOUT_INPUTS) FORCE
 	$(call stamp,$(ECO_LAYOUT_INPUTS))
@@ -80,7 +93,8 @@ $(ECO_FINAL)/inputs.sha: $(ECO_LAYOUT_INPUTS) FORCE
 $(ECO_FINAL)/$(DESIGN_TOP).odb: $(ECO_FINAL)/inputs.sha
 	@echo "ECO stage park_peak"
 	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_BASE_RECORD=$(ECO_BASE_RECORD) ECO_PATCH_NETLIST=$(ECO_PATCH_NETLIST) \
-	ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_BASE_LEF=$(ECO_BASE_LEF) FLOW_DIR=$(ECO_FLOW_DIR) $(call layout,eco/park_peak.tcl,$(ECO_FINAL)/park_peak.log)
+	ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_BASE_LEF=$(ECO_BASE_LEF) ECO_KEPT_WIRES=$(ECO_KEPT_WIRES) \
+	FLOW_DIR=$(ECO_FLOW_DIR) $(call layout,eco/park_peak.tcl,$(ECO_FINAL)/park_peak.log)
 
 $(ECO_FINAL)/$(DESIGN_TOP).def $(ECO_FINAL)/$(DESIGN_TOP).v $(ECO_FINAL)/$(DESIGN_TOP)_logic.v \
   $(ECO_FINAL)/$(DESIGN_TOP).spef $(ECO_FINAL)/scan_chains.txt: $(ECO_FINAL)/$(DESIGN_TOP).odb
@@ -93,6 +107,20 @@ $(ECO_FINAL)/$(DESIGN_TOP).gds: $(ECO_FINAL)/gds.sha
 
 .PHONY: eco-layout
 eco-layout: $(ECO_FINAL)/$(DESIGN_TOP).odb $(ECO_FINAL)/$(DESIGN_TOP).gds
+
+# Release 1.1 layout
+# Release 1.1.1 changed only the rule of kept wires. Under the 1.1 rule the stage still builds
+# the 1.1 layout, in a folder of its own, and its final DEF must equal that release's.
+RELEASE_1_1_ECO_DIR := $(BUILD)/eco-1.1
+RELEASE_1_1_DEF := $(RELEASE_1_1_ECO_DIR)/flow/final/$(DESIGN_TOP).def
+
+.PHONY: eco-layout-1.1 check-release-1.1-def
+eco-layout-1.1:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ECO_DIR=$(RELEASE_1_1_ECO_DIR) \
+	  ECO_KEPT_WIRES=upper $(RELEASE_1_1_ECO_DIR)/flow/final/$(DESIGN_TOP).odb
+
+check-release-1.1-def: eco-layout-1.1
+	@sh checks/release_def.sh eco/release_1.1.sha256 $(RELEASE_1_1_DEF)
 
 # Equivalence of the ECO layout with the patched RTL, and the same proof on a bad netlist
 .PHONY: eco-equiv

@@ -10,6 +10,10 @@ source [file join [file dirname [info script]] .. flow reports.tcl]
 source [file join [file dirname [info script]] .. checks scan_chains.tcl]
 
 set base_odb $::env(ECO_BASE_ODB)
+# Which changed 1.0 nets keep their wire: "gained" (release 1.1.1), every net that only gained
+# pins, or "upper" (release 1.1), only those with wire above the ECO's layers.
+set kept_rule [expr {[info exists ::env(ECO_KEPT_WIRES)] ? $::env(ECO_KEPT_WIRES) : "gained"}]
+if {$kept_rule ni {gained upper}} { error "eco: ECO_KEPT_WIRES is $kept_rule, not gained or upper" }
 set base_record $::env(ECO_BASE_RECORD)
 set patch_netlist $::env(ECO_PATCH_NETLIST)
 set spef_dir $::env(ECO_SPEF_DIR)
@@ -769,11 +773,13 @@ foreach net [$block getNets] {
 }
 
 # Changed 1.0 nets
-# A 1.0 net that lost a pin loses its wires, which would still reach that pin, and so does one
-# whose wires lie wholly on the ECO's layers. A net with wire above them keeps it, because its
-# upper wire may be all that holds the abstract closed there, and the router adds the branches
-# to the new pins. Such a net keeps the whole layer range, since a net with wire above its range
-# is routed anew.
+# A 1.0 net that lost a pin loses its wires, which would still reach that pin. A net that only
+# gained pins keeps its 1.0 wire, and the router adds the branches to the new pins, so that the
+# metal of the abstract stays where it is. The clock leaf is the exception and is routed anew:
+# with its wire kept as well, the route of its new branches displaced the upper wire of net280,
+# and the abstract lost area on M5 and M7. Under the release 1.1 rule only nets with wire above
+# the ECO's layers keep it, and the others are routed anew. A kept net with wire above the
+# ECO's layers keeps the whole layer range, since a net with wire above its range is routed anew.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 lassign [split $signal_layers -] bottom_layer top_layer
 set eco_layers M2-M4
@@ -794,15 +800,17 @@ set kept_wires {}
 dict for {name net} $changed_nets {
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  if {[dict exists $lost_pins $name] || [top_level $wire] <= $eco_top} {
+  if {[dict exists $lost_pins $name] || $net eq $leaf ||
+      ($kept_rule eq "upper" && [top_level $wire] <= $eco_top)} {
     odb::dbWire_destroy $wire
   } else {
     lappend kept_wires $name
   }
 }
+puts "eco: changed 1.0 nets keep their wire under the rule '$kept_rule'"
 puts "eco: [llength $held_nets] nets held, [dict size $changed_nets] routed, [llength $kept_wires] of them on their 1.0 wires"
 set_net_routing -layers $eco_layers [lmap name [dict keys $changed_nets] {
-  if {$name in $kept_wires} continue
+  if {$name in $kept_wires && [top_level [[$block findNet $name] getWire]] > $eco_top} continue
   set name
 }]
 
@@ -878,14 +886,45 @@ set window [list [expr {max([$die xMin], [tcl::mathfunc::min {*}$xs] - $margin)}
   [expr {max([$die yMin], [tcl::mathfunc::min {*}$ys] - $margin)}] \
   [expr {min([$die xMax], [tcl::mathfunc::max {*}$xs] + $margin)}] \
   [expr {min([$die yMax], [tcl::mathfunc::max {*}$ys] + $margin)}]]
+# A fence that comes within spacing of a kept net's wire is a violation that the router mends by
+# moving that wire, which then leaves part of the abstract open, so the fences keep twice the
+# spacing of each layer clear of the kept wires (and of their vias, with the metal's width).
+# A wide fence would also bring the wide-metal spacing rules with it, so each fence counts as
+# metal of the layer's least width. Release 1.1 had neither.
+set clearances [dict create]
+foreach name [expr {$kept_rule eq "gained" ? $kept_wires : {}}] {
+  $shapes begin [[$block findNet $name] getWire]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} { set via [$shape getVia] }
+      lassign [$shape getViaXY] x y
+      foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+        set reach [expr {2 * [$layer getSpacing] + [$layer getWidth]}]
+        dict lappend clearances [$layer getName] \
+          [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
+      }
+    } else {
+      set box [$shape getBox]
+      set layer [$shape getTechLayer]
+      set reach [expr {2 * [$layer getSpacing]}]
+      dict lappend clearances [$layer getName] [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+  }
+}
+
 set fences {}
 foreach layer [$tech getLayers] {
   if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < [[$tech findLayer $bottom_layer] getRoutingLevel] ||
       [$layer getRoutingLevel] > [[$tech findLayer $top_layer] getRoutingLevel]} continue
   set rects [expr {[dict exists $abstract [$layer getName]] ? [dict get $abstract [$layer getName]] : {}}]
+  if {[dict exists $clearances [$layer getName]]} { lappend rects {*}[dict get $clearances [$layer getName]] }
   set pieces [open_pieces $rects {*}$window]
   foreach piece $pieces {
-    lappend fences [odb::dbObstruction_create $block $layer {*}$piece]
+    set fence [odb::dbObstruction_create $block $layer {*}$piece]
+    if {$kept_rule eq "gained"} { $fence setEffectiveWidth [$layer getWidth] }
+    lappend fences $fence
   }
   puts "eco: [$layer getName] [llength $pieces] open pieces of the 1.0 abstract fenced off"
 }

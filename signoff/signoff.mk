@@ -29,8 +29,8 @@ ci-flow: eco
 	$(MAKE) check-floorplan check-flow equiv-route EQUIV_STAGE=eco
 
 # Release 1.1 ECO: function checks on the patched sources, then the ECO stage on the 1.0 final
-# database, once that is seen to equal the release, and the proof of its netlist against the
-# patched RTL
+# database, once that is seen to equal the release, the proof of its netlist against the
+# patched RTL, and the 1.1 layout again under its own rule of kept wires
 ci-eco-function: eco-sources
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-eco-function
 
@@ -38,17 +38,20 @@ ci-eco-flow: ci-flow
 	$(MAKE) $(FLOW_DIR)/final/$(DESIGN_TOP).odb
 	$(MAKE) check-release-def
 	$(MAKE) eco-layout eco-equiv
+	$(MAKE) check-release-1.1-def
 
 ci: ci-function ci-flow ci-early ci-eco-function ci-eco-flow
 
 # Whole sign-off from a clean build, of release 1.0 and then of the ECO on its final database.
-# The 1.0 final DEF must equal the release before the ECO starts from it. The ECO's sign-off
+# The 1.0 final DEF must equal the release before the ECO starts from it, and the ECO stage must
+# still build the release 1.1 layout under the 1.1 rule. The ECO's sign-off
 # takes the synthesis of the patched RTL as its netlist, which the ECO stage itself never needs.
 signoff: final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sae
 	$(MAKE) checks check-risk-paths check-views
 	$(MAKE) check-release-def
 	$(MAKE) eco-sources eco-synth eco-layout
+	$(MAKE) check-release-1.1-def
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_RUN)
 	$(MAKE) eco-checks eco-check-views
 
