@@ -7,6 +7,13 @@ release 1.0. The frozen sources in ``rtl/``, ``tb/`` and ``tests/`` stay as they
 are, and every change to them is a patch in ``patches/``. ``make eco-sources``
 applies the patches in name order to a copy in ``build/eco/src``.
 
+The ECO stage is ``park_peak.tcl``, and its run record is
+``runs/eco-park-peak.rst``. Release 1.1.1 changed only the stage's rule of kept
+wires: every changed 1.0 net that only gained pins keeps its 1.0 wire, where
+release 1.1 kept only those with wire above M4. ``ECO_KEPT_WIRES=upper`` gives
+the 1.1 rule, and ``make check-release-1.1-def`` builds the 1.1 layout that way
+in ``build/eco-1.1`` and compares its final DEF with ``release_1.1.sha256``.
+
 Testbench
 =========
 

@@ -253,10 +253,11 @@ on ``clknet_leaf_165_clk``. The flow extraction gives the same whole-design slac
 the first run (setup +9.0 ps at SS, hold +10.4 ps at FF), and the new paths have
 +207.0 ps setup and +34.4 ps hold at FF.
 
-Left open
-^^^^^^^^^
+Left open after the second run
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The abstract is still not equal to that of 1.0. No new area is blocked, so a chip routed
+This was the state of release 1.1; the third run below closes it. The abstract was still
+not equal to that of 1.0. No new area is blocked, so a chip routed
 against the 1.0 LEF cannot short to the ECO's wires, but 3.7 um2 of 1.0 blockage is gone
 (0.20 um2 on M3, 2.43 on M5 and 1.03 on M7, with 44 of the 1.0 rectangles replaced by
 37). The router shortens or moves parts of the four kept nets' 1.0 wires while it adds
@@ -269,12 +270,88 @@ under the pending row ``eco-lef-obstructions``. The same areas came out of every
 build of these inputs, including the whole sign-off run below. An earlier version of
 the stage lost 0.45 um2 on M3 and 2.34 on M5.
 
+Third run: kept wires and the abstract (release 1.1.1)
+------------------------------------------------------
+
+The open abstract item was taken up again with the stage's own tools: after each attempt the
+ECO stage ran on the 1.0 database (18 to 40 s), the abstract was written from its result,
+and the wires of the changed nets were compared with those of 1.0, shape by shape and as areas
+per layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Attempt
+     - Result
+   * - The four kept nets' 1.0 wire held as fixed metal of their own net, their own wire
+       detached
+     - The router stopped with ``DRT-0073``: a 1.0 pin of a kept net (``_091467_/B1``) had
+       no access point under its own held via
+   * - The router's result joined with the 1.0 wire of the four nets after the route
+     - The router's check found 884 violations, mostly cut shorts between doubled vias, and
+       18 loops; not kept
+   * - The route without timing, and with the kept nets routed first
+     - The same loss as the second run (M5 2.43 um2, M7 1.03 um2)
+   * - Route guides added along the kept nets' 1.0 wire
+     - The same loss
+   * - Fences with zero spacing
+     - Markers at fences fell from 40,260 to 4,938, and the loss on M5 grew to 3.48 um2
+   * - Diagnosis: the kept nets routed alone, the other changed nets waiting, with and
+       without fences
+     - With fences the kept nets lost the same wire. Without fences they kept all of it but
+       one M2 piece of 0.001 um2 at a pin, as they did in a test that only added a load to
+       ``net280``. The fences were the cause: a fence that comes within spacing of a kept
+       wire is a violation that the router mends by moving that wire, and a fence, which is
+       wide, brings the wide-metal spacing with it
+   * - Two passes: the kept nets first, then the others with the kept nets held
+     - 1 to 7 violations at the patch's ``OA332x1``, whose eight inputs the kept nets'
+       branches crowd; a third pass that mended them moved ``net280`` again
+   * - One pass, with fences that count as metal of the layer's least width and stay twice
+       the spacing clear of kept wire
+     - M5 and M7 equal to 1.0. M3 short by 0.069 um2 at (91.3, 133.5), where
+       ``_016073_``, the output of ``command_index[2]``, which gained a patch input 86 um
+       away and lay wholly on M2 to M4, was routed anew
+   * - As above, and every changed net that only gained pins keeps its 1.0 wire, the clock
+       leaf too
+     - The route of the clock leaf's new branches moved ``net280`` again (M5 5.0 um2, M7 0.78
+       um2 lost)
+   * - As above, with the clock leaf routed anew (this run)
+     - The abstract equals that of 1.0 byte for byte, router DRC 0
+
+So the stage now keeps the 1.0 wire of every changed net that only gained pins (20 of the 75),
+routes anew only the clock leaf and the nets that lost a pin, and builds the fences as above.
+The rule is the variable ``ECO_KEPT_WIRES``: ``gained`` for this run and release 1.1.1,
+``upper`` for the rule of release 1.1, under which the stage still builds the 1.1 layout bit
+for bit (``make check-release-1.1-def`` against ``eco/release_1.1.sha256``).
+
+``make eco-layout`` on the release 1.0 build with its sign-off parasitics, at commit c027b0b::
+
+   eco: changed 1.0 nets keep their wire under the rule 'gained'
+   eco: 74812 nets held, 75 routed, 20 of them on their 1.0 wires
+   eco: global route overflow 0 tracks
+   eco: router markers 0, and 48678 between held wire and a fence
+   cells_added 79 (45 patch cells, 34 fillers)
+   cells_removed 64 (fillers under new cells)
+   nets_rerouted 75 (20 on their 1.0 wires: _017241_, _017445_, _017244_, _017242_, _017243_,
+     _017245_, _000103_, _000104_, _000105_, _000106_, _000107_, _000108_, _000109_, _016071_,
+     _016072_, _016073_, _016074_, _016075_, _016076_, net280)
+
+The new cells have the places of the second run, and the stage's flow extraction gives the
+same whole-design slack (setup +9.0 ps at SS, hold +10.4 ps at FF); the new paths have
++209.5 ps setup at SS and +34.7 ps hold at FF. Against 1.0, the 75 nets' wires lost no area
+on M5 to M7 and gained 0.25, 0.08 and 0.19 um2 there, all inside the 1.0 abstract; on M2 to
+M4 they lost 0.17 um2 in all (the nets routed anew) and gained 19 um2. ``make eco-equiv``
+passes (exit 0 in 15 s), and ``make eco-check-views`` passes with ``check-eco-lef`` at
+18,654 obstruction rectangles on 13 layers equal; the two LEF files are the same file. The
+final DEF has sha256 b7b64cbf51bb36edf24752abaf2183a6bd4714844f38e20226dac193d11b1b62.
+
 Whole sign-off
 --------------
 
-``signoff run signoff/sae_eco.toml -j 8 --record`` on this layout, built by ``make
-eco-layout`` after the 1.0 sign-off run of the same build, gave SIGNOFF PASS in 21 min
-and wrote the ECO's row of ``runs/signoff.csv``::
+``signoff run signoff/sae_eco.toml -j 8 --record`` on the layout of the second run (release
+1.1), built by ``make eco-layout`` after the 1.0 sign-off run of the same build, gave
+SIGNOFF PASS in 21 min and wrote the ECO's row of ``runs/signoff.csv``::
 
    PASS  frozen       7 of 7 items passed, 307 s
    PASS  lvs          7 of 7 items passed, 436 s
@@ -284,50 +361,80 @@ and wrote the ECO's row of ``runs/signoff.csv``::
    PASS  goals        6 of 6 items passed, 0 s
    SIGNOFF PASS sae_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+The same command on the layout of the third run (release 1.1.1, commit c027b0b, same build)
+gave SIGNOFF PASS in 23 min and wrote the row again; of its figures only the slack (by
+under 0.02 ps), the power (by 0.001 mW) and the wire length changed::
+
+   PASS  frozen       7 of 7 items passed, 362 s
+   PASS  lvs          7 of 7 items passed, 510 s
+   PASS  gatesim      24 of 24 items passed, 1123 s
+   PASS  drc          3 of 3 items passed, 1283 s
+   PASS  mutants      2 of 2 items passed, 1388 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS sae_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``make eco-checks`` then passed on the 1.1.1 layout with the two rows of the router's own
+timer open, and ``make eco-check-views`` passed with every view check item.
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 34 18 16 16 16
 
    * - Figure
      - Release 1.0 (r6)
-     - ECO
+     - ECO, 1.1
+     - ECO, 1.1.1
      - Limit
    * - Setup at SS, functional
+     - +16.1 ps
      - +16.1 ps
      - +16.1 ps
      - 0
    * - Hold at FF
      - +9.7 ps
      - +9.7 ps
+     - +9.7 ps
      - 0
    * - Setup at SS, scan shift
      - +367.9 ps
      - +237.5 ps
+     - +237.4 ps
      - 0
    * - Static IR drop, VDD and VSS
+     - 1.00%, 1.19%
      - 1.00%, 1.19%
      - 1.00%, 1.19%
      - 3%
    * - Power, workload at TT
      - 205.6 mW
      - 204.9 mW
+     - 204.9 mW
      -
    * - Synthesized cells
      - 59,177
+     - 59,333
      - 59,333
      -
    * - Wire length
      - 634,188 um
      - 635,117 um
+     - 635,094 um
      -
    * - Router DRC, KLayout DRC, LVS
+     - 0, 0, pass
      - 0, 0, pass
      - 0, 0, pass
      - clean
    * - Mutants caught, all and control
      - 29 of 30, 18 of 20
      - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20
      - 85%, 70%
+   * - Abstract against 1.0
+     -
+     - 3.7 um2 of blockage short
+     - the same file
+     - equal
 
 The worst shift path at SS runs from ``u_regs.command_index`` to ``u_regs.core_rdata[4]``
 in both layouts, and in the ECO it passes the patch's new read select, which costs it
@@ -376,8 +483,8 @@ the eight read data bits that the patch feeds. Before routing, with pin loads al
 the new nets, their hold slack at FF was +28.1 ps, so no hold buffer was added.
 
 The stall and broadcast registers keep the slack of release 1.0
-(``make eco-check-risk-paths`` on the sign-off run above): stall setup +62 ps at SS and
-hold +24 ps at FF, broadcast setup +92 ps at SS and hold +12 ps at FF.
+(``make eco-check-risk-paths`` on the sign-off runs above, of 1.1 and of 1.1.1 alike): stall
+setup +62 ps at SS and hold +24 ps at FF, broadcast setup +92 ps at SS and hold +12 ps at FF.
 
 Checks
 ------
@@ -390,6 +497,8 @@ shifts 1,536 bits through them (chain 11 now holds 1,165 flops), given the stage
 chain record, because the check looks for the record in the ``cts`` and ``place``
 folders only. ``make eco-checks`` passes every item on this layout, with the two 1.0
 rows of the router's own timer open, and reports the 1.0 row ``flow-groute-overflow`` as
-idle there, since the ECO's own route has no overflow. ``make eco-check-views`` passes,
-with the abstract comparison held open as above. Sign-off's ``gatesim`` ran the patched
-bench on the ECO netlist from four start states.
+idle there, since the ECO's own route has no overflow. ``make eco-check-views`` passes;
+on the 1.1 layout it held the abstract comparison open as above, and on the 1.1.1 layout
+every item passes. The 1.1.1 layout has the netlist and scan chains of 1.1 (the logic
+netlists and chain records of the two are the same files). Sign-off's ``gatesim`` ran the
+patched bench on the ECO netlist from four start states.

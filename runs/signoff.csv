@@ -23,11 +23,11 @@ sae_eco,core_area_um2,28119.4
 sae_eco,die_area_um2,28863.4
 sae_eco,excepted_endpoints,468
 sae_eco,exceptions,16
-sae_eco,hold_slack_ns,0.009733
+sae_eco,hold_slack_ns,0.009729
 sae_eco,max_delays_ns,5.851
 sae_eco,period_ns,0.851
-sae_eco,power_mw,204.858
-sae_eco,setup_slack_ns,0.016134
+sae_eco,power_mw,204.857
+sae_eco,setup_slack_ns,0.016117
 sae_eco,synth_cells,59333
 sae_eco,timed_endpoints,78142
-sae_eco,wire_length_um,635117
+sae_eco,wire_length_um,635094
