@@ -390,7 +390,8 @@ The figures of this section come from the release run r8.
    * - LEF abstract
      - Outline and pins equal to 1.0. The obstructions block no area that 1.0 leaves
        open but miss 3.7 um2 of 1.0 blockage on M3, M5 and M7, so the 1.0 abstract,
-       which covers every shape of 1.1, can stay in the chip's database
+       which covers every shape of 1.1, can stay in the chip's database. Release 1.1.1
+       closes this: its abstract is the 1.0 file
    * - Timing views
      - Written again from the 1.1 layout and held to it by the view check. Of the
        extremes that the check prints, the latest clock to output (``scan_out[8]``)
@@ -408,7 +409,41 @@ serves the function, and the change needs seven new flops and 38 gates. The new 
 are placed in free sites beside the register block, in the place of fillers and
 decaps, so the diffusion, poly and contact layers change as well as the metal. The
 cost is a new set of masks for the base layers and for every metal and via layer that
-the new wires touch (M1 to M4, and M5 and M7 where four 1.0 nets gained a branch),
+the new wires touch (M1 to M4, and M5 to M7 where four 1.0 nets gained a branch),
 against only the changed metal masks for a spare-cell ECO. The layout and timing of
 the rest of the block carry over, so the block is signed off again in one run rather
 than closed again.
+
+Release 1.1.1
+=============
+
+Release 1.1.1 has the function, netlist, placement, scan chains and clock tree of release
+1.1, and only the route of the ECO's changed nets differs. Each changed 1.0 net that only
+gained pins keeps its 1.0 wire, and the router adds the branches to the new pins, so no 1.0
+metal moves and the LEF abstract is the release 1.0 file byte for byte. A chip that holds
+the 1.0 or 1.1 abstract needs no new one, and one routed against the 1.0 abstract stays clean
+over the block. The figures of this section come from the release run r9, and those of 1.1
+from r8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.1.1 against 1.1
+   * - Outline, pins, abstract
+     - The LEF is that of release 1.0, byte for byte
+   * - Netlist, scan chains, placement, clock tree
+     - The same as 1.1; the logic netlist and the chain record are the same files
+   * - Timing views
+     - Written again from the 1.1.1 layout and held to it by the view check. Of the
+       extremes that the check prints, the latest clock to output (``scan_out[8]``) moved
+       by +2.2 ps at SS and +1.5 ps at TT against 1.1, and the others by 0.2 ps at most
+   * - GDS, SPEF
+     - Written again; the new metal of the changed nets lies on M1 to M7, and on M5 to M7
+       only as branches of the four nets whose 1.0 wire reaches there, inside the 1.0
+       abstract
+
+For the masks, 1.1.1 is the same base-layer ECO as 1.1, with the same new cells and the same
+metal and via layers touched.
+

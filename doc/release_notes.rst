@@ -2,6 +2,83 @@
 Bluetail-SAE release notes
 ==========================
 
+Release 1.1.1
+=============
+
+Release 1.1.1 is release 1.1 with the abstract of release 1.0. It has the
+function, netlist, placement, scan chains and clock tree of 1.1 (revision 1 of
+the interface, ID 0x5AE10110), and only the route of the ECO's changed nets
+differs: every changed 1.0 net that only gained pins keeps its 1.0 wire, and
+the router adds only the branches to the new pins. The LEF abstract is the
+release 1.0 file byte for byte, so the open item of release 1.1
+(``eco-lef-obstructions``) is closed, and a chip that holds the 1.0 abstract
+keeps it. The timing views, GDS and SPEF are written again from the 1.1.1
+layout (integration notes, section Release 1.1.1).
+
+Release 1.1.1 is commit 4b22b3f. Run r9 built it from a clean clone with ``make
+signoff``, which rebuilt the 1.0 layout (its final DEF has the release's
+checksum) and the release 1.1 layout under its own rule (its final DEF has the
+1.1 checksum), ran the ECO on the 1.0 database, signed off both configurations
+with the project's own checks, and then ran ``signoff run signoff/sae_eco.toml
+--release``. Every sign-off gave SIGNOFF PASS. The run record is
+``runs/r9-release-1-1-1.rst``, and the ECO's own record
+``runs/eco-park-peak.rst`` (section Third run).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Limit or goal
+     - Release 1.1 (r8)
+     - Release 1.1.1 (r9)
+   * - Setup slack at SS, 851 ps
+     - 0 or more
+     - +16.1 ps
+     - +16.1 ps
+   * - Hold slack at FF and SS
+     - 0 or more
+     - +9.7 and +27.9 ps
+     - +9.7 and +27.9 ps
+   * - Scan shift setup at SS, 10 ns
+     - 0 or more
+     - +238 ps
+     - +237 ps
+   * - Stall register, worst setup and hold
+     - reported
+     - +62 and +24 ps
+     - +62 and +24 ps
+   * - Broadcast register, worst setup and hold
+     - reported
+     - +92 and +12 ps
+     - +92 and +12 ps
+   * - Static IR drop per rail
+     - 3% at most
+     - 1.00% VDD, 1.19% VSS
+     - 1.00% VDD, 1.19% VSS
+   * - Router DRC, KLayout DRC, LVS
+     - clean
+     - 0, 0, pass
+     - 0, 0, pass
+   * - Power, sustained workload at TT
+     -
+     - 204.9 mW
+     - 204.9 mW
+   * - Cells added, removed, moved; nets routed again
+     - 45, 0, 0; 75 at most
+     - 45, 0, 0; 75
+     - 45, 0, 0; 75
+   * - Abstract against release 1.0
+     - equal
+     - obstructions 3.7 um2 short
+     - the same file
+
+Known and open in release 1.1.1:
+
+* A CLEAR that would load 0 instead of the count is caught only by the register
+  block test, as in 1.1.
+* The open points of release 1.0 below stand for release 1.1.1 as well.
+
 Release 1.1
 ===========
 

@@ -183,3 +183,23 @@ reports and the diagnosis.
      - 21 tracks on 18 edges in the 1.0 route, 0 in the ECO's own
      - 0 router, 0 KLayout
      - 12,187 um2 / 28,119 um2
+   * - eco-park-peak, third run with kept wires, recorded (``eco-park-peak.rst``)
+     - c027b0b
+     - ECO to GDS, whole sign-off with ``--record``: SIGNOFF PASS, 45 cells added, 75 nets
+       rerouted, 20 of them on their 1.0 wires, abstract equal to 1.0
+     - +16.1 ps
+     - 0
+     - +9.7 ps
+     - 0 tracks (the ECO's own route)
+     - 0 router, 0 KLayout
+     - 12,187 um2 / 28,119 um2
+   * - r9, release 1.1.1 (``r9-release-1-1-1.rst``)
+     - 4b22b3f
+     - 1.0 and ECO to GDS, 1.1 layout rebuilt, both whole sign-offs, own checks and
+       ``--release``: SIGNOFF PASS all, abstract equal to 1.0
+     - +16.1 ps
+     - 0
+     - +9.7 ps
+     - 21 tracks on 18 edges in the 1.0 route, 0 in the ECO's own
+     - 0 router, 0 KLayout
+     - 12,187 um2 / 28,119 um2

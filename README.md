@@ -12,53 +12,55 @@ macros: 16 staging register files, two parking data RAMs and one parking tag RAM
 
 ## Targets and measured results
 
-Release 1.1 is commit 27a7e3f. It is revision 1 of the interface (the PARK_PEAK register at
+Release 1.1.1 is commit 4b22b3f. It is revision 1 of the interface (the PARK_PEAK register at
 0x20 and a revision field in ID, which reads 0x5AE10110), built as an ECO on the routed layout of
-release 1.0 (commit 446572f), which keeps its outline, pins, placement and clock tree. Its
-figures come from run r8, a clean clone of that commit built and signed off with `make signoff`
-(the 1.0 layout to GDS and its whole sign-off, the ECO on the 1.0 database and its whole
-sign-off, and the project's own checks on both) and then `signoff run signoff/sae_eco.toml
---release`, or from the bench. The 1.0 figures come from run r6. The run records are in `runs/`,
-and the release notes in `doc/release_notes.rst`.
+release 1.0 (commit 446572f), which keeps its outline, pins, placement and clock tree, and now
+its abstract as well: the LEF is the 1.0 file byte for byte. It has the netlist, placement and
+scan chains of release 1.1 (commit 27a7e3f, run r8) and differs from it only in the route of the
+ECO's changed nets, which keep their 1.0 wire. Its figures come from run r9, a clean clone of
+that commit built and signed off with `make signoff` (the 1.0 layout to GDS and its whole
+sign-off, the ECO on the 1.0 database and its whole sign-off, the 1.1 layout rebuilt under its
+own rule, and the project's own checks) and then `signoff run signoff/sae_eco.toml --release`,
+or from the bench. The 1.0 figures come from run r6 and the 1.1 figures from run r8. The run
+records are in `runs/`, and the release notes in `doc/release_notes.rst`.
 
-| Target | Specification | Release 1.0 (r6) | Release 1.1 (r8) | Source |
-|---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV (10% on the SRAMs) | 851 ps, slack >= 0 | +16.1 ps | +16.1 ps | sign-off |
-| Hold at SS and FF | slack >= 0 | +27.9 ps at SS, +9.7 ps at FF | +27.9 ps at SS, +9.7 ps at FF | sign-off |
-| Register port clock | 5 ns, asynchronous | met | met | sign-off |
-| Scan shift, both clocks | 10 ns | setup +368 ps, hold +9.7 ps | setup +238 ps, hold +9.7 ps | sign-off |
-| Worst slack through the stall register | reported | setup +62 ps at SS, hold +24 ps at FF | setup +62 ps at SS, hold +24 ps at FF | `check-risk-paths` |
-| Worst slack through the broadcast register | reported | setup +92 ps at SS, hold +12 ps at FF | setup +92 ps at SS, hold +12 ps at FF | `check-risk-paths` |
-| Line rate, sustained workload on independent lines | >= 95% of peak | 99.2% (8 lanes: 100.0%) | 99.2% (8 lanes: 100.0%) | bench `+test=workload` |
-| Hot line | one update every 3 cycles | 3.00 cycles per update | 3.00 cycles per update | bench `+test=hotline` |
-| SLVT share of cells | <= 35% | 2.0% | 2.0% | `check-vt` |
-| Static IR drop per rail, 2.5 mW per SRAM | <= 3% | 1.00% VDD, 1.19% VSS | 1.00% VDD, 1.19% VSS | sign-off |
-| Outline | about 3:2 at 66%, fixed at RTL freeze | die 207.6 x 139.1 um (28,863 um2, goal 28,878), 66.6% at the floorplan, 71.3% final | unchanged | sign-off, `check-floorplan` |
-| Placed cells | about 73,000 (plan) | 72,208 plus 19 macros (59,177 synthesized) | 72,253 plus 19 macros (59,333 synthesized) | sign-off |
-| ECO: cells added, removed, moved; nets routed again | goals 45, 0, 0; 75 | | 45, 0, 0; 75 | sign-off `frozen` |
-| Global-route overflow | none | 21 tracks on 18 gcell edges, open (see below) | as 1.0; the ECO's own route 0 | `check-flow` |
-| Router DRC, KLayout DRC, LVS | clean | 0, 0, pass | 0, 0, pass | sign-off |
-| Abstract (LEF) equal to 1.0 | equal | | outline and pins equal, obstructions open (see below) | `check-eco-lef` |
-| Power, sustained workload at TT | | 205.6 mW (161 mW in the macros) | 204.9 mW (161 mW in the macros) | sign-off |
+| Target | Specification | Release 1.0 (r6) | Release 1.1 (r8) | Release 1.1.1 (r9) | Source |
+|---|---|---|---|---|---|
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV (10% on the SRAMs) | 851 ps, slack >= 0 | +16.1 ps | +16.1 ps | +16.1 ps | sign-off |
+| Hold at SS and FF | slack >= 0 | +27.9 ps at SS, +9.7 ps at FF | +27.9 ps at SS, +9.7 ps at FF | +27.9 ps at SS, +9.7 ps at FF | sign-off |
+| Register port clock | 5 ns, asynchronous | met | met | met | sign-off |
+| Scan shift, both clocks | 10 ns | setup +368 ps, hold +9.7 ps | setup +238 ps, hold +9.7 ps | setup +237 ps, hold +9.7 ps | sign-off |
+| Worst slack through the stall register | reported | setup +62 ps at SS, hold +24 ps at FF | setup +62 ps at SS, hold +24 ps at FF | setup +62 ps at SS, hold +24 ps at FF | `check-risk-paths` |
+| Worst slack through the broadcast register | reported | setup +92 ps at SS, hold +12 ps at FF | setup +92 ps at SS, hold +12 ps at FF | setup +92 ps at SS, hold +12 ps at FF | `check-risk-paths` |
+| Line rate, sustained workload on independent lines | >= 95% of peak | 99.2% (8 lanes: 100.0%) | 99.2% (8 lanes: 100.0%) | 99.2% (8 lanes: 100.0%) | bench `+test=workload` |
+| Hot line | one update every 3 cycles | 3.00 cycles per update | 3.00 cycles per update | 3.00 cycles per update | bench `+test=hotline` |
+| SLVT share of cells | <= 35% | 2.0% | 2.0% | 2.0% | `check-vt` |
+| Static IR drop per rail, 2.5 mW per SRAM | <= 3% | 1.00% VDD, 1.19% VSS | 1.00% VDD, 1.19% VSS | 1.00% VDD, 1.19% VSS | sign-off |
+| Outline | about 3:2 at 66%, fixed at RTL freeze | die 207.6 x 139.1 um (28,863 um2, goal 28,878), 66.6% at the floorplan, 71.3% final | unchanged | unchanged | sign-off, `check-floorplan` |
+| Placed cells | about 73,000 (plan) | 72,208 plus 19 macros (59,177 synthesized) | 72,253 plus 19 macros (59,333 synthesized) | as 1.1 | sign-off |
+| ECO: cells added, removed, moved; nets routed again | goals 45, 0, 0; 75 | | 45, 0, 0; 75 | 45, 0, 0; 75 (20 of them on their 1.0 wires) | sign-off `frozen` |
+| Global-route overflow | none | 21 tracks on 18 gcell edges, open (see below) | as 1.0; the ECO's own route 0 | as 1.1 | `check-flow` |
+| Router DRC, KLayout DRC, LVS | clean | 0, 0, pass | 0, 0, pass | 0, 0, pass | sign-off |
+| Abstract (LEF) equal to 1.0 | equal | | outline and pins equal, obstructions 3.7 um2 short | the same file | `check-eco-lef` |
+| Power, sustained workload at TT | | 205.6 mW (161 mW in the macros) | 204.9 mW (161 mW in the macros) | 204.9 mW (161 mW in the macros) | sign-off |
 
 The SRAMs are the kit's fake macros with a typical-only timing view and no layout, so slack on
 paths through them, their share of the power and the IR drop at their pins are estimates.
 
 ## Status
 
-**Signed off, release 1.1.** Run r8 gave SIGNOFF PASS in the whole sign-off of release 1.0 and
+**Signed off, release 1.1.1.** Run r9 gave SIGNOFF PASS in the whole sign-off of release 1.0 and
 of the ECO, and again for the ECO with `--release`, and the project's own checks passed on both
-layouts with the items below held open. Release 1.0 (run r6, commit 446572f) stays buildable:
-`make final` still rebuilds its final DEF bit for bit, which `make check-release-def` compares
-with the checksum in `eco/release_1.0.sha256`.
+layouts with the items below held open. The ECO's abstract now equals that of 1.0, which closes
+the one open item of release 1.1 (`runs/eco-park-peak.rst`, section Third run). Release 1.0 (run
+r6, commit 446572f) stays buildable: `make final` still rebuilds its final DEF bit for bit, which
+`make check-release-def` compares with the checksum in `eco/release_1.0.sha256`. Release 1.1
+(run r8, commit 27a7e3f) stays buildable too: under its own rule of kept wires
+(`ECO_KEPT_WIRES=upper`) the ECO stage rebuilds its final DEF bit for bit, which `make
+check-release-1.1-def` compares with `eco/release_1.1.sha256`.
 
 Open points, each in `signoff/pending` or the documents:
 
-- The ECO's abstract has the outline and pins of 1.0, but its obstructions miss 3.7 um2 of 1.0
-  blockage on M3, M5 and M7, where the router reshaped 1.0 wire of four nets that gained a
-  branch. They block no area that the 1.0 abstract leaves open. Three attempts took the added
-  area from 140 um2 to none (`runs/eco-park-peak.rst`). It is held open as
-  `eco-lef-obstructions`.
 - Global routing of the 1.0 layout ends with 21 tracks over capacity on 18 gcell edges, all in
   the expander's crossbar where its nets cross pairs of M5 straps. Three floorplan attempts took
   it down from 163 tracks and moved it away from the parking macros (`runs/gr-overflow.rst`).
@@ -94,7 +96,8 @@ routed netlist against the RTL, and the sign-off command's early check on the pl
 release 1.1 it runs the same function checks in the ECO's configuration, the patched bench at
 both lane counts and the register block test (`make eco-bench eco-bench-lanes8 eco-regs`), the
 check that the 1.0 final DEF is the release's, the ECO stage on it (`make eco-layout`) and the
-proof of the ECO netlist against the patched RTL (`make eco-equiv`).
+proof of the ECO netlist against the patched RTL (`make eco-equiv`), and the release 1.1 layout
+rebuilt under its own rule and compared with its checksum (`make check-release-1.1-def`).
 
 The release 1.1 ECO lives in `eco/` (`eco/README.rst`). The frozen sources in `rtl/`, `tb/` and
 `tests/` are never edited: `make eco-sources` applies the patches in `eco/patches/` to a copy in
@@ -104,8 +107,9 @@ hand-off views into `build/eco/views`, and `make eco-picture` draws the patch am
 cells (`runs/eco_park_peak.png`).
 
 `make signoff` rebuilds everything from a clean checkout to GDS and runs the whole sign-off and
-the project's own checks (`make checks check-risk-paths check-views`), then the ECO and its
-whole sign-off (`signoff/sae_eco.toml`) with its own checks. `make views` writes the
+the project's own checks (`make checks check-risk-paths check-views`), then the ECO, the
+release 1.1 layout check, and the ECO's whole sign-off (`signoff/sae_eco.toml`) with its own
+checks and views. `make views` writes the
 hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode) into
 `build/views/` with a generated manifest (integration notes, section Hand-off views). `make
 model` runs the protocol models (outside CI, needs the Debian package rumur, about 4 minutes).
@@ -133,4 +137,4 @@ command line that names them is in `tools/`.
 | `doc/` | specification, interface, integration notes, unit boundaries, design review |
 | `runs/` | run table and run records |
 | `tests/` | unit testbenches and test inputs (`tests/cases/`) |
-| `eco/` | the release 1.1 ECO: patches, patch logic, ECO stage and its make rules |
+| `eco/` | the release 1.1 and 1.1.1 ECO: patches, patch logic, ECO stage, its make rules and the release checksums |
