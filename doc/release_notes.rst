@@ -161,7 +161,8 @@ Known and open in release 1.1:
 * The abstract's outline and pins equal those of 1.0, but its obstructions miss
   3.7 um2 of 1.0 blockage on M3, M5 and M7 where the router reshaped 1.0 wire.
   They block no area that 1.0 leaves open, so the 1.0 abstract stays valid for
-  the chip. The item is held open as ``eco-lef-obstructions``.
+  the chip. The item was held open as ``eco-lef-obstructions``; release 1.1.1
+  closes it.
 * A CLEAR that would load 0 instead of the count is caught only by the register
   block test, since the ports cannot show at which edge the CLEAR took effect.
 * The open points of release 1.0 below stand for release 1.1 as well. The

@@ -262,12 +262,13 @@ against the 1.0 LEF cannot short to the ECO's wires, but 3.7 um2 of 1.0 blockage
 (0.20 um2 on M3, 2.43 on M5 and 1.03 on M7, with 44 of the 1.0 rectangles replaced by
 37). The router shortens or moves parts of the four kept nets' 1.0 wires while it adds
 their branches (``net280`` keeps 470 of its 580 path segments), and these four are the
-only changed nets with wire above M4. The loss on M3 was not traced to a net. Holding
-the kept nets' 1.0 wire as fixed metal of their own net, so that only the branches are
-new, was not tried. The three attempts in the table above that aimed at the abstract
-took the added area from 140 um2 to none, and ``check-eco-lef`` now holds the item open
-under the pending row ``eco-lef-obstructions``. The same areas came out of every later
-build of these inputs, including the whole sign-off run below. An earlier version of
+only changed nets with wire above M4. The loss on M3 was not traced to a net then (the
+third run traced it to ``_016073_``). Holding the kept nets' 1.0 wire as fixed metal of
+their own net, so that only the branches are new, had not been tried (the third run tried
+it). The three attempts in the table above that aimed at the abstract took the added area
+from 140 um2 to none, and ``check-eco-lef`` held the item open under the pending row
+``eco-lef-obstructions``, which the third run removed. The same areas came out of every
+later build of these inputs, including the release 1.1 sign-off run below. An earlier version of
 the stage lost 0.45 um2 on M3 and 2.34 on M5.
 
 Third run: kept wires and the abstract (release 1.1.1)
