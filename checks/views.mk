@@ -28,13 +28,19 @@ check-views: views $(VIEWS_TABLES)
 
 # Bad inputs
 # Each case is a folder of links to the good views and tables with one file changed or taken
-# away. One Liberty view is written wrong by the router itself, without the parasitics.
+# away. Two Liberty views are written wrong by the router itself: the SS view without the
+# parasitics, and the FF view with the slow corner's delays in a session with both corners loaded.
 VIEWS_BAD := $(VIEWS_CHECK_DIR)/bad
 VIEWS_WRONG := $(VIEWS_BAD)/wrong
+VIEWS_MIXED := $(VIEWS_BAD)/mixed
 
 $(VIEWS_WRONG)/$(DESIGN_TOP)_SS.lib: $(VIEWS_RUN)/inputs.sha $(VIEWS_CASES)/view_without_parasitics.tcl
 	@mkdir -p $(@D)
 	VIEWS_DIR=$(@D) $(call layout,$(VIEWS_CASES)/view_without_parasitics.tcl,$(@D)/view_without_parasitics.log)
+
+$(VIEWS_MIXED)/$(DESIGN_TOP)_FF.lib: $(VIEWS_RUN)/inputs.sha $(VIEWS_CASES)/view_corners_mixed.tcl
+	@mkdir -p $(@D)
+	VIEWS_DIR=$(@D) $(call layout,$(VIEWS_CASES)/view_corners_mixed.tcl,$(@D)/view_corners_mixed.log)
 
 # $(call expect_views_failure,case,pattern)
 define expect_views_failure
@@ -42,8 +48,8 @@ define expect_views_failure
 	  env $(call check_views,$(VIEWS_BAD)/$(1),$(VIEWS_BAD)/$(1)/tables)
 endef
 
-check-views-bad-inputs: views $(VIEWS_TABLES) $(VIEWS_WRONG)/$(DESIGN_TOP)_SS.lib
-	@sh $(VIEWS_CASES)/make_cases.sh $(VIEWS_DIR) $(VIEWS_CHECK_DIR) $(VIEWS_WRONG) $(VIEWS_BAD)
+check-views-bad-inputs: views $(VIEWS_TABLES) $(VIEWS_WRONG)/$(DESIGN_TOP)_SS.lib $(VIEWS_MIXED)/$(DESIGN_TOP)_FF.lib
+	@sh $(VIEWS_CASES)/make_cases.sh $(VIEWS_DIR) $(VIEWS_CHECK_DIR) $(VIEWS_WRONG) $(VIEWS_BAD) $(VIEWS_MIXED)
 	$(call expect_views_failure,lef_size,lef-size: SIZE 200)
 	$(call expect_views_failure,lef_pin_missing,lef-pins: .*rx_valid missing)
 	$(call expect_views_failure,lef_pin_direction,lef-pins: .*rx_credit input against output)
@@ -51,9 +57,12 @@ check-views-bad-inputs: views $(VIEWS_TABLES) $(VIEWS_WRONG)/$(DESIGN_TOP)_SS.li
 	$(call expect_views_failure,lib_port_missing,SS-ports: .*cfg_req missing)
 	$(call expect_views_failure,lib_direction,TT-ports: .*rx_credit input against output)
 	$(call expect_views_failure,lib_bus_width,FF-buses: .*rx_data width/from/to 511/510/0 against 512/511/0)
-	$(call expect_views_failure,lib_no_parasitics,SS-timing: [1-9][0-9]* setup and [1-9][0-9]* clock-to-output)
-	$(call expect_views_failure,lib_setup_raised,TT-timing: 1 setup and 0 clock-to-output .*rx_valid setup)
-	$(call expect_views_failure,lib_output_raised,FF-timing: 0 setup and 2 clock-to-output .*drain_valid late)
+	$(call expect_views_failure,lib_no_parasitics,SS-timing: [1-9][0-9]* setup, [0-9]* hold and [1-9][0-9]* clock-to-output)
+	$(call expect_views_failure,lib_slow_delays,FF-timing: [1-9][0-9]* setup, [1-9][0-9]* hold and [1-9][0-9]* clock-to-output)
+	$(call expect_views_failure,lib_setup_raised,TT-timing: 1 setup, 0 hold and 0 clock-to-output .*rx_valid setup)
+	$(call expect_views_failure,lib_hold_raised,FF-timing: 0 setup, 1 hold and 0 clock-to-output .*rx_valid hold)
+	$(call expect_views_failure,lib_reset_hold,SS-timing: 0 setup, 1 hold and 0 clock-to-output .*rst_n has a hold arc and no hold path)
+	$(call expect_views_failure,lib_output_raised,FF-timing: 0 setup, 0 hold and 2 clock-to-output .*drain_valid late)
 	$(call expect_views_failure,lib_missing,no Liberty view)
 	$(call expect_views_failure,lib_unparsed,unparsed line)
 	$(call expect_views_failure,table_missing,no port timing table)

@@ -303,9 +303,9 @@ proc read_table {name} {
       dict set table [lindex $fields 1] [dict create direction clock clock ""]
     } elseif {[lindex $fields 2] eq "-" && [lindex $fields 3] eq "none"} {
       dict set table [lindex $fields 1] [dict create direction [lindex $fields 0] clock ""]
-    } elseif {[lindex $fields 0] eq "input" && [llength $fields] == 5 && [string is double -strict [lindex $fields 3]]} {
+    } elseif {[lindex $fields 0] eq "input" && [llength $fields] == 6 && [string is double -strict [lindex $fields 3]] && ([string is double -strict [lindex $fields 4]] || [lindex $fields 4] eq "none")} {
       dict set table [lindex $fields 1] [dict create direction input clock [lindex $fields 2] \
-        setup [lindex $fields 3] register [lindex $fields 4]]
+        setup [lindex $fields 3] hold [lindex $fields 4] register [lindex $fields 5]]
     } elseif {[lindex $fields 0] eq "output" && [llength $fields] == 7 && [string is double -strict [lindex $fields 3]]} {
       dict set table [lindex $fields 1] [dict create direction output clock [lindex $fields 2] \
         late [lindex $fields 3] early [lindex $fields 4] load [lindex $fields 5] register [lindex $fields 6]]
@@ -397,26 +397,37 @@ foreach corner $corners {
     set arcs [dict get $pins $name timing]
     set clock [dict get $row clock]
     if {[dict get $row direction] eq "input"} {
-      set setup {}
+      set checks [dict create setup {} hold {}]
       foreach arc $arcs {
-        if {[dict get $arc timing_type] ne "setup_rising" || ($clock ne "" && [dict get $arc related_pin] ne $clock)} continue
-        dict for {kind table_entry} [dict get $arc tables] {
-          lappend setup [expr {$time_scale * [lookup $view $table_entry {related_pin_transition 0 constrained_pin_transition 0}]}]
+        set type [dict get $arc timing_type]
+        if {$type ni {setup_rising hold_rising} || ($clock ne "" && [dict get $arc related_pin] ne $clock)} continue
+        set kind [string range $type 0 end-7]
+        dict for {group table_entry} [dict get $arc tables] {
+          dict lappend checks $kind [expr {$time_scale * [lookup $view $table_entry {related_pin_transition 0 constrained_pin_transition 0}]}]
         }
       }
       if {$clock eq ""} {
-        if {[llength $setup]} { lappend timing_faults "$name has a setup arc and no path" }
+        foreach kind {setup hold} {
+          if {[llength [dict get $checks $kind]]} { lappend timing_faults "$name has a $kind arc and no path" }
+        }
         continue
       }
-      if {![llength $setup]} {
-        lappend timing_faults "$name no setup arc to $clock"
-        continue
+      foreach kind {setup hold} {
+        if {[dict get $row $kind] eq "none"} {
+          if {[llength [dict get $checks $kind]]} { lappend timing_faults "$name has a $kind arc and no $kind path" }
+          continue
+        }
+        if {![llength [dict get $checks $kind]]} {
+          lappend timing_faults "$name no $kind arc to $clock"
+          continue
+        }
+        set model [tcl::mathfunc::max {*}[dict get $checks $kind]]
+        set gap [expr {$model - [dict get $row $kind]}]
+        figure $clock gap max [expr {abs($gap)}] "$name $kind"
+        if {abs($gap) > $margin} { lappend timing_faults "$name $kind [ps $model] ps against [ps [dict get $row $kind]] ps" }
       }
-      set model [tcl::mathfunc::max {*}$setup]
-      set gap [expr {$model - [dict get $row setup]}]
-      figure $clock gap max [expr {abs($gap)}] "$name setup"
-      if {abs($gap) > $margin} { lappend timing_faults "$name setup [ps $model] ps against [ps [dict get $row setup]] ps" }
       figure $clock setup max [dict get $row setup] $name
+      if {[dict get $row hold] ne "none"} { figure $clock hold max [dict get $row hold] $name }
     } else {
       set late {}
       set early {}
@@ -451,22 +462,23 @@ foreach corner $corners {
     }
   }
   set setup_faults [llength [lsearch -all $timing_faults "* setup *"]]
-  set output_faults [expr {[llength $timing_faults] - $setup_faults}]
-  set text "setup and clock to output within $margin ps of the final database"
+  set hold_faults [llength [lsearch -all $timing_faults "* hold *"]]
+  set output_faults [expr {[llength $timing_faults] - $setup_faults - $hold_faults}]
+  set text "setup, hold and clock to output within $margin ps of the final database"
   if {[llength $timing_faults]} {
-    set text "$setup_faults setup and $output_faults clock-to-output figures off by more than $margin ps: [join [lrange $timing_faults 0 3] {, }]"
+    set text "$setup_faults setup, $hold_faults hold and $output_faults clock-to-output figures off by more than $margin ps: [join [lrange $timing_faults 0 3] {, }]"
   }
   item $corner-timing [expr {![llength $timing_faults]}] $text
   foreach clock [lsort [dict keys $figures]] {
     set parts {}
-    foreach {key text} {setup "setup up to" early "clock to output from" late "to" gap "largest gap"} {
+    foreach {key text} {setup "setup up to" hold "hold up to" early "clock to output from" late "to" gap "largest gap"} {
       if {[dict exists $figures $clock $key]} {
         lassign [dict get $figures $clock $key] value name
         lappend parts "$text [ps $value] ps ($name)"
       }
     }
     puts [format "        %-16s %s" "$corner-$clock" [join $parts {, }]]
-    lappend summaries "$corner $clock [join [lmap part [lrange $parts 0 2] {regsub { \(.*\)} $part {}}] {, }]"
+    lappend summaries "$corner $clock [join [lmap part [lrange $parts 0 3] {regsub { \(.*\)} $part {}}] {, }]"
   }
 }
 

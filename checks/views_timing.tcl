@@ -63,25 +63,44 @@ foreach direction {input output} {
 # Inputs at the clock edge
 # Each input's delay is set to zero on its clock, which takes the place of the budget and its
 # reference pin. Without uncertainty, the setup requirement at the pin is then the worst
-# arrival at a register less the required time, plus the period. The views carry no path
-# exceptions, so the bounds on the reset inputs are lifted here too, and those inputs are timed
-# as the recovery checks that the views hold.
+# arrival at a register less the required time, plus the period, and the hold requirement the
+# least required time at a register less the earliest arrival there.
 set_clock_uncertainty 0 [all_clocks]
 dict for {port entry} $port_clocks {
   lassign $entry direction clock
-  if {$direction eq "input"} {
-    unset_path_exceptions -from [get_ports $port]
-    set_input_delay 0 -clock [get_clocks $clock] [get_ports $port]
+  if {$direction eq "input"} { set_input_delay 0 -clock [get_clocks $clock] [get_ports $port] }
+}
+
+# Hold requirement
+# The views' hold arcs carry the block's own derates, as their setup arcs do. They keep the
+# constraints' hold exceptions: the reset inputs, which only synchronizers or registers held in
+# reset take, have no hold arc, and the table gives them none. A view of the fast corner written
+# with the slow libraries loaded as well takes the slow delays and shows too small a
+# requirement, which hides hold misses in the chip.
+set holds [dict create]
+dict for {port entry} $port_clocks {
+  lassign $entry direction clock
+  if {$direction ne "input"} continue
+  set path [lindex [find_timing_paths -path_delay min -from [get_ports $port] -to [get_clocks $clock]] 0]
+  if {$path eq ""} {
+    dict set holds $port none
+  } elseif {[get_property [lindex [get_property $path points] 0] arrival] != 0} {
+    dict set holds $port unset
+  } else {
+    dict set holds $port [format %.2f [expr {[get_property $path required] - [get_property $path arrival]}]]
   }
 }
 
 # Setup requirement
-# The views' setup arcs carry the block's own derates, since the chip's derates never reach a
-# check inside a model, so the inputs are timed with them. A reset input reaches registers of
-# both clocks, and only the paths captured by the port's own clock stand for its arc.
+# The views carry no bound on a path, so the bounds on the reset inputs are lifted here, and
+# those inputs are timed as the recovery checks that the views hold. The setup arcs carry the
+# block's own derates, since the chip's derates never reach a check inside a model. A reset
+# input reaches registers of both clocks, and only the paths captured by the port's own clock
+# stand for its arc.
 dict for {port entry} $port_clocks {
   lassign $entry direction clock
   if {$direction ne "input"} continue
+  unset_path_exceptions -setup -from [get_ports $port]
   set path [lindex [find_timing_paths -path_delay max -from [get_ports $port] -to [get_clocks $clock]] 0]
   set start [lindex [get_property $path points] 0]
   if {[get_property $start arrival] != 0} {
@@ -89,7 +108,7 @@ dict for {port entry} $port_clocks {
     continue
   }
   set setup [expr {[get_property $path arrival] - [get_property $path required] + [get_property [get_clocks $clock] period]}]
-  lappend rows [list input $port $clock [format %.2f $setup] [get_full_name [get_property $path endpoint]]]
+  lappend rows [list input $port $clock [format %.2f $setup] [dict get $holds $port] [get_full_name [get_property $path endpoint]]]
 }
 
 # Clock to output

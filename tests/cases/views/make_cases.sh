@@ -1,11 +1,12 @@
 #!/bin/sh
-# Bad inputs of check-views, made from the good views: make_cases.sh VIEWS TABLES WRONG OUT
+# Bad inputs of check-views, made from the good views: make_cases.sh VIEWS TABLES WRONG OUT MIXED
 set -eu
 
 views=$1
 tables=$2
 wrong=$3
 out=$4
+mixed=$5
 top=${DESIGN_TOP:-sae}
 
 # A case starts as links to every good view and table.
@@ -48,6 +49,23 @@ raise() {
     { print }'
 }
 
+# One pin given a hold arc to reg_clk, ahead of the end of its group
+hold_arc() {
+  awk -v pin="pin(\"$1\")" '
+    index($0, pin) { inside = 1 }
+    inside && /^    }$/ {
+      print "      timing() {"
+      print "        related_pin : \"reg_clk\";"
+      print "        timing_type : hold_rising;"
+      print "        rise_constraint(scalar) {"
+      print "          values(\"10\");"
+      print "        }"
+      print "      }"
+      inside = 0
+    }
+    { print }'
+}
+
 # LEF abstract
 change lef_size $top.lef sed 's/^  SIZE [0-9.]* BY/  SIZE 200.000 BY/'
 change lef_pin_missing $top.lef sed '/^  PIN rx_valid$/,/^  END rx_valid$/d'
@@ -60,13 +78,20 @@ change lib_direction ${top}_TT.lib sed '/^    pin("rx_credit") {$/,/^    }$/s/di
 change lib_bus_width ${top}_FF.lib sed '/^  type ("rx_data") {$/,/^  }$/{s/bit_width : 512;/bit_width : 511;/;s/bit_from : 511;/bit_from : 510;/}'
 
 # Liberty timing
-# The SS view is written without parasitics by the router, and two views have one pin's arcs
-# raised: the setup of rx_valid at TT and the clock to output of drain_valid at FF.
+# The SS view is written without parasitics by the router, and the FF view with the slow
+# corner's delays. Three views have one pin's arcs raised: the setup of rx_valid at TT, its hold
+# at FF and the clock to output of drain_valid at FF. The SS view gets a hold arc on rst_n, whose
+# hold the constraints leave out.
 start lib_no_parasitics
 rm "$out/lib_no_parasitics/${top}_SS.lib"
 ln -s "$(realpath "$wrong/${top}_SS.lib")" "$out/lib_no_parasitics/"
+start lib_slow_delays
+rm "$out/lib_slow_delays/${top}_FF.lib"
+ln -s "$(realpath "$mixed/${top}_FF.lib")" "$out/lib_slow_delays/"
 change lib_setup_raised ${top}_TT.lib raise rx_valid setup_rising
+change lib_hold_raised ${top}_FF.lib raise rx_valid hold_rising
 change lib_output_raised ${top}_FF.lib raise drain_valid rising_edge
+change lib_reset_hold ${top}_SS.lib hold_arc rst_n
 
 # Checks that cannot run
 start lib_missing
