@@ -304,19 +304,20 @@ were built from.
      - functional, scan shift
      - The block's constraints as signed off, with every budget and driver written out
 
-The Liberty views carry no port drivers and no path exceptions. The chip therefore times
+The Liberty views carry no port drivers and no path bounds. The chip therefore times
 ``rst_n`` and ``reg_rst_n`` as recovery arcs against their clocks, and must bound them itself
-as the block does. ``scan_en`` is held low in the functional mode and has no arcs, so scan
+as the block does. Their hold is left out, as in the block's constraints (each is asserted
+without a clock and released through a reset synchronizer), so they have no hold arc. ``scan_en`` is held low in the functional mode and has no arcs, so scan
 shift at the chip is timed with the netlist, the SPEF and ``sae_shift.sdc``. The delay arcs
 (clock to output and the clock tree paths) are nominal and take the chip's own 5% derate like
-any cell, while the setup arcs already hold the block's derates. The hold arcs are in the views
-but are not compared with the layout. A timer reads an
+any cell, while the setup and hold arcs already hold the block's derates. A timer reads an
 output's table at the chip's load plus the pin's own capacitance, which stands for the wire
 inside the block.
 
 Every view is held within 2 ps of the timing of the final database at its corner. For each
 input, the setup requirement at the pin is compared, and for each output the late and the
-early clock to output at the load that the block's constraints give it. The tables are read by
+early clock to output at the load that the block's constraints give it, and, since after
+release 1.1.1, each input's hold requirement, where a reset input must have no hold arc. The tables are read by
 linear interpolation, which on the present layout leaves at most 0.5 ps, so 2 ps is four times
 that and still below the smallest fault among the check's bad inputs (10 ps on one arc). The
 figures below are those of the release run r6, as ``check-views`` printed
@@ -361,6 +362,14 @@ them (in ps, the clock to output given from the earliest to the latest output).
      - 53.5 (``cfg_req``)
      - 114.5 to 175.7
      - 0.3
+
+The hold comparison came after the release runs, so the table has no hold column. Run
+runs/views-hold.rst held the release 1.0 views and the release 1.1.1 views to their layouts
+with it: every one of the 594 hold arcs of each view within 2 ps (0.5 ps at most), and no hold
+arc on either reset input. The largest hold requirement on ``clk`` is that of ``scan_in[1]``
+(191.7 ps at SS, 148.5 at TT, 125.4 at FF); functional inputs on ``clk`` need up to 117.8 ps
+at FF (``rx_valid``), since the port registers are clocked after the clock port by the tree's
+insertion. On ``reg_clk`` the largest is 28.0 ps at SS (``cfg_wdata[8]``).
 
 The latest output on ``clk`` is a scan output, which the functional mode leaves idle. The
 latest functional one is ``drain_valid``, at 488.4 ps at SS. The SRAM macros have a typical view

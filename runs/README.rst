@@ -203,3 +203,13 @@ reports and the diagnosis.
      - 21 tracks on 18 edges in the 1.0 route, 0 in the ECO's own
      - 0 router, 0 KLayout
      - 12,187 um2 / 28,119 um2
+   * - views-hold, view check with hold requirements (``views-hold.rst``)
+     - a8107e1
+     - ``check-views`` and ``eco-check-views`` on the released 1.0 and 1.1.1 layouts, and the
+       check's sixteen bad inputs: pass, every hold arc within 0.5 ps
+     - as r9
+     - as r9
+     - as r9
+     - as r9
+     - not run
+     - as r9

@@ -74,6 +74,10 @@ Open points, each in `signoff/pending` or the documents:
 - The 8-lane build is synthesized (47,508 cells) and passes the whole bench, but is not laid out.
 - Three mutants that no port can show are explained in `tb/README.rst`.
 
+After release 1.1.1, the view check was extended to hold each input's hold requirement to the
+layout at every corner, which the release runs did not do; both released layouts' views pass it
+(`runs/views-hold.rst`, check of commit a8107e1).
+
 **RTL freeze.** The RTL was frozen at commit c0e8de9 with the die outline at 207.6 x 139.1 um
 (core 205.4 x 136.9 um). The changes after it each have a row in the design review (L4 to L7):
 the register port holds an access through a core reset, an overrun halts the ingress until the
@@ -99,8 +103,9 @@ check that the 1.0 final DEF is the release's, the ECO stage on it (`make eco-la
 proof of the ECO netlist against the patched RTL (`make eco-equiv`), and the release 1.1 layout
 rebuilt under its own rule and compared with its checksum (`make check-release-1.1-def`).
 
-The release 1.1 ECO lives in `eco/` (`eco/README.rst`). The frozen sources in `rtl/`, `tb/` and
-`tests/` are never edited: `make eco-sources` applies the patches in `eco/patches/` to a copy in
+The release 1.1 ECO lives in `eco/` (`eco/README.rst`). The frozen sources in `rtl/`, `tb/` and the
+unit tests in `tests/` are never edited (after release 1.0, `tests/cases/` gained only bad inputs
+of the project's own checks): `make eco-sources` applies the patches in `eco/patches/` to a copy in
 `build/eco/src`, and `eco/park_peak.tcl` is the ECO stage on the routed 1.0 database. `make
 eco-checks eco-views eco-check-views` runs the own checks on the ECO layout and writes its
 hand-off views into `build/eco/views`, and `make eco-picture` draws the patch among the 1.0
