@@ -206,7 +206,8 @@ reports and the diagnosis.
    * - views-hold, view check with hold requirements (``views-hold.rst``)
      - a8107e1
      - ``check-views`` and ``eco-check-views`` on the released 1.0 and 1.1.1 layouts, and the
-       check's sixteen bad inputs: pass, every hold arc within 0.5 ps
+       check's sixteen bad inputs: pass, every hold arc within 0.5 ps; ``make signoff`` from a
+       clean clone of 4e39d38: SIGNOFF PASS for both configurations, own checks pass
      - as r9
      - as r9
      - as r9

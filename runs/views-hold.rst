@@ -66,5 +66,13 @@ fault that the check must catch.
 Not run
 -------
 
-The check is not part of ``make ci`` (the views need the whole layout), and no whole sign-off was
-run for this change, which touches neither the design nor the views.
+The check and its bad inputs are not part of ``make ci`` (the views need the whole layout).
+
+Whole sign-off
+--------------
+
+``make signoff`` on a clean clone of 4e39d38, with an empty HOME and eight threads, took 3,500 s
+and ended as r9 did: SIGNOFF PASS for ``sae`` (28 passed) and ``sae_eco`` (29 passed), the 1.0
+and 1.1 final DEFs equal to their releases' checksums, and every own check passing, the
+extended ``check-views`` on both layouts among them with the figures above. ``.ci/run`` on a
+clean clone of the same commit passed in 950 s.
