@@ -372,3 +372,78 @@ for hold buffers in the channels, the port paths inside the 340 and 425 ps
 budgets, the forwarding distances against the read-during-write hazard of the
 1R1W macros, the credit loop (about 5 cycles against 8 entries), the wrap of
 the 6-bit sequence numbers and the cell estimate against the sign-off limit.
+
+Review of the derivative plan
+=============================
+
+The plan of the compact derivative (release 2.0) was reviewed against the
+requirements and the records of the released design, and fixed as the rows
+below say. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 28 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The plan promised no global-route overflow while taking area from the
+       10 um parking channel and the mouth band and moving the scoreboard
+       next to the parking macros. That is the placement of r3, which packed
+       the scoreboard's data register at 90 to 96% at the channel's mouth and
+       ended 163 tracks over. The lower core also shrinks the crossbar's cut
+       above the macros from 84.1 to 77.9 um (7.4%), where release 1.0
+       already used 69 of about 70 M4 tracks and 57 of about 60 M6 tracks in
+       every 5 um.
+     - high
+     - The channel and the mouth band stay. Only the parking match, the tag
+       compare and the stall logic move next to the tag macro. The grid gives
+       the crossbar its M4 tracks back by the pitch or the place of its M5
+       strap pairs, within the block's 1.5% IR share.
+     - Global route of the derivative at 0 tracks over capacity before
+       detailed routing, with its congestion map kept in runs/
+   * - D2
+     - IR headroom was counted against the whole 3%, but the drops of the
+       block and the chip grid add. The integration notes of release 1.0
+       give the chip grid 2.0% on VDD and 1.8% on VSS, so a derivative at
+       1.6% on VSS passes a 3% bar and the two come to 3.4%.
+     - medium
+     - The derivative's share is 1.5% per rail, locked as its IR limit, and
+       its integration notes give the chip grid the other 1.5%.
+     - Sign-off's IR check on the derivative against 1.5%
+   * - D3
+     - The plan gave 71.9% at the floorplan without the tap cells. With them
+       it is about 72.5% (release 1.0 reads 66.0% without and 66.6% with),
+       over the 72% ceiling of the release 1.0 floorplan check, so the first
+       layout of the derivative would fail that check.
+     - medium
+     - Every figure counts the taps (72.5% at the floorplan, about 77.6%
+       routed if nothing is recovered). The derivative's floorplan check has
+       its own band, with the die limit as its reason.
+     - ``check-floorplan`` on the derivative's floorplan, and once on a
+       floorplan outside its band
+   * - D4
+     - An RTL change for the derivative could only be a new patch in
+       ``eco/patches/``, which make applies to the ECO's sources too. The
+       netlist of release 1.1.1, its equivalence reference and its recorded
+       figures would then change under it.
+     - medium
+     - The derivative makes no RTL change. A report that shows the outline
+       needs one ends the attempt, and the die target is listed as missed.
+     - ``make signoff`` after the derivative lands. The final DEFs of
+       releases 1.0 and 1.1.1 equal their checksums, and ``sae_eco`` signs
+       off with its record
+   * - D5
+     - The testbench lock covered ``tb/`` and the bench patch, but the run
+       list sits in the design file, so dropping ``+test=park,parkpeak``
+       changed no locked file. A lock is also compared only where the locked
+       copy sits beside the checkout.
+     - medium
+     - ``eco/design.json`` is locked too, and the derivative's sign-off
+       configuration names it. The release check is made from a clone with
+       the lock beside it.
+     - ``signoff lock`` passes with the derivative's configuration in place,
+       and the release run's log shows the lock compared

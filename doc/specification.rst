@@ -1073,6 +1073,249 @@ the 1.0 layout, and its clock tree except for the seven new flops, and its
 goals bound the cells added, removed and moved and the nets routed again by the
 estimate in the ECO's run record.
 
+Compact derivative (release 2.0)
+================================
+
+Release 2.0 is the compact derivative ``sae_compact``. It lays out the
+revision 1 design of release 1.1.1 again, in a die of at most 26,560 um2 (the
+derivative's die limit), about 3:2, and with no global-route overflow. The chip
+places the engine sixteen times, and every square micron saved here is saved
+sixteen times. The derivative is a new layout and not an ECO. It takes the
+revision 1 sources and bench as make builds them for release 1.1.1, with no
+RTL change. The function, ports, clocks, modes and port budgets are those of
+release 1.1.1.
+
+Outline
+-------
+
+Rows are 0.270 um high and sites 0.054 um wide, and the core stands 1.08 um
+inside the die on each side. A die of exactly 3:2 at the limit would be
+199.6 x 133.1 um. Its core would be 130.9 um high, which rounds down to 484
+rows (130.68 um, a die 132.84 um high). At that height the die may be up to
+199.94 um wide, so the core takes 3,662 whole sites (197.748 um), and one more
+site would pass the limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Release 1.0
+     - Release 2.0
+   * - Rows and sites
+     - 507 x 3,804
+     - 484 x 3,662
+   * - Core
+     - 205.416 x 136.89 um (28,119 um2)
+     - 197.748 x 130.68 um (25,842 um2)
+   * - Die
+     - 207.576 x 139.05 um (28,863 um2)
+     - 199.908 x 132.84 um (26,556 um2)
+   * - Die aspect
+     - 1.49
+     - 1.505
+
+Area budget
+-----------
+
+The budget starts from release 1.0's synthesis, its floorplan log and its
+final stage report. Synthesized cells are counted at the area of their scan
+twins, since the flops are swapped after the floorplan (every DFFHQNx1 to x3
+at the SDFH cell of the same drive and Vt). The revision 1 netlist has 59,352
+cells with the macros, against 59,196 in release 1.0, and comes to 10,868.0 um2
+at scan size by the kit's LEF, against 10,854.4 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.0
+     - Release 2.0
+   * - Synthesized cells at scan size
+     - 10,854.4 um2
+     - 10,868.0 um2
+   * - Macros (16 fakeregfile_128x64, 2 fakeram7_64x256, 1 fakeram7_64x28)
+     - 7,694.3 um2
+     - 7,694.3 um2
+   * - Tap cells
+     - 177.9 um2 (6,101)
+     - about 170 um2 (fewer rows)
+   * - At the floorplan
+     - 18,727 um2, 66.6%
+     - 18,732 um2, 72.5%
+   * - Added after synthesis
+     - 1,326 um2
+     - 1,000 um2 at most
+   * - Routed
+     - 20,053 um2, 71.3%
+     - 19,732 um2 at most, 76.4% (estimate)
+
+Every percentage counts the tap cells with the cells and macros, against the
+core (release 1.0 reads 66.0% at the floorplan without them). The cells added
+after synthesis in release 1.0 are these, as its final report counts them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Cells added in release 1.0
+     - Count
+     - Area
+     - Share
+   * - Timing repair buffers
+     - 9,798
+     - 880.7 um2
+     - 66%
+   * - Clock buffers
+     - 923
+     - 164.4 um2
+     - 12%
+   * - Timing repair inverters
+     - 2,805
+     - 164.2 um2
+     - 12%
+   * - Tie cells
+     - 16
+     - 0.7 um2
+     - under 1%
+   * - Growth of the synthesized cells in the layout (the rest)
+     -
+     - 116.5 um2
+     - 9%
+
+The repair buffers hold the port buffers (596 input and 662 output BUFx3) and
+about 7,300 hold buffers. Hold repair put in 48 at placement, 256 and 5,454
+after the clock tree, 29 and 1,326 at global route and 215 in the routed ECO
+stage, so hold buffers are the largest share. If nothing of it is recovered,
+the derivative ends at 20,059 um2, 77.6% routed. We hold the added cells to
+1,000 um2 at most, which ends the derivative at 76.4% routed or less. Hold on
+the macro inputs rests on the SRAMs' typical-only view, so the added-cell
+figures are estimates. The run record of the derivative gives the breakdown as
+measured, before and after.
+
+Floorplan of the derivative
+---------------------------
+
+The data flow of release 1.0 stays, and so do its zones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Zone
+     - Contents
+   * - West, x 0 to about 90.6 um
+     - Ingress, FIFO, expander, scoreboard and issue. The two parking data
+       macros sit on the south edge, both mirrored (MY) so that their pin
+       edges face east, with the 10 um parking channel and the 6 um mouth band
+       above them as in release 1.0. The tag macro sits above the first,
+       mirrored. The parking match, the tag compare and the stall logic are
+       placed next to the tag macro
+   * - East, eight bank pitches from the core's east edge
+     - Bank 0 along the north edge and bank 1 along the south edge, lane pair
+       k between macro k of each bank, drain and completion at the east edge
+       of the middle band
+
+The bank pitch is the macro's width and the least bank channel (8.36 + 5.0 um),
+rounded up to the 0.432 um macro grid, which gives 13.392 um. The script finds
+the macros and the core by query and takes the east zone as eight such pitches
+from the core's east edge (107.1 um), and the west zone keeps what remains
+(90.6 um). The parking macros, their channel and the mouth band take 82.5 um
+of it. In release 1.0 the west zone was set at 90 um and the banks were spread
+over the rest at 14.256 um, which left 5.9 um channels. The middle band
+between the banks shrinks from 69.7 to 63.5 um.
+
+The channel and the mouth band are kept because the parking data wires fan out
+through them (run record "gr-overflow"). In release 1.0 the parking match, tag
+compare and stall logic ended at the top centre of the core, far from the tag
+macro, and the derivative places them in a region in front of the tag macro's
+pins. The 512-bit data registers stay where the mouth band steers them.
+The lower core also shrinks the crossbar's cut above the macros and the mouth
+band from 84.1 to 77.9 um (7.4%), and the grid gives those tracks back, as the
+next section describes.
+
+Every pin keeps its edge and its order on that edge, and the pins are spread
+over the shorter spans. Pins alternate between the two layers of their edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 16 16 16
+
+   * - Edge
+     - Ports and span
+     - Release 1.0
+     - Release 2.0
+     - Pitch on a layer
+   * - West
+     - Ingress link and credit (537), above the tag macro, M4 and M6
+     - 79.1 um
+     - 72.9 um
+     - 0.27 um
+   * - East
+     - Drain and completion (620), between the banks, M4 and M6
+     - 65.7 um
+     - 59.5 um
+     - 0.19 um
+   * - North
+     - Register port, scan, clocks and resets (112), M5 and M7
+     - 201.4 um
+     - 193.7 um
+     - 3.5 um
+
+On the east edge a pin comes every four M4 tracks or three M6 tracks. Macros
+are placed on the manufacturing grid, and the channels carry soft blockages.
+
+Power grid of the derivative
+----------------------------
+
+The grid keeps the structure of release 1.0, with M1 and M2 rails, straps on M5
+and M6, M7 and M9 straps four to a bank pitch, M8 over every M6 strap and the
+block's pins on M9. In release 1.0 an M5 strap pair stood every 5.4 um, and
+the via stacks of each pair took M4 tracks where the expander's crossbar runs
+east, which is where the last global-route overflow of release 1.0 sat. The
+derivative places or spaces the M5 pairs so that the crossbar gets those M4
+tracks back. The pitch is set by the layout runs and recorded with them.
+
+The drops of the block and the chip grid add, so the 3% per rail is shared.
+The block takes 1.5% per rail, which is the derivative's IR limit in its
+locked limits, and its integration notes give the chip grid the other 1.5%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Rail
+     - Release 1.0, measured
+     - Derivative, limit
+     - Chip grid
+   * - VDD
+     - 1.00%
+     - 1.5%
+     - 1.5%
+   * - VSS
+     - 1.19%
+     - 1.5%
+     - 1.5%
+
+The drops count 2.5 mW per SRAM macro and are estimates.
+
+Sign-off of the derivative
+--------------------------
+
+``signoff/sae_compact.toml`` names ``eco/design.json``, which holds the
+revision 1 sources and the revision 1 bench with its run list, and it includes
+the locked limits of the derivative (every limit of release 1.0, IR at 1.5% per
+rail and the die limit). The RTL does not change. If a report shows that the
+outline cannot be reached without an RTL change, the die target is listed in
+``signoff/pending`` as missed, with that report, and the RTL stays as released.
+Setup at SS and hold at SS and FF close with no new timing exception, and the
+worst slack on the stall enable and on the broadcast is reported again. Global
+route ends with no track over capacity before detailed routing. The floorplan
+check of the derivative has its own utilization band around 72.5%, with the die
+limit as its reason. Releases 1.0 and 1.1.1 stay buildable bit for bit, and
+their final DEFs keep their recorded checksums.
+
 Verification
 ============
 
