@@ -24,7 +24,7 @@ include tools/tools.mk
 -include signoff/signoff.mk
 include tb/bench.mk
 
-.PHONY: all synth floorplan place cts route eco final views picture unit-picture readme-picture congestion-picture clean FORCE
+.PHONY: all synth floorplan place cts groute route eco final views picture unit-picture readme-picture congestion-picture clean FORCE
 all: final
 
 # CPU pinning
@@ -56,8 +56,12 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 synth: $(NETLIST)
 
 # Layout stages
-# Each stage reads the database of the one before it and writes its own database and DEF.
-FLOW_COMMON := flow/settings.tcl flow/common.tcl $(SDC_FILES) tools/tools.mk
+# Each stage reads the database of the one before it and writes its own database and DEF. A
+# derivative (FLOW_VARIANT) adds its own settings file, which the scripts read after the others.
+FLOW_VARIANT ?=
+VARIANT_SETTINGS := $(if $(FLOW_VARIANT),flow/$(FLOW_VARIANT).tcl)
+export FLOW_VARIANT
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(VARIANT_SETTINGS) $(SDC_FILES) tools/tools.mk
 STAGES := floorplan grid scan_swap place cts groute droute eco final
 
 floorplan_INPUTS := flow/floorplan.tcl $(NETLIST)
@@ -83,6 +87,7 @@ $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 floorplan: $(FLOW_DIR)/scan_swap/$(DESIGN_TOP).odb
 place: $(FLOW_DIR)/place/$(DESIGN_TOP).odb
 cts: $(FLOW_DIR)/cts/$(DESIGN_TOP).odb
+groute: $(FLOW_DIR)/groute/$(DESIGN_TOP).odb
 route: $(FLOW_DIR)/droute/$(DESIGN_TOP).odb
 eco: $(FLOW_DIR)/eco/$(DESIGN_TOP).odb
 final: $(FLOW_DIR)/final/$(DESIGN_TOP).odb
@@ -179,3 +184,6 @@ clean:
 
 # Release 1.1 ECO
 include eco/eco.mk
+
+# Release 2.0 compact derivative
+include compact/compact.mk

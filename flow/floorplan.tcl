@@ -111,8 +111,15 @@ foreach inst [macros_of [lindex $stage_macros 0]] {
 lassign [macro_size [lindex $banks 0 0]] stage_width stage_height
 # The pitch is a whole number of macro_grid steps, so every macro stands alike to the tracks of
 # M3 and M5 and to the sites, which keeps the pin access of all sixteen the same.
-set east_width [expr {$core_width - $west_zone_width}]
-set stage_pitch [expr {floor($east_width / 8 / $macro_grid) * $macro_grid}]
+# Release 1.0 gives the west zone's width and spreads the banks over the rest. A derivative gives
+# none, and the east zone is then eight of the least pitches from the core's east edge, so the
+# west zone keeps whatever its outline leaves.
+if {$west_zone_width ne ""} {
+  set east_width [expr {$core_width - $west_zone_width}]
+  set stage_pitch [expr {floor($east_width / 8 / $macro_grid) * $macro_grid}]
+} else {
+  set stage_pitch [expr {ceil(($stage_width + $bank_channel_least) / $macro_grid) * $macro_grid}]
+}
 set bank_channel [expr {$stage_pitch - $stage_width}]
 set east_x0 [expr {$core_x1 - 8 * $stage_pitch}]
 if {[llength [lindex $banks 0]] != 8 || [llength [lindex $banks 1]] != 8} {
@@ -167,6 +174,33 @@ set park_top [expr {$core_y0 + $park_height}]
 set east_pin_edge [expr {$park_right + $park_width}]
 create_blockage -region [list [expr {$core_x0 + $park_width}] $park_top [expr {$east_pin_edge + $mouth_reach}] \
   [expr {$park_top + $mouth_depth}]] -soft
+
+# Parking match and stall
+# A derivative may hold the match fields of the parking entries, the parking read registers and
+# the stall register in a region in front of the tag macro's pins, so that they stay out of the
+# middle of the core. Other cells may stand there too.
+if {[llength $tag_logic_patterns]} {
+  lassign $tag_logic_size width height
+  set x0 [expr {$core_x0 + $tag_width + $macro_halo}]
+  set box [lmap value [list $x0 $park_top [expr {$x0 + $width}] [expr {$park_top + $height}]] {expr {round($value * $dbu)}}]
+  set region [odb::dbRegion_create $block tag_logic]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region tag_logic]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    foreach pattern $tag_logic_patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {!$members} { error "floorplan: no cell matches $tag_logic_patterns" }
+  puts [format "floorplan: %d cells in the region of %.1f x %.1f um beside the tag macro" $members $width $height]
+}
 
 # Pins
 # Ingress on the west edge above the parking macros, drain and completion on the east edge

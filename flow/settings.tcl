@@ -34,6 +34,8 @@ set macro_pin_track_offset 0.016
 set macro_halo 1.0
 set tap_distance 25.0
 set pin_edge_margin 2.0
+set tag_logic_patterns {}
+set tag_logic_size {}
 
 # Power grid
 # Strap lists give width, spacing, pitch and offset in um, or width, pitch and offset where VSS
@@ -90,4 +92,11 @@ foreach vt $vt_flavours {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend filler_cells ${cell}_ASAP7_75t_$vt
   }
+}
+
+# Derivative
+# A derivative lays out the same design in an outline of its own. Its settings file replaces
+# the values above that it names.
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+  source [file join [file dirname [info script]] $::env(FLOW_VARIANT).tcl]
 }
