@@ -13,6 +13,12 @@ set core_utilization 0.725
 # takes what is left of the core.
 set west_zone_width {}
 
+# Power grid
+# M5 strap pairs every 10.8 um instead of 5.4. Each pair's via stacks down to the rails take M4
+# tracks in every row, and the crossbar between the expander and the scoreboard runs its 512
+# bits east on M4 across them.
+set m5_strap {0.12 0.072 10.8 0.300}
+
 # Placement
 set place_density 0.80
 

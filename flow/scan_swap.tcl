@@ -26,13 +26,16 @@ foreach inst [$block getInsts] {
   set twin [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
   if {$twin eq "NULL"} { error "scan_swap: no scan twin for [[$inst getMaster] getName]" }
 
-  # The scan twin has two more pins, so the flop is made anew under its own name.
+  # The scan twin has two more pins, so the flop is made anew under its own name and in the
+  # floorplan's group of the old one.
   set nets [dict create]
   foreach pin {CLK D QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set inst [odb::dbInst_create $block $twin $name]
+  if {$group ne "NULL"} { $group addInst $inst }
   dict for {pin net} $nets {
     if {$net ne "NULL"} { [$inst findITerm $pin] connect $net }
   }
