@@ -122,6 +122,15 @@ eco-layout-1.1:
 check-release-1.1-def: eco-layout-1.1
 	@sh checks/release_def.sh eco/release_1.1.sha256 $(RELEASE_1_1_DEF)
 
+# Release 1.1.1 layout
+# The ECO stage under its own rule of kept wires builds the release 1.1.1 layout, whose final
+# DEF must equal that release's while later releases change the shared flow scripts.
+RELEASE_1_1_1_DEF_RECORD := eco/release_1.1.1.sha256
+
+.PHONY: check-release-1.1.1-def
+check-release-1.1.1-def: eco-layout
+	@sh checks/release_def.sh $(RELEASE_1_1_1_DEF_RECORD) $(ECO_FINAL)/$(DESIGN_TOP).def
+
 # Equivalence of the ECO layout with the patched RTL, and the same proof on a bad netlist
 .PHONY: eco-equiv
 eco-equiv: eco-equiv-proof
