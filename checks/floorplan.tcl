@@ -10,7 +10,19 @@ source [file join [file dirname [info script]] scan_chains.tcl]
 # outline is frozen, so 60 to 72% still counts as the plan. Outside it the outline no longer
 # follows the netlist, either wasting area that every port pays for or leaving too little for
 # the 7 to 10 points that the tree and repair add.
-set utilization_band {60.0 72.0}
+# The compact derivative's outline is instead the largest of whole rows and sites whose die
+# stays within the specification's 26,560 um2 for it, which puts the revision 1 cells, macros
+# and taps at 72.5%. Its band is 70 to 75%. Below it the die could shrink further, and above it
+# the 1,000 um2 that the tree and repair may add (3.9 points) would take the routed layout
+# beyond 78.9%.
+set utilization_bands {
+  {} {60.0 72.0}
+  compact {70.0 75.0}
+}
+set variant [env_or FLOW_VARIANT {}]
+if {![dict exists $utilization_bands $variant]} { fail_check "no utilization band for the layout variant $variant" }
+set utilization_band [dict get $utilization_bands $variant]
+
 # Rounding to whole rows and sites moves the aspect by well under 1%.
 set aspect_band {1.45 1.55}
 # The planned channels are 10 um (parking) and about 6 um (banks). A wider gap in front of a pin

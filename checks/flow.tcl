@@ -8,12 +8,15 @@ set log_name [expr {[info exists ::env(FLOW_GATE_LOG)] && $::env(FLOW_GATE_LOG) 
 set overflow_file [expr {[info exists ::env(FLOW_GATE_OVERFLOW)] ? $::env(FLOW_GATE_OVERFLOW) : ""}]
 
 # Items
-# Each item has a key of the project's own, which a row of signoff/pending can hold open.
+# Each item has a key of the project's own, which a row of signoff/pending can hold open. A
+# derivative's keys carry its prefix (PENDING_PREFIX, compact-flow-stage), so that the release's
+# rows hold none of its items open.
+set prefix [expr {[info exists ::env(PENDING_PREFIX)] ? $::env(PENDING_PREFIX) : ""}]
 set results {}
 
 proc result {key ok text} {
-  global results
-  lappend results [list $key $ok $text]
+  global results prefix
+  lappend results [list $prefix$key $ok $text]
 }
 
 proc read_file {name} {
@@ -198,7 +201,7 @@ foreach entry $results {
 }
 set idle {}
 dict for {key reason} $pending {
-  if {[string match flow-* $key] && $key ni $used} { lappend idle $key }
+  if {[string match ${prefix}flow-* $key] && $key ni $used} { lappend idle $key }
 }
 foreach key $idle {
   puts [format "  idle  %-20s nothing fails under this pending row, so it can be removed" $key]

@@ -24,7 +24,9 @@ proc read_layout {def} {
 # Items
 # Every item prints one line. The verdict line comes last and names the failed items, so a
 # CI log shows the reason without the lines above it. A row of the pending list whose key is
-# the check's own name and the item (floorplan-chains) holds a failed item open.
+# the check's own name and the item (floorplan-chains) holds a failed item open. A derivative
+# gives its keys a prefix of its own (PENDING_PREFIX, compact-floorplan-chains), so that the
+# release's rows never hold its items open.
 if {![info exists check_name]} { set check_name check }
 set failed_items {}
 set passed_items 0
@@ -52,7 +54,7 @@ proc item {name ok text} {
     incr passed_items
     return
   }
-  set key "[string range $check_name 6 end]-$name"
+  set key "[env_or PENDING_PREFIX {}][string range $check_name 6 end]-$name"
   set rows [pending_rows]
   if {[dict exists $rows $key]} {
     puts [format "  open  %-16s %s, open (pending): %s" $name $text [dict get $rows $key]]
