@@ -7,12 +7,14 @@ SIGNOFF_CORES ?= 8
 PLACED_DEF := $(FLOW_DIR)/place/$(DESIGN_TOP).def
 ECO_SIGNOFF_CONFIG := signoff/sae_eco.toml
 ECO_SIGNOFF_RUN := $(SIGNOFF_OUT)/sae_eco
+COMPACT_SIGNOFF_CONFIG := signoff/sae_compact.toml
+COMPACT_SIGNOFF_RUN := $(SIGNOFF_OUT)/sae_compact
 
 -include checks/checks.mk
 include checks/risk.mk
 include tools/equiv.mk
 
-.PHONY: ci ci-function ci-flow ci-early ci-eco-function ci-eco-flow signoff signoff-function
+.PHONY: ci ci-function ci-flow ci-early ci-eco-function ci-eco-flow ci-compact signoff signoff-function
 
 # Function checks on the sources alone
 ci-function:
@@ -40,12 +42,25 @@ ci-eco-flow: ci-flow
 	$(MAKE) eco-layout eco-equiv
 	$(MAKE) check-release-1.1-def
 
-ci: ci-function ci-flow ci-early ci-eco-function ci-eco-flow
+# Release 2.0 compact derivative: its design file, which is the ECO's and whose bench
+# ci-eco-function runs, then its flow through the ECO stage, its floorplan and flow gates, the
+# proof of the ECO stage's netlist, and its constraints and taps on its placed design
+ci-compact: eco-sources
+	$(SIGNOFF) run $(COMPACT_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design --out $(SIGNOFF_OUT)/ci-compact-function
+	$(MAKE) compact-eco
+	$(MAKE) compact-check-floorplan compact-check-flow
+	$(MAKE) compact-equiv COMPACT_EQUIV_STAGE=eco
+	$(SIGNOFF) run $(COMPACT_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(COMPACT_FLOW_DIR)/place/$(DESIGN_TOP).def \
+	  --out $(SIGNOFF_OUT)/ci-compact-early
+
+ci: ci-function ci-flow ci-early ci-eco-function ci-eco-flow ci-compact
 
 # Whole sign-off from a clean build, of release 1.0 and then of the ECO on its final database.
 # The 1.0 final DEF must equal the release before the ECO starts from it, and the ECO stage must
 # still build the release 1.1 layout under the 1.1 rule. The ECO's sign-off
 # takes the synthesis of the patched RTL as its netlist, which the ECO stage itself never needs.
+# The compact derivative follows, from its own synthesis to GDS, with its equivalence proof on
+# the final netlist.
 signoff: final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sae
 	$(MAKE) checks check-risk-paths check-views
@@ -54,6 +69,9 @@ signoff: final
 	$(MAKE) check-release-1.1-def
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_RUN)
 	$(MAKE) eco-checks eco-check-views
+	$(MAKE) compact-final
+	$(SIGNOFF) run $(COMPACT_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(COMPACT_SIGNOFF_RUN)
+	$(MAKE) compact-checks compact-equiv compact-check-views
 
 # Protocol models, outside CI
 .PHONY: model
