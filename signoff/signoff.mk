@@ -32,7 +32,8 @@ ci-flow: eco
 
 # Release 1.1 ECO: function checks on the patched sources, then the ECO stage on the 1.0 final
 # database, once that is seen to equal the release, the proof of its netlist against the
-# patched RTL, and the 1.1 layout again under its own rule of kept wires
+# patched RTL, its final DEF against release 1.1.1's, and the 1.1 layout again under its own
+# rule of kept wires
 ci-eco-function: eco-sources
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-eco-function
 
@@ -40,7 +41,7 @@ ci-eco-flow: ci-flow
 	$(MAKE) $(FLOW_DIR)/final/$(DESIGN_TOP).odb
 	$(MAKE) check-release-def
 	$(MAKE) eco-layout eco-equiv
-	$(MAKE) check-release-1.1-def
+	$(MAKE) check-release-1.1.1-def check-release-1.1-def
 
 # Release 2.0 compact derivative: its design file, which is the ECO's and whose bench
 # ci-eco-function runs, then its flow through the ECO stage, its floorplan and flow gates, the
@@ -57,7 +58,7 @@ ci: ci-function ci-flow ci-early ci-eco-function ci-eco-flow ci-compact
 
 # Whole sign-off from a clean build, of release 1.0 and then of the ECO on its final database.
 # The 1.0 final DEF must equal the release before the ECO starts from it, and the ECO stage must
-# still build the release 1.1 layout under the 1.1 rule. The ECO's sign-off
+# still build the release 1.1.1 layout, and the release 1.1 layout under the 1.1 rule. The ECO's sign-off
 # takes the synthesis of the patched RTL as its netlist, which the ECO stage itself never needs.
 # The compact derivative follows, from its own synthesis to GDS, with its equivalence proof on
 # the final netlist.
@@ -66,7 +67,7 @@ signoff: final
 	$(MAKE) checks check-risk-paths check-views
 	$(MAKE) check-release-def
 	$(MAKE) eco-sources eco-synth eco-layout
-	$(MAKE) check-release-1.1-def
+	$(MAKE) check-release-1.1.1-def check-release-1.1-def
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_RUN)
 	$(MAKE) eco-checks eco-check-views
 	$(MAKE) compact-final
