@@ -57,6 +57,14 @@ proc set_dont_use_cells {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_ASAP7* DFFLQ*_ASAP7* DHL*_ASAP7* DLL*_ASAP7* ICG*_ASAP7_75t_SL DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL}
 }
 
+# Hold repair, with the delay cells that the settings free for it alone
+proc repair_hold {margin options} {
+  global hold_buffer_percent hold_cells
+  if {[llength $hold_cells]} { unset_dont_use [get_lib_cells $hold_cells] }
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $hold_buffer_percent {*}$options
+  if {[llength $hold_cells]} { set_dont_use [get_lib_cells $hold_cells] }
+}
+
 proc save_stage {stage} {
   global flow_dir design_top
   file mkdir $flow_dir/$stage

@@ -14,13 +14,25 @@ set core_utilization 0.725
 set west_zone_width {}
 
 # Power grid
-# M5 strap pairs every 10.8 um instead of 5.4. Each pair's via stacks down to the rails take M4
-# tracks in every row, and the crossbar between the expander and the scoreboard runs its 512
-# bits east on M4 across them.
-set m5_strap {0.12 0.072 10.8 0.300}
+# Each M5 strap pair's via stacks down to the rails take M4 tracks in every row, and the
+# expander's crossbar and the lanes run their buses east on M4 across them. Every other pair is
+# left out over the crossbar and the middle band, 10.8 um apart there. With the pairs 10.8 um
+# apart over the whole core the static drop reached 2.1% in the bank rows, in front of the
+# parking macros and in the match region.
+set m5_sparse_windows {crossbar middle_band}
 
 # Placement
 set place_density 0.80
+
+# Hold
+# Hold repair before routing buffers only the endpoints that miss, each up to 5 ps, with the
+# kit's delay cells, which give an rx_data port path its 30 to 45 ps in one cell instead of four
+# buffers. On the routed and extracted design every endpoint is padded to 2 ps, the room that
+# sign-off's own extraction has been seen to take.
+set hold_margin 5
+set hold_options {-hold_missed_only}
+set hold_cells {HB*_ASAP7_75t_L}
+set routed_hold_margin 2
 
 # Parking match and stall
 # The match fields and read registers of the parking buffer and the stall register stand beside

@@ -100,7 +100,7 @@ read_constraints 1
 estimate_parasitics -placement
 repair_design -case_ports -slew_margin $slew_margin
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold $hold_margin $hold_options
 detailed_placement
 check_placement
 

@@ -16,7 +16,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 
 global_route -start_incremental
 repair_design -case_ports -slew_margin $slew_margin
-repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold $routed_hold_margin $routed_hold_options
 repair_timing -setup
 foreach patch $eco_patches {
   source $patch

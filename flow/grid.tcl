@@ -167,6 +167,132 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
 }
 puts "grid: $cut M6 straps cut at [llength $gaps] macro pin edges"
 
+# Sparse M5 windows
+# Where the expander's crossbar and the lanes run their buses east, every other M5 strap pair is
+# taken out with its via stacks, so that the router gets back the M4 tracks that the stacks take
+# in every row. The windows are the middle band between the banks and the west zone above the
+# parking mouth band, east of the parking match region. The bank rows, the column in front of
+# the parking macros and the match region keep the dense pairs, which their cells need for IR
+# drop. The stacks' vias and their M3 and M4 landings go with the strap, and a strap piece keeps
+# every stack that it still carries, so its cut ends clear of them. A piece that carries none is
+# dropped.
+proc via_layers {sbox} {
+  set via [$sbox getTechVia]
+  if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+  if {$via eq "NULL"} { return {} }
+  list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
+}
+
+if {[llength $m5_sparse_windows]} {
+  set core [$block getCoreArea]
+  set core_y0 [expr {double([$core yMin]) / $dbu}]
+  set core_x1 [expr {double([$core xMax]) / $dbu}]
+  set core_y1 [expr {double([$core yMax]) / $dbu}]
+  set south_top $core_y0
+  set north_bottom $core_y1
+  set bank_x0 $core_x1
+  set park_top $core_y0
+  set park_x0 $core_x1
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    lassign [lmap value [list [[$inst getBBox] xMin] [[$inst getBBox] yMin] [[$inst getBBox] xMax] [[$inst getBBox] yMax]] \
+      {expr {double($value) / $dbu}}] x0 y0 x1 y1
+    if {$master in $stage_macros} {
+      set bank_x0 [expr {min($bank_x0, $x0)}]
+      if {$y1 < ($core_y0 + $core_y1) / 2} { set south_top [expr {max($south_top, $y1)}] } else { set north_bottom [expr {min($north_bottom, $y0)}] }
+    } elseif {$master eq $parking_data_macro} {
+      set park_top [expr {max($park_top, $y1)}]
+      set park_x0 [expr {min($park_x0, $x0)}]
+    }
+  }
+  set stage_width [expr {double([[[ord::get_db] findMaster [lindex $stage_macros 0]] getWidth]) / $dbu}]
+  set bank_x0 [expr {$bank_x0 - ($bank_pitch - $stage_width)}]
+  set match_x1 $park_x0
+  set region [$block findRegion tag_logic]
+  if {$region ne "NULL"} {
+    foreach box [$region getBoundaries] { set match_x1 [expr {max($match_x1, double([$box xMax]) / $dbu)}] }
+  }
+  set windows {}
+  foreach name $m5_sparse_windows {
+    switch $name {
+      crossbar { lappend windows [list $match_x1 [expr {$park_top + $mouth_depth}] $bank_x0 $core_y1] }
+      middle_band { lappend windows [list $bank_x0 [expr {$south_top + $grid_halo}] $core_x1 [expr {$north_bottom - $grid_halo}]] }
+      default { error "grid: no sparse window $name" }
+    }
+  }
+
+  lassign $m5_strap width spacing pitch offset
+  set m5 [[[ord::get_db] getTech] findLayer M5]
+  set removed_straps 0
+  set removed_vias 0
+  foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach wire [$net getSWires] {
+      set straps {}
+      set vias {}
+      foreach sbox [$wire getWires] {
+        if {[$sbox isVia]} {
+          lassign [via_layers $sbox] bottom top
+          if {$top in {M3 M4 M5 M6} && $bottom in {M2 M3 M4 M5}} { lappend vias $sbox }
+        } elseif {[$sbox getTechLayer] eq $m5} {
+          lappend straps $sbox
+        } elseif {[[$sbox getTechLayer] getName] in {M3 M4}} {
+          lappend vias $sbox
+        }
+      }
+      foreach sbox $straps {
+        set x0 [expr {double([$sbox xMin]) / $dbu}]
+        set x1 [expr {double([$sbox xMax]) / $dbu}]
+        set step [expr {round(($x0 - $core_x0 - $offset) / $pitch)}]
+        if {$step % 2 == 0} continue
+        set y0 [$sbox yMin]
+        set y1 [$sbox yMax]
+        foreach window $windows {
+          lassign $window wx0 wy0 wx1 wy1
+          if {$x0 < $wx0 || $x1 > $wx1} continue
+          set cut0 [expr {max($y0, round($wy0 * $dbu))}]
+          set cut1 [expr {min($y1, round($wy1 * $dbu))}]
+          if {$cut1 <= $cut0} continue
+          set keep_low $cut0
+          set keep_high $cut1
+          set carried_low 0
+          set carried_high 0
+          set doomed {}
+          foreach via $vias {
+            set vx [expr {([$via xMin] + [$via xMax]) / 2.0 / $dbu}]
+            if {$vx < $x0 || $vx > $x1} continue
+            set vy [expr {([$via yMin] + [$via yMax]) / 2}]
+            if {$vy < $y0 || $vy > $y1} continue
+            if {$vy >= $cut0 && $vy <= $cut1} {
+              lappend doomed $via
+            } elseif {$vy < $cut0} {
+              set keep_low [expr {max($keep_low, [$via yMax])}]
+              set carried_low 1
+            } else {
+              set keep_high [expr {min($keep_high, [$via yMin])}]
+              set carried_high 1
+            }
+          }
+          set shape [$sbox getWireShapeType]
+          set sx0 [$sbox xMin]
+          set sx1 [$sbox xMax]
+          foreach via $doomed {
+            odb::dbSBox_destroy $via
+            incr removed_vias
+          }
+          set vias [lmap via $vias {expr {$via in $doomed ? [continue] : $via}}]
+          odb::dbSBox_destroy $sbox
+          if {$carried_low} { odb::dbSBox_create $wire $m5 $sx0 $y0 $sx1 $keep_low $shape }
+          if {$carried_high} { odb::dbSBox_create $wire $m5 $sx0 $keep_high $sx1 $y1 $shape }
+          incr removed_straps
+          break
+        }
+      }
+    }
+  }
+  puts [format "grid: %d M5 straps thinned with %d vias in %d sparse windows" $removed_straps $removed_vias [llength $windows]]
+  if {!$removed_straps} { error "grid: no M5 strap in the sparse windows" }
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -51,6 +51,7 @@ set macro_m5_strap {0.12 0.072 2.16 1.0}
 set tag_m6_strap {0.288 1.5 0.6}
 set tag_grid_halo {1.0 0.5}
 set grid_halo 1.0
+set m5_sparse_windows {}
 
 # Routing layers
 set signal_layers M2-M7
@@ -78,6 +79,9 @@ set cts_max_skew 30
 set hold_margin 10
 set hold_buffer_percent 40
 set routed_hold_margin 5
+set hold_options {}
+set routed_hold_options {}
+set hold_cells {}
 
 # Global route
 set groute_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
