@@ -22,7 +22,9 @@ set west_zone_width {}
 set m5_sparse_windows {crossbar middle_band}
 
 # Placement
-set place_density 0.80
+# The cells fill about 77% of the free rows once repair and the tree are in, so the placer
+# spreads them evenly rather than packing the crossbar and the match region to a higher target.
+set place_density uniform
 
 # Hold
 # Hold repair before routing buffers only the endpoints that miss, each up to 5 ps, with the
