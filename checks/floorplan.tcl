@@ -223,6 +223,11 @@ foreach inst $macros {
   }
   if {[llength $channel]} {
     incr channel_count
+    # Where the settings block only a strip of each bank channel, the strip in front of the
+    # pins is what must be covered.
+    if {$bank_channel_blockage ne "" && [[$inst getMaster] getName] in $stage_macros && $side eq "west"} {
+      lset channel 0 [expr {max([lindex $channel 0], [lindex $channel 2] - $bank_channel_blockage)}]
+    }
     set cover [soft_cover $block $channel]
     if {$cover < $channel_cover} { lappend bare "[$inst getName] [format %.0f%% [expr {100 * $cover}]]" }
   }

@@ -15,16 +15,28 @@ set west_zone_width {}
 
 # Power grid
 # Each M5 strap pair's via stacks down to the rails take M4 tracks in every row, and the
-# expander's crossbar and the lanes run their buses east on M4 across them. Every other pair is
-# left out over the crossbar and the middle band, 10.8 um apart there. With the pairs 10.8 um
-# apart over the whole core the static drop reached 2.1% in the bank rows, in front of the
-# parking macros and in the match region.
-set m5_sparse_windows {crossbar middle_band}
+# expander's crossbar and the lanes run their buses east on M4 across them. The middle band
+# keeps every other pair (10.8 um apart) and the crossbar every fourth (21.6 um), from the pair
+# at 55.4 um, so that none stands in the crossbar's densest column at x = 56 to 76 um. With the
+# pairs 10.8 um apart over the whole core the static drop reached 2.1% in the bank rows, in
+# front of the parking macros and in the match region, against 0.7% over the crossbar.
+set m5_sparse_windows {crossbar {4 2} middle_band {2 0}}
 
 # Placement
 # The cells fill about 77% of the free rows once repair and the tree are in, so the placer
 # spreads them evenly rather than packing the crossbar and the match region to a higher target.
 set place_density uniform
+
+# Bank channels
+# The channels between the staging macros ended 97% empty in the first layouts, since the delay
+# cells need little room on the SRAM inputs. Only a 2 um strip in front of the pins stays
+# blocked, and the rest of each channel takes rows of logic.
+set bank_channel_blockage 2.0
+
+# Clock tree
+# The macro buffers hang on branches of the register tree, which then run late. The tree is
+# evened out again after them, so that the drain's port registers stay with the others.
+set cts_even_out 1
 
 # Hold
 # Hold repair before routing buffers only the endpoints that miss, each up to 5 ps, with the

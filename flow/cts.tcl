@@ -88,6 +88,12 @@ dict for {name iterms} $macro_clocks {
 global_connect
 puts "cts: [dict size $macro_clocks] SRAM macros on their own buffers under [llength $leaves] leaves"
 
+# A derivative may even the tree out again once the macro buffers load their branches.
+if {$cts_even_out} {
+  estimate_parasitics -placement
+  repair_clock_tree -max_skew $cts_max_skew
+}
+
 # Scan chains in clock leaf order
 set scan_by_clock_leaf 1
 set scan_record $flow_dir/cts/scan_chains.txt

@@ -128,12 +128,16 @@ if {[llength [lindex $banks 0]] != 8 || [llength [lindex $banks 1]] != 8} {
 if {$bank_channel < $bank_channel_least} {
   error "floorplan: bank channels of [format %.2f $bank_channel] um, under $bank_channel_least"
 }
+# Release 1.0 keeps the whole bank channel free of the placer's logic. A derivative may keep only
+# a strip in front of the pins, for their wires and the hold cells on the SRAM inputs, and give
+# the rest of the channel to the rows.
+set blocked_channel [expr {$bank_channel_blockage eq "" ? $bank_channel : $bank_channel_blockage}]
 set channels {}
 foreach bank {0 1} y [list [expr {$core_y1 - $stage_height}] $core_y0] {
   for {set k 0} {$k < 8} {incr k} {
     set x [expr {$east_x0 + $k * $stage_pitch + $bank_channel}]
     put_macro [lindex $banks $bank $k] $x $y R0
-    lappend channels [list [expr {$x - $bank_channel}] $y $x [expr {$y + $stage_height}]]
+    lappend channels [list [expr {$x - $blocked_channel}] $y $x [expr {$y + $stage_height}]]
   }
 }
 

@@ -168,13 +168,14 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
 puts "grid: $cut M6 straps cut at [llength $gaps] macro pin edges"
 
 # Sparse M5 windows
-# Where the expander's crossbar and the lanes run their buses east, every other M5 strap pair is
-# taken out with its via stacks, so that the router gets back the M4 tracks that the stacks take
-# in every row. The windows are the middle band between the banks and the west zone above the
-# parking mouth band, east of the parking match region. The bank rows, the column in front of
-# the parking macros and the match region keep the dense pairs, which their cells need for IR
-# drop. The stacks' vias and their M3 and M4 landings go with the strap, and a strap piece keeps
-# every stack that it still carries, so its cut ends clear of them. A piece that carries none is
+# Where the expander's crossbar and the lanes run their buses east, M5 strap pairs are taken out
+# with their via stacks, so that the router gets back the M4 tracks that the stacks take in every
+# row. Each window keeps one pair in every so many of the 5.4 um pitch, counted from a given
+# pair. The windows are the middle band between the banks and the west zone above the parking
+# mouth band, east of the parking match region. The bank rows, the column in front of the
+# parking macros and the match region keep the dense pairs, which their cells need for IR drop.
+# The stacks' vias and their M3 and M4 landings go with the strap, and a strap piece keeps every
+# stack that it still carries, so its cut ends clear of them. A piece that carries none is
 # dropped.
 proc via_layers {sbox} {
   set via [$sbox getTechVia]
@@ -213,10 +214,10 @@ if {[llength $m5_sparse_windows]} {
     foreach box [$region getBoundaries] { set match_x1 [expr {max($match_x1, double([$box xMax]) / $dbu)}] }
   }
   set windows {}
-  foreach name $m5_sparse_windows {
+  foreach {name kept} $m5_sparse_windows {
     switch $name {
-      crossbar { lappend windows [list $match_x1 [expr {$park_top + $mouth_depth}] $bank_x0 $core_y1] }
-      middle_band { lappend windows [list $bank_x0 [expr {$south_top + $grid_halo}] $core_x1 [expr {$north_bottom - $grid_halo}]] }
+      crossbar { lappend windows [list $match_x1 [expr {$park_top + $mouth_depth}] $bank_x0 $core_y1 {*}$kept] }
+      middle_band { lappend windows [list $bank_x0 [expr {$south_top + $grid_halo}] $core_x1 [expr {$north_bottom - $grid_halo}] {*}$kept] }
       default { error "grid: no sparse window $name" }
     }
   }
@@ -243,12 +244,12 @@ if {[llength $m5_sparse_windows]} {
         set x0 [expr {double([$sbox xMin]) / $dbu}]
         set x1 [expr {double([$sbox xMax]) / $dbu}]
         set step [expr {round(($x0 - $core_x0 - $offset) / $pitch)}]
-        if {$step % 2 == 0} continue
         set y0 [$sbox yMin]
         set y1 [$sbox yMax]
         foreach window $windows {
-          lassign $window wx0 wy0 wx1 wy1
+          lassign $window wx0 wy0 wx1 wy1 every phase
           if {$x0 < $wx0 || $x1 > $wx1} continue
+          if {($step - $phase) % $every == 0} continue
           set cut0 [expr {max($y0, round($wy0 * $dbu))}]
           set cut1 [expr {min($y1, round($wy1 * $dbu))}]
           if {$cut1 <= $cut0} continue

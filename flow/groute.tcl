@@ -15,7 +15,7 @@ global_route -congestion_report_file $congestion -allow_congestion -verbose
 estimate_parasitics -global_routing
 repair_design -case_ports -slew_margin $slew_margin
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold $hold_margin $hold_options
 detailed_placement
 check_placement
 

@@ -23,6 +23,22 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 puts "place: no buffer on [llength $unloaded] ports without a load: $unloaded"
 buffer_ports -inputs -outputs
 
+# A port that the placer's own timing repair has already buffered keeps that buffer, which later
+# repair would otherwise take out and leave the port on logic.
+set kept {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} continue
+  set inst [[lindex $iterms 0] getInst]
+  if {[string match BUF* [[$inst getMaster] getName]] && ![regexp {^(input|output)[0-9]+$|^_} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    lappend kept [$bterm getName]
+  }
+}
+puts "place: [llength $kept] ports keep the placer's buffer: $kept"
+
 estimate_parasitics -placement
 # scan_en is held by case analysis in the functional constraints, and still needs its tree.
 repair_design -case_ports -slew_margin $slew_margin

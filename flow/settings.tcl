@@ -29,6 +29,7 @@ set mouth_reach 6.0
 set mouth_depth 6.0
 set tag_gap 0.96
 set bank_channel_least 5.0
+set bank_channel_blockage {}
 set macro_grid 0.432
 set macro_pin_track_offset 0.016
 set macro_halo 1.0
@@ -76,6 +77,7 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx24_ASAP7_75t_L
 set cts_macro_buffer BUFx8_ASAP7_75t_L
 set cts_max_skew 30
+set cts_even_out 0
 set hold_margin 10
 set hold_buffer_percent 40
 set routed_hold_margin 5
