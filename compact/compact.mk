@@ -36,8 +36,9 @@ compact-checks: $(addprefix compact-check-,$(COMPACT_CHECK_NAMES))
 
 # Bad inputs
 # The floorplan check on the floorplan stage of release 1.0, whose 66.6% lies below the
-# derivative's band, and the flow gate on a global route with tracks over capacity, which the
-# release's overflow row must not hold open. The release's stage is read as it stands, so that
+# derivative's band, and the flow gate on a global route with tracks over capacity, read with
+# the derivative's pending rows without its own overflow row and with the release's, which
+# must not hold it open. The release's stage is read as it stands, so that
 # this target never runs a stage of release 1.0.
 COMPACT_BAD := $(COMPACT_CHECKS)/bad
 COMPACT_BAD_FLOORPLAN := $(BUILD)/flow/scan_swap/$(DESIGN_TOP).def
@@ -46,7 +47,8 @@ compact-check-bad-inputs: eco-sources
 	@$(EXPECT_FAILURE) $(COMPACT_BAD)/floorplan_band.log 'utilization: 66\.[0-9]% of the core at the floorplan stage, .*band 70 to 75%' \
 	  $(COMPACT_MAKE) check-floorplan CHECKS_DIR=$(COMPACT_BAD)/band FLOORPLAN_STAGE_DEF=$(COMPACT_BAD_FLOORPLAN)
 	@$(EXPECT_FAILURE) $(COMPACT_BAD)/flow.log 'compact-flow-groute-overflow: 7 tracks over capacity' \
-	  $(COMPACT_MAKE) check-flow CHECKS_DIR=$(COMPACT_BAD) FLOW_GATE_OVERFLOW=$(CASES)/groute_overflow.txt
+	  $(COMPACT_MAKE) check-flow CHECKS_DIR=$(COMPACT_BAD) FLOW_GATE_OVERFLOW=$(CASES)/groute_overflow.txt \
+	  PENDING=$(CASES)/compact_flow_pending.txt
 
 # Equivalence of the derivative's layout with the revision 1 RTL
 include tools/compact.mk

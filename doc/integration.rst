@@ -9,8 +9,9 @@ on its east side. The outline was fixed at RTL freeze: the die is 207.576 x
 block holds its own clock trees and power grid up to M9, routes its signals on
 M2 to M7, and has its pins on M4 to M7 and its supply pins on M9. Release 1.0
 is the layout of run r6, and every figure below is from that run unless it
-names another. Release 1.1 is an ECO on that layout, and its section at the
-end lists what it changes.
+names another. Releases 1.1 and 1.1.1 are ECOs on that layout, release 2.0 is
+the compact derivative ``sae_compact``, which lays the same design out again in a
+smaller die, and the sections at the end list what each of them changes.
 
 Outline and pins
 ================
@@ -456,3 +457,73 @@ from r8.
 For the masks, 1.1.1 is the same base-layer ECO as 1.1, with the same new cells and the same
 metal and via layers touched.
 
+Release 2.0
+===========
+
+Release 2.0 is the compact derivative ``sae_compact``. It is the revision 1 design of
+release 1.1.1 (the same function, sources, ports, pin edges, pin order on each edge,
+19 macros, clocks, modes and port budgets), laid out again by the same flow scripts with
+settings of its own in a smaller die. The die is 199.908 x 132.84 um (26,556 um2, against
+28,863 um2) and the core 197.748 x 130.68 um, 1.08 um inside it. Each block is 2,307.7 um2
+(8.0%) smaller, and the sixteen blocks of the chip take 36,923 um2 less. The figures of this
+section come from the working build of commit 192daa6.
+
+Every signal pin keeps its edge, its layer and its place in the order, and each edge's span
+is derived from the new outline. The table gives the first and last pin centre along each
+edge from the die's south-west corner, and the mean pitch, since each pin sits on a track of
+its own layer. The supply pins are 30 VDD and 30 VSS stripes on M9 (1.0: 29 and 28).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Edge (pins)
+     - Release 2.0, centres and pitch
+     - Release 1.0, centres and pitch
+   * - West (537)
+     - 56.892 to 129.708 um, 0.136 um
+     - 56.892 to 135.900 um, 0.147 um
+   * - East (620)
+     - 36.732 to 96.144 um, 0.096 um
+     - 36.732 to 102.288 um, 0.106 um
+   * - North (112)
+     - 3.948 to 195.984 um, 1.730 um
+     - 3.996 to 203.600 um, 1.798 um
+
+The block's share of the specification's 3% per rail is 1.5% in the derivative, so the chip
+grid may take the other 1.5% on each rail at the block's pins, less than the 2.0% on VDD and
+1.8% on VSS that release 1.x leaves it (see Power). Sign-off measures 1.41% on VDD (9.9 mV)
+and 1.30% on VSS (9.1 mV) at the workload's power, both in the scoreboard's data registers
+near (66, 55) um. The workload draws 204.2 mW at TT, of which 161.2 mW is in the SRAM macros
+(estimates, as in Power).
+
+The clock trees are built again and the mean arrivals at the port registers move (see the
+table). The chip's tree should deliver its own flops on these ports at the 2.0 arrivals,
+which the 2.0 Liberty views hold in their arcs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 2.0 against 1.1.1
+   * - Function, register map
+     - The same. ID reads 0x5AE10110
+   * - Clock arrivals
+     - Mean at the port registers at SS, TT and FF, ``clk`` 253, 190 and 154 ps (1.x: 262,
+       197 and 160), ``reg_clk`` 95, 70 and 56 ps (1.x: 89, 66 and 54)
+   * - LEF abstract
+     - New footprint, pins and obstructions. The cell keeps the name ``sae``, so the
+       abstract is not interchangeable with that of 1.x and a chip takes the views of
+       one release only
+   * - GDS, netlist, SPEF
+     - Written from the derivative's layout (``make compact-views``)
+   * - Timing views
+     - Liberty at SS, TT and FF written from the derivative's layout and held to it by
+       the view check (``make compact-check-views``)
+   * - Scan
+     - 16 chains, 15 on ``clk`` with 1,158 to 1,159 flops and one on ``reg_clk`` with 113
+       (1.1.1: 1,157 to 1,165 and 113). The chains are stitched again from the new
+       placement, and test patterns must be generated again for every chain
+   * - Chip grid
+     - 1.5% per rail at the block's pins (1.x: 2.0% on VDD and 1.8% on VSS)

@@ -2,6 +2,80 @@
 Bluetail-SAE release notes
 ==========================
 
+Release 2.0
+===========
+
+Release 2.0 is the compact derivative ``sae_compact``. It has the function of release 1.1.1
+(revision 1 of the interface, ID 0x5AE10110) and the same ports, pin edges and pin order, 19
+macros, clocks, modes and port budgets, laid out again by the same flow scripts in a die of
+199.908 x 132.84 um (26,556 um2), 8% below release 1.0's 28,863 um2. A chip with sixteen
+copies saves about 36,900 um2. It needs a new abstract, new timing views and a chip grid that
+leaves the block 1.5% of the supply per rail (integration notes, section Release 2.0). No RTL
+changed, and its netlist is proved equal to the revision 1 RTL.
+
+The layout keeps the 1.0 data flow and floorplan with these changes, each found from a
+congestion map, a path report or an IR map (``runs/compact-closure.rst``): the parking match
+and stall registers in a region beside the tag macro, M5 strap pairs thinned only over the
+crossbar and the middle band, bank channels blocked only in a 2 um strip in front of the pins,
+hold repair that buffers only the endpoints that miss, with the kit's delay cells, and the
+clock tree evened out again after the SRAM clock buffers.
+
+The figures below come from the whole sign-off of the working build of commit 192daa6, the
+layout that the release commit builds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Limit or goal
+     - Release 1.1.1 (r9)
+     - Release 2.0
+   * - Die area
+     - 26,560 um2 at most (2.0)
+     - 28,863 um2
+     - 26,556 um2
+   * - Setup slack at SS, 851 ps
+     - 0 or more
+     - +16.1 ps
+     - +17.9 ps
+   * - Hold slack at FF and SS
+     - 0 or more
+     - +9.7 ps, +27.9 ps
+     - +2.7 ps, +20.0 ps
+   * - Static IR drop, VDD and VSS
+     - 1.5% (2.0), 3% (1.x)
+     - 1.00%, 1.19%
+     - 1.41%, 1.30%
+   * - Utilization at the floorplan and routed
+     -
+     - 66.6%, 71.3%
+     - 72.5%, 76.7%
+   * - Placed cells (without fill and taps)
+     - about 73,000
+     - 72,253
+     - 69,842
+   * - Wire length
+     -
+     - 635,094 um
+     - 660,746 um
+   * - Global-route overflow
+     - none
+     - 21 tracks (1.0 route)
+     - 25 tracks, open
+   * - Power at TT, sustained workload
+     -
+     - 204.9 mW
+     - 204.2 mW
+
+Known and open in release 2.0:
+
+- Global-route overflow of 25 tracks on 28 gcell edges, each with free tracks
+  (``compact-flow-groute-overflow``). Detailed routing is clean.
+- Hold at FF closes with 2.7 ps, and the cells added after synthesis came to 1,079 um2
+  against the plan's 1,000 um2.
+- The open points of release 1.1.1 below stand for 2.0 as well.
+
 Release 1.1.1
 =============
 

@@ -1264,7 +1264,11 @@ over the shorter spans. Pins alternate between the two layers of their edge.
      - 3.5 um
 
 On the east edge a pin comes every four M4 tracks or three M6 tracks. Macros
-are placed on the manufacturing grid, and the channels carry soft blockages.
+are placed on the manufacturing grid, and the channels carry soft blockages. As
+built, the parking channel and the mouth band stay blocked whole, and each bank
+channel only in a 2 um strip in front of the pins, since with the delay cells
+for hold the bank channels were left almost empty. The rest of each bank channel
+takes rows of logic.
 
 Power grid of the derivative
 ----------------------------
@@ -1276,6 +1280,13 @@ the via stacks of each pair took M4 tracks where the expander's crossbar runs
 east, which is where the last global-route overflow of release 1.0 sat. The
 derivative places or spaces the M5 pairs so that the crossbar gets those M4
 tracks back. The pitch is set by the layout runs and recorded with them.
+
+As built, the pairs keep the 5.4 um pitch over the bank rows, the column in front
+of the parking macros and the match region, where the cells' current needs them.
+Over the middle band every other pair is left out (10.8 um), and over the crossbar,
+the west zone above the mouth band east of the match region, only every fourth
+pair stays (21.6 um, from the pair at 55.4 um). Pairs 10.8 um apart over the whole core had
+put the drop at 2.1% (run record "compact-closure").
 
 The drops of the block and the chip grid add, so the 3% per rail is shared.
 The block takes 1.5% per rail, which is the derivative's IR limit in its

@@ -214,3 +214,40 @@ reports and the diagnosis.
      - as r9
      - not run
      - as r9
+   * - compact, first layout of the derivative (``compact-closure.rst``)
+     - 2945de1
+     - global route of the compact outline, then routed: match region lost in the scan swap
+     - +10.2 ps (flow, global route)
+     - 0
+     - +10.0 ps (flow)
+     - 257 tracks on 219 edges
+     - 0 router
+     - 20,222 um2 incl. macros / 25,842 um2
+   * - compact attempt 1 (``compact-closure.rst``)
+     - e6000fb
+     - routed; power and IR only: drop 2.10% VSS, 1.70% VDD, over the 1.5% share
+     - +11.8 ps (flow, final)
+     - 0
+     - +10.3 ps (flow)
+     - 14 tracks on 14 edges
+     - 0 router
+     - 20,099 um2 incl. macros / 25,842 um2
+   * - compact attempt 2, first whole sign-off (``compact-closure.rst``)
+     - 440cf9d
+     - GDS and whole sign-off: FAIL on port skew (47.6 ps), an unbuffered ``rst_n`` and no
+       recorded row
+     - +3.3 ps
+     - 0
+     - +3.8 ps
+     - 24 tracks on 25 edges
+     - 0 router, 0 KLayout
+     - 12,030 um2 / 25,842 um2
+   * - compact attempt 3, recorded sign-off (``compact-closure.rst``)
+     - 192daa6
+     - GDS, whole sign-off with ``--record``: SIGNOFF PASS; own checks, proof and views pass
+     - +17.9 ps
+     - 0
+     - +2.7 ps
+     - 25 tracks on 28 edges, all with free tracks (open)
+     - 0 router, 0 KLayout
+     - 11,955 um2 / 25,842 um2

@@ -15,6 +15,22 @@ sae,setup_slack_ns,0.016117
 sae,synth_cells,59177
 sae,timed_endpoints,78114
 sae,wire_length_um,634188
+sae_compact,bench_cycles,2539
+sae_compact,bench_hot_line_cycles_per_update,3
+sae_compact,bench_line_rate_pct,99.2
+sae_compact,cell_area_um2,11954.8
+sae_compact,core_area_um2,25841.7
+sae_compact,die_area_um2,26555.8
+sae_compact,excepted_endpoints,468
+sae_compact,exceptions,16
+sae_compact,hold_slack_ns,0.002722
+sae_compact,max_delays_ns,5.851
+sae_compact,period_ns,0.851
+sae_compact,power_mw,204.164
+sae_compact,setup_slack_ns,0.01794
+sae_compact,synth_cells,59333
+sae_compact,timed_endpoints,78142
+sae_compact,wire_length_um,660746
 sae_eco,bench_cycles,2539
 sae_eco,bench_hot_line_cycles_per_update,3
 sae_eco,bench_line_rate_pct,99.2

@@ -8,81 +8,70 @@ sequence order with sixteen FP32 adder lanes, and drains finished tiles to the N
 banks of 128 lines let one tile accumulate while the other drains. The block holds 19 SRAM
 macros: 16 staging register files, two parking data RAMs and one parking tag RAM.
 
-![Routed layout of sae](runs/sae_layout.png)
+![Routed layout of the compact derivative](runs/sae_compact_layout.png)
 
 ## Targets and measured results
 
-Release 1.1.1 is commit 4b22b3f. It is revision 1 of the interface (the PARK_PEAK register at
-0x20 and a revision field in ID, which reads 0x5AE10110), built as an ECO on the routed layout of
-release 1.0 (commit 446572f), which keeps its outline, pins, placement and clock tree, and now
-its abstract as well: the LEF is the 1.0 file byte for byte. It has the netlist, placement and
-scan chains of release 1.1 (commit 27a7e3f, run r8) and differs from it only in the route of the
-ECO's changed nets, which keep their 1.0 wire. Its figures come from run r9, a clean clone of
-that commit built and signed off with `make signoff` (the 1.0 layout to GDS and its whole
-sign-off, the ECO on the 1.0 database and its whole sign-off, the 1.1 layout rebuilt under its
-own rule, and the project's own checks) and then `signoff run signoff/sae_eco.toml --release`,
-or from the bench. The 1.0 figures come from run r6 and the 1.1 figures from run r8. The run
-records are in `runs/`, and the release notes in `doc/release_notes.rst`.
+Release 2.0 is the compact derivative `sae_compact`: the revision 1 design of release 1.1.1
+(PARK_PEAK, ID 0x5AE10110, 16 lanes, the same ports, pin edges and pin order) laid out again by
+the same flow scripts, with settings of its own (`flow/compact.tcl`), in a die 8% smaller. It
+is a new layout, not an ECO. Its figures come from the whole sign-off of the working build of
+commit 192daa6 (`runs/compact-closure.rst`), the layout that the release commit builds. Release
+1.1.1 is commit 4b22b3f (run r9), an ECO on the routed layout of release 1.0, and the release
+notes (`doc/release_notes.rst`) keep the figures of 1.0 and 1.1.
 
-| Target | Specification | Release 1.0 (r6) | Release 1.1 (r8) | Release 1.1.1 (r9) | Source |
-|---|---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV (10% on the SRAMs) | 851 ps, slack >= 0 | +16.1 ps | +16.1 ps | +16.1 ps | sign-off |
-| Hold at SS and FF | slack >= 0 | +27.9 ps at SS, +9.7 ps at FF | +27.9 ps at SS, +9.7 ps at FF | +27.9 ps at SS, +9.7 ps at FF | sign-off |
-| Register port clock | 5 ns, asynchronous | met | met | met | sign-off |
-| Scan shift, both clocks | 10 ns | setup +368 ps, hold +9.7 ps | setup +238 ps, hold +9.7 ps | setup +237 ps, hold +9.7 ps | sign-off |
-| Worst slack through the stall register | reported | setup +62 ps at SS, hold +24 ps at FF | setup +62 ps at SS, hold +24 ps at FF | setup +62 ps at SS, hold +24 ps at FF | `check-risk-paths` |
-| Worst slack through the broadcast register | reported | setup +92 ps at SS, hold +12 ps at FF | setup +92 ps at SS, hold +12 ps at FF | setup +92 ps at SS, hold +12 ps at FF | `check-risk-paths` |
-| Line rate, sustained workload on independent lines | >= 95% of peak | 99.2% (8 lanes: 100.0%) | 99.2% (8 lanes: 100.0%) | 99.2% (8 lanes: 100.0%) | bench `+test=workload` |
-| Hot line | one update every 3 cycles | 3.00 cycles per update | 3.00 cycles per update | 3.00 cycles per update | bench `+test=hotline` |
-| SLVT share of cells | <= 35% | 2.0% | 2.0% | 2.0% | `check-vt` |
-| Static IR drop per rail, 2.5 mW per SRAM | <= 3% | 1.00% VDD, 1.19% VSS | 1.00% VDD, 1.19% VSS | 1.00% VDD, 1.19% VSS | sign-off |
-| Outline | about 3:2 at 66%, fixed at RTL freeze | die 207.6 x 139.1 um (28,863 um2, goal 28,878), 66.6% at the floorplan, 71.3% final | unchanged | unchanged | sign-off, `check-floorplan` |
-| Placed cells | about 73,000 (plan) | 72,208 plus 19 macros (59,177 synthesized) | 72,253 plus 19 macros (59,333 synthesized) | as 1.1 | sign-off |
-| ECO: cells added, removed, moved; nets routed again | goals 45, 0, 0; 75 | | 45, 0, 0; 75 | 45, 0, 0; 75 (20 of them on their 1.0 wires) | sign-off `frozen` |
-| Global-route overflow | none | 21 tracks on 18 gcell edges, open (see below) | as 1.0; the ECO's own route 0 | as 1.1 | `check-flow` |
-| Router DRC, KLayout DRC, LVS | clean | 0, 0, pass | 0, 0, pass | 0, 0, pass | sign-off |
-| Abstract (LEF) equal to 1.0 | equal | | outline and pins equal, obstructions 3.7 um2 short | the same file | `check-eco-lef` |
-| Power, sustained workload at TT | | 205.6 mW (161 mW in the macros) | 204.9 mW (161 mW in the macros) | 204.9 mW (161 mW in the macros) | sign-off |
+| Target | Specification | Release 1.1.1 (r9) | Release 2.0 | Source |
+|---|---|---|---|---|
+| Die | 1.0: fixed at RTL freeze; 2.0: at most 26,560 um2, about 3:2 | 207.6 x 139.1 um (28,863 um2) | 199.9 x 132.8 um (26,556 um2) | sign-off |
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV (10% on the SRAMs) | 851 ps, slack >= 0 | +16.1 ps | +17.9 ps | sign-off |
+| Hold at SS and FF | slack >= 0 | +27.9 ps at SS, +9.7 ps at FF | +20.0 ps at SS, +2.7 ps at FF | sign-off |
+| Register port clock | 5 ns, asynchronous | met | met | sign-off |
+| Scan shift, both clocks | 10 ns | setup +237 ps, hold +9.7 ps | setup +348 ps, hold +2.7 ps | sign-off |
+| Worst slack through the stall register | reported | setup +62 ps, hold +24 ps | setup +65 ps, hold +26 ps | `check-risk-paths` |
+| Worst slack through the broadcast register | reported | setup +92 ps, hold +12 ps | setup +113 ps, hold +10 ps | `check-risk-paths` |
+| Line rate, sustained workload on independent lines | >= 95% of peak | 99.2% | 99.2% | bench `+test=workload` |
+| Hot line | one update every 3 cycles | 3.00 cycles per update | 3.00 cycles per update | bench `+test=hotline` |
+| SLVT share of cells | <= 35% | 2.0% | 2.4% | `check-vt` |
+| Static IR drop per rail, 2.5 mW per SRAM | 1.x: <= 3%; 2.0: <= 1.5%, the block's share | 1.00% VDD, 1.19% VSS | 1.41% VDD, 1.30% VSS | sign-off |
+| Utilization, floorplan and routed | about 66% at the floorplan (1.x) | 66.6%, 71.3% | 72.5%, 76.7% | `check-floorplan`, sign-off |
+| Placed cells | about 73,000 (plan) | 72,253 plus 19 macros | 69,842 plus 19 macros | sign-off |
+| Global-route overflow | none | 21 tracks on 18 edges (1.0 route), open | 25 tracks on 28 edges, all with free tracks, open | `check-flow` |
+| Router DRC, KLayout DRC, LVS | clean | 0, 0, pass | 0, 0, pass | sign-off |
+| Power, sustained workload at TT | | 204.9 mW (161 mW in the macros) | 204.2 mW (161 mW in the macros) | sign-off |
 
 The SRAMs are the kit's fake macros with a typical-only timing view and no layout, so slack on
 paths through them, their share of the power and the IR drop at their pins are estimates.
 
 ## Status
 
-**Signed off, release 1.1.1.** Run r9 gave SIGNOFF PASS in the whole sign-off of release 1.0 and
-of the ECO, and again for the ECO with `--release`, and the project's own checks passed on both
-layouts with the items below held open. The ECO's abstract now equals that of 1.0, which closes
-the one open item of release 1.1 (`runs/eco-park-peak.rst`, section Third run). Release 1.0 (run
-r6, commit 446572f) stays buildable: `make final` still rebuilds its final DEF bit for bit, which
-`make check-release-def` compares with the checksum in `eco/release_1.0.sha256`. Release 1.1
-(run r8, commit 27a7e3f) stays buildable too: under its own rule of kept wires
-(`ECO_KEPT_WIRES=upper`) the ECO stage rebuilds its final DEF bit for bit, which `make
-check-release-1.1-def` compares with `eco/release_1.1.sha256`.
+**Release 2.0 signs off.** The whole sign-off of `signoff/sae_compact.toml` gave SIGNOFF PASS
+(28 checks) on the working build, and the project's own checks passed on its layout. Release
+1.0 and release 1.1.1 stay buildable: `make signoff` rebuilds their final DEFs bit for bit
+(`check-release-def`, `check-release-1.1.1-def`, `check-release-1.1-def`) and signs both off
+again. Each derivative attempt, the cause it answered and its figures are in
+`runs/compact-closure.rst`, with the congestion map `runs/compact_congestion.png`.
 
 Open points, each in `signoff/pending` or the documents:
 
-- Global routing of the 1.0 layout ends with 21 tracks over capacity on 18 gcell edges, all in
-  the expander's crossbar where its nets cross pairs of M5 straps. Three floorplan attempts took
-  it down from 163 tracks and moved it away from the parking macros (`runs/gr-overflow.rst`).
-  Detailed routing is clean. It is held open in the flow gate as `flow-groute-overflow`.
+- Global routing of the derivative ends with 25 tracks over capacity on 28 gcell edges
+  (`compact-flow-groute-overflow`), every one with free tracks by the router's own count, in
+  the expander's crossbar, in front of the first bank and at the match region. The settings
+  that gave fewer (11 to 14) broke the 1.5% IR share. Detailed routing is clean. Release 1.0's
+  route keeps its 21 tracks (`flow-groute-overflow`).
+- Hold at FF closes with 2.7 ps in the derivative, against 9.7 ps in 1.x, since its hold repair
+  pads the routed design to 2 ps only. The cells added after synthesis came to 1,079 um2
+  against a plan of 1,000 um2 (1.0: 1,337 um2).
 - The router's own timer reports the two unused `cfg_addr` inputs as unconstrained endpoints
-  and the two asynchronous resets without an input delay. Sign-off's constrained and sdc checks
-  pass on them.
+  and the two asynchronous resets without an input delay, in every layout. Sign-off's
+  constrained and sdc checks pass on them.
 - A CLEAR of PARK_PEAK that loads 0 instead of the parking count is caught by the register block
-  test (`make eco-regs`) but not by the system bench, since the ports cannot show at which edge
-  the CLEAR took effect (`eco/README.rst`, Misses).
-- The 8-lane build is synthesized (47,508 cells) and passes the whole bench, but is not laid out.
+  test (`make eco-regs`) but not by the system bench (`eco/README.rst`, Misses).
+- The 8-lane build is synthesized and passes the whole bench, but is not laid out.
 - Three mutants that no port can show are explained in `tb/README.rst`.
 
-After release 1.1.1, the view check was extended to hold each input's hold requirement to the
-layout at every corner, which the release runs did not do; both released layouts' views pass it
-(`runs/views-hold.rst`, check of commit a8107e1).
-
-**RTL freeze.** The RTL was frozen at commit c0e8de9 with the die outline at 207.6 x 139.1 um
-(core 205.4 x 136.9 um). The changes after it each have a row in the design review (L4 to L7):
-the register port holds an access through a core reset, an overrun halts the ingress until the
-core reset, a FLUSH marks nothing of a bank that waits for the drain, and the two-beat path
-builds 8 lanes (proved to leave the 16-lane netlist unchanged, `make equiv-frozen`).
+**RTL freeze.** The RTL was frozen at commit c0e8de9. The changes after it each have a row in
+the design review (L4 to L7), revision 1 is applied as a patch by `make eco-sources`, and the
+derivative changes no RTL (design review, row D4).
 
 The design is one level, so the sign-off timing is the flat timing of the whole block.
 
@@ -101,7 +90,11 @@ release 1.1 it runs the same function checks in the ECO's configuration, the pat
 both lane counts and the register block test (`make eco-bench eco-bench-lanes8 eco-regs`), the
 check that the 1.0 final DEF is the release's, the ECO stage on it (`make eco-layout`) and the
 proof of the ECO netlist against the patched RTL (`make eco-equiv`), and the release 1.1 layout
-rebuilt under its own rule and compared with its checksum (`make check-release-1.1-def`).
+rebuilt under its own rule and compared with its checksum (`make check-release-1.1-def`), and
+the ECO's final DEF against release 1.1.1's (`make check-release-1.1.1-def`). For release 2.0 it
+runs lock and design on the derivative's configuration, its flow through the routed ECO stage
+(`make compact-eco`), its floorplan and flow gates, the proof of its netlist against the
+revision 1 RTL (`make compact-equiv`) and the early check on its placed design.
 
 The release 1.1 ECO lives in `eco/` (`eco/README.rst`). The frozen sources in `rtl/`, `tb/` and the
 unit tests in `tests/` are never edited (after release 1.0, `tests/cases/` gained only bad inputs
@@ -113,8 +106,10 @@ cells (`runs/eco_park_peak.png`).
 
 `make signoff` rebuilds everything from a clean checkout to GDS and runs the whole sign-off and
 the project's own checks (`make checks check-risk-paths check-views`), then the ECO, the
-release 1.1 layout check, and the ECO's whole sign-off (`signoff/sae_eco.toml`) with its own
-checks and views. `make views` writes the
+release 1.1 and 1.1.1 layout checks, and the ECO's whole sign-off (`signoff/sae_eco.toml`) with
+its own checks and views, and then the derivative from its own synthesis to GDS with its whole
+sign-off (`signoff/sae_compact.toml`), own checks, proof and views. `make compact-NAME` makes
+any target NAME of the Makefile for the derivative in `build/compact`. `make views` writes the
 hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode) into
 `build/views/` with a generated manifest (integration notes, section Hand-off views). `make
 model` runs the protocol models (outside CI, needs the Debian package rumur, about 4 minutes).
@@ -143,3 +138,4 @@ command line that names them is in `tools/`.
 | `runs/` | run table and run records |
 | `tests/` | unit testbenches and test inputs (`tests/cases/`) |
 | `eco/` | the release 1.1 and 1.1.1 ECO: patches, patch logic, ECO stage, its make rules and the release checksums |
+| `compact/` | the make rules of the release 2.0 derivative; its layout settings are `flow/compact.tcl` |
