@@ -466,7 +466,7 @@ release 1.1.1 (the same function, sources, ports, pin edges, pin order on each e
 settings of its own in a smaller die. The die is 199.908 x 132.84 um (26,556 um2, against
 28,863 um2) and the core 197.748 x 130.68 um, 1.08 um inside it. Each block is 2,307.7 um2
 (8.0%) smaller, and the sixteen blocks of the chip take 36,923 um2 less. The figures of this
-section come from the working build of commit 192daa6.
+section come from the release run r10 (commit 7da14ba).
 
 Every signal pin keeps its edge, its layer and its place in the order, and each edge's span
 is derived from the new outline. The table gives the first and last pin centre along each

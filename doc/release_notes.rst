@@ -20,8 +20,12 @@ crossbar and the middle band, bank channels blocked only in a 2 um strip in fron
 hold repair that buffers only the endpoints that miss, with the kit's delay cells, and the
 clock tree evened out again after the SRAM clock buffers.
 
-The figures below come from the whole sign-off of the working build of commit 192daa6, the
-layout that the release commit builds.
+Release 2.0 is commit 7da14ba. Run r10 built it from a clean clone with ``make signoff``,
+which rebuilt the 1.0, 1.1 and 1.1.1 layouts with their release checksums and signed off 1.0,
+the ECO and the derivative with the project's own checks, and then ran ``signoff run
+signoff/sae_compact.toml --release``. Every sign-off gave SIGNOFF PASS. The run record is
+``runs/r10-release-2-0.rst``, and the derivative's closure is in ``runs/compact-closure.rst``.
+The figures below come from r10.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +34,7 @@ layout that the release commit builds.
    * - Figure
      - Limit or goal
      - Release 1.1.1 (r9)
-     - Release 2.0
+     - Release 2.0 (r10)
    * - Die area
      - 26,560 um2 at most (2.0)
      - 28,863 um2

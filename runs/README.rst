@@ -251,3 +251,13 @@ reports and the diagnosis.
      - 25 tracks on 28 edges, all with free tracks (open)
      - 0 router, 0 KLayout
      - 11,955 um2 / 25,842 um2
+   * - r10, release 2.0 (``r10-release-2-0.rst``)
+     - 7da14ba
+     - 1.0, ECO and derivative to GDS, three whole sign-offs, own checks and ``--release`` of the
+       derivative: SIGNOFF PASS all, released DEFs equal their checksums
+     - +17.9 ps (derivative)
+     - 0
+     - +2.7 ps (derivative)
+     - 25 tracks on 28 edges in the derivative's route, open
+     - 0 router, 0 KLayout
+     - 11,955 um2 / 25,842 um2

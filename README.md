@@ -15,12 +15,13 @@ macros: 16 staging register files, two parking data RAMs and one parking tag RAM
 Release 2.0 is the compact derivative `sae_compact`: the revision 1 design of release 1.1.1
 (PARK_PEAK, ID 0x5AE10110, 16 lanes, the same ports, pin edges and pin order) laid out again by
 the same flow scripts, with settings of its own (`flow/compact.tcl`), in a die 8% smaller. It
-is a new layout, not an ECO. Its figures come from the whole sign-off of the working build of
-commit 192daa6 (`runs/compact-closure.rst`), the layout that the release commit builds. Release
+is a new layout, not an ECO. Release 2.0 is commit 7da14ba, and its figures come from run r10,
+a clean clone of that commit built and signed off with `make signoff` and then `signoff run
+signoff/sae_compact.toml --release` (`runs/r10-release-2-0.rst`). Release
 1.1.1 is commit 4b22b3f (run r9), an ECO on the routed layout of release 1.0, and the release
 notes (`doc/release_notes.rst`) keep the figures of 1.0 and 1.1.
 
-| Target | Specification | Release 1.1.1 (r9) | Release 2.0 | Source |
+| Target | Specification | Release 1.1.1 (r9) | Release 2.0 (r10) | Source |
 |---|---|---|---|---|
 | Die | 1.0: fixed at RTL freeze; 2.0: at most 26,560 um2, about 3:2 | 207.6 x 139.1 um (28,863 um2) | 199.9 x 132.8 um (26,556 um2) | sign-off |
 | Core clock, setup at SS 0.63 V 100 C with 5% OCV (10% on the SRAMs) | 851 ps, slack >= 0 | +16.1 ps | +17.9 ps | sign-off |
@@ -44,11 +45,11 @@ paths through them, their share of the power and the IR drop at their pins are e
 
 ## Status
 
-**Release 2.0 signs off.** The whole sign-off of `signoff/sae_compact.toml` gave SIGNOFF PASS
-(28 checks) on the working build, and the project's own checks passed on its layout. Release
-1.0 and release 1.1.1 stay buildable: `make signoff` rebuilds their final DEFs bit for bit
-(`check-release-def`, `check-release-1.1.1-def`, `check-release-1.1-def`) and signs both off
-again. Each derivative attempt, the cause it answered and its figures are in
+**Signed off, release 2.0.** Run r10 gave SIGNOFF PASS in the whole sign-offs of release 1.0,
+of the ECO and of the derivative, with the lock compared, and again for the derivative with
+`--release`, and the project's own checks passed on all three layouts with the items below
+held open. Release 1.0 and release 1.1.1 stay buildable: `make signoff` rebuilds their final
+DEFs bit for bit (`check-release-def`, `check-release-1.1.1-def`, `check-release-1.1-def`). Each derivative attempt, the cause it answered and its figures are in
 `runs/compact-closure.rst`, with the congestion map `runs/compact_congestion.png`.
 
 Open points, each in `signoff/pending` or the documents:
