@@ -1,7 +1,8 @@
 # Functional mode of the scatter-add engine (ps, fF)
 
 # Clocks
-create_clock -name clk -period 851 [get_ports clk]
+source [file join [file dirname [info script]] sae_period.sdc]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name reg_clk -period 5000 [get_ports reg_clk]
 set_clock_uncertainty -setup 25 [get_clocks {clk reg_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk reg_clk}]
