@@ -108,9 +108,9 @@ final: $(FINAL_GDS)
 
 # Hand-off views
 # Each Liberty view is written in a session of its own with one corner's libraries, and each
-# mode's constraints in another. The GDS, the netlist without fillers and taps and the SPEF are
-# copies of the final ones, and the manifest is written afresh on every call. The folder holds
-# the views alone, and their logs stay with the flow.
+# mode's constraints in another. The GDS and the netlist without fillers and taps are copies of
+# the final ones, and the manifest is written afresh on every call. The folder holds the views
+# alone, and their logs stay with the flow.
 VIEWS_DIR := $(BUILD)/views
 VIEWS_RUN := $(FLOW_DIR)/views
 VIEW_CORNERS := SS TT FF
@@ -120,19 +120,42 @@ VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode).sdc
 VIEW_COPIES := $(foreach suffix,gds v spef,$(VIEWS_DIR)/$(DESIGN_TOP).$(suffix))
 VIEW_FILES := $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_COPIES)
 
-VIEWS_INPUTS := flow/views.tcl $(FLOW_DIR)/final/$(DESIGN_TOP).odb $(FLOW_DIR)/final/$(DESIGN_TOP).spef $(FLOW_COMMON)
+$(FLOW_DIR)/final/$(DESIGN_TOP).spef $(FLOW_DIR)/final/$(DESIGN_TOP)_logic.v: $(FLOW_DIR)/final/$(DESIGN_TOP).odb
+
+# Saved database
+# Every view and every port-timing table of the view check reads one copy of the final database
+# and SPEF, taken again only when their content changes. A layout rebuilt while the views are
+# written then cannot give them two databases. The SPEF view is this copy, and the manifest
+# records the sha256 of both files.
+FINAL_DATABASE := $(FLOW_DIR)/final/$(DESIGN_TOP).odb
+FINAL_PARASITICS := $(FLOW_DIR)/final/$(DESIGN_TOP).spef
+VIEWS_DATABASE := $(VIEWS_RUN)/$(DESIGN_TOP).odb
+VIEWS_PARASITICS := $(VIEWS_RUN)/$(DESIGN_TOP).spef
+export VIEWS_DATABASE VIEWS_PARASITICS
+
+$(VIEWS_RUN)/database.sha: $(FINAL_DATABASE) $(FINAL_PARASITICS) FORCE
+	$(call stamp,$(FINAL_DATABASE) $(FINAL_PARASITICS))
+
+$(VIEWS_DATABASE): $(VIEWS_RUN)/database.sha
+	cp $(FINAL_DATABASE) $@.next
+	cp $(FINAL_PARASITICS) $(VIEWS_PARASITICS).next
+	mv -f $(VIEWS_PARASITICS).next $(VIEWS_PARASITICS)
+	mv -f $@.next $@
+
+$(VIEWS_PARASITICS): $(VIEWS_DATABASE)
+
+# Views of the saved database
+VIEWS_INPUTS := flow/views.tcl $(VIEWS_RUN)/database.sha $(FLOW_COMMON)
 
 $(VIEWS_RUN)/inputs.sha: $(VIEWS_INPUTS) FORCE
 	$(call stamp,$(VIEWS_INPUTS))
 
-$(FLOW_DIR)/final/$(DESIGN_TOP).spef $(FLOW_DIR)/final/$(DESIGN_TOP)_logic.v: $(FLOW_DIR)/final/$(DESIGN_TOP).odb
-
-$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(VIEWS_RUN)/inputs.sha
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(VIEWS_RUN)/inputs.sha $(VIEWS_DATABASE)
 	VIEW=$* VIEWS_DIR=$(VIEWS_DIR) $(call layout,flow/views.tcl,$(VIEWS_RUN)/views_$*.log)
 
 $(VIEWS_DIR)/$(DESIGN_TOP).lef: $(VIEWS_DIR)/$(DESIGN_TOP)_SS.lib
 
-$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(VIEWS_RUN)/inputs.sha
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(VIEWS_RUN)/inputs.sha $(VIEWS_DATABASE)
 	VIEW=$* VIEW_SDC=constraints/$(DESIGN_TOP)_$*.sdc VIEWS_DIR=$(VIEWS_DIR) $(call layout,flow/views.tcl,$(VIEWS_RUN)/views_$*.log)
 
 $(VIEWS_DIR)/$(DESIGN_TOP).gds: $(FINAL_GDS)
@@ -143,7 +166,7 @@ $(VIEWS_DIR)/$(DESIGN_TOP).v: $(FLOW_DIR)/final/$(DESIGN_TOP)_logic.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(DESIGN_TOP).spef: $(FLOW_DIR)/final/$(DESIGN_TOP).spef
+$(VIEWS_DIR)/$(DESIGN_TOP).spef: $(VIEWS_PARASITICS)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -187,3 +210,6 @@ include eco/eco.mk
 
 # Release 2.0 compact derivative
 include compact/compact.mk
+
+# Release 3.0 speed grade
+include fast/fast.mk

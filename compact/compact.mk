@@ -14,13 +14,16 @@ COMPACT_VIEWS := $(COMPACT_DIR)/views
 # The project's checks and the hand-off views write into the derivative's folders too, and read
 # its patched RTL and its whole sign-off run. Their pending keys start with compact-, so that no
 # row of release 1.0 holds an item of the derivative open.
-COMPACT_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FLOW_VARIANT=compact \
-  RTL="$(ECO_RTL)" SYNTH_DIR=$(COMPACT_SYNTH_DIR) FLOW_DIR=$(COMPACT_FLOW_DIR) \
-  CHECKS_DIR=$(COMPACT_CHECKS) PENDING_PREFIX=compact- \
+# $(call derivative_make,variant,folder,sign-off run,layout name)
+derivative_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FLOW_VARIANT=$(1) \
+  RTL="$(ECO_RTL)" SYNTH_DIR=$(2)/synth FLOW_DIR=$(2)/flow \
+  CHECKS_DIR=$(2)/checks PENDING_PREFIX=$(1)- \
   RESET_X_SOURCES="$(ECO_RTL) $(sort $(wildcard $(ECO_SRC)/rtl/macros/*.v))" \
-  RISK_RUN=$(COMPACT_SIGNOFF_RUN) RISK_DIR=$(COMPACT_CHECKS)/risk \
-  VIEWS_DIR=$(COMPACT_VIEWS) VIEWS_CHECK_DIR=$(COMPACT_CHECKS)/views \
-  VIEWS_TARGET=compact-views VIEWS_LAYOUT="the compact derivative sae_compact (release 2.0)"
+  RISK_RUN=$(3) RISK_DIR=$(2)/checks/risk \
+  VIEWS_DIR=$(2)/views VIEWS_CHECK_DIR=$(2)/checks/views \
+  VIEWS_TARGET=$(1)-views VIEWS_LAYOUT="$(4)"
+
+COMPACT_MAKE = $(call derivative_make,compact,$(COMPACT_DIR),$(COMPACT_SIGNOFF_RUN),the compact derivative sae_compact (release 2.0))
 
 compact-%: eco-sources
 	@$(COMPACT_MAKE) $*
@@ -52,3 +55,10 @@ compact-check-bad-inputs: eco-sources
 
 # Equivalence of the derivative's layout with the revision 1 RTL
 include tools/compact.mk
+
+# Release 2.0 layout
+# Later releases change the shared flow scripts and constraints, and the derivative's final DEF
+# must still equal release 2.0's.
+.PHONY: check-release-2.0-def
+check-release-2.0-def: compact-final
+	@sh checks/release_def.sh compact/release_2.0.sha256 $(COMPACT_FLOW_DIR)/final/$(DESIGN_TOP).def

@@ -9,6 +9,8 @@ ECO_SIGNOFF_CONFIG := signoff/sae_eco.toml
 ECO_SIGNOFF_RUN := $(SIGNOFF_OUT)/sae_eco
 COMPACT_SIGNOFF_CONFIG := signoff/sae_compact.toml
 COMPACT_SIGNOFF_RUN := $(SIGNOFF_OUT)/sae_compact
+FAST_SIGNOFF_CONFIG := signoff/sae_fast.toml
+FAST_SIGNOFF_RUN := $(SIGNOFF_OUT)/sae_fast
 
 -include checks/checks.mk
 include checks/risk.mk
