@@ -188,10 +188,12 @@ unit-picture: place
 	$(call pin,$(CPUS)) python3 flow/unit_picture.py $(FLOW_DIR)/place/$(DESIGN_TOP).def runs/sae_units.png 640
 
 # The README's small picture of the final layout, committed under runs/
+# The signal wires are left out, so that the macros, the units and the grid can be seen at
+# this size.
+README_PICTURE ?= runs/sae_layout.png
+
 readme-picture: final
-	PICTURE_DEF=$(FLOW_DIR)/final/$(DESIGN_TOP).def PICTURE_PNG=runs/sae_layout.png PICTURE_WIDTH=640 \
-	  QT_QPA_PLATFORM=offscreen $(call pin,$(CPUS)) \
-	  $(VIEWER) -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture_readme.log 2>&1
+	$(call pin,$(CPUS)) python3 flow/layout_picture.py $(FLOW_DIR)/final/$(DESIGN_TOP).def $(README_PICTURE) 900
 
 # The global router's overflow over the macros and blockages of the global-route layout. The
 # marker view needs OpenROAD's window, drawn offscreen.
