@@ -25,6 +25,51 @@ proc unparsed {name number line} {
 
 proc ps {value} { format %.1f $value }
 
+proc checksum {name what} {
+  if {![file isfile $name]} { fail_check "no $what $name" }
+  if {[catch {exec sha256sum $name} sum]} { fail_check "no checksum of $name: $sum" }
+  return [lindex $sum 0]
+}
+
+# Checksums that the manifest or a table records, by file type
+proc recorded_sums {name what prefix} {
+  set pattern {sha256 ([0-9a-f]{64})  \S+\.(odb|spef)$}
+  set sums [dict create]
+  foreach line [split [read_text $name $what] \n] {
+    if {[regexp ^$prefix$pattern $line -> sum type]} { dict set sums $type $sum }
+  }
+  foreach type {odb spef} {
+    if {![dict exists $sums $type]} { fail_check "no sha256 of the .$type in $name" }
+  }
+  return $sums
+}
+
+# Saved database against the final layout
+# The views and the tables must come from one copy of the final database and SPEF, and that copy
+# must still be the final layout. A layout rebuilt after the views, or while they were written,
+# fails here.
+set database_name [env_or VIEWS_FINAL_DATABASE $flow_dir/final/$design_top.odb]
+set parasitics_name [env_or VIEWS_FINAL_PARASITICS $flow_dir/final/$design_top.spef]
+set final [dict create odb [checksum $database_name "final database"] spef [checksum $parasitics_name "final SPEF"]]
+set sources [list manifest.txt [recorded_sums $views_dir/manifest.txt "views manifest" ""]]
+foreach corner $corners {
+  lappend sources ports_$corner.tsv [recorded_sums $table_dir/ports_$corner.tsv "port timing table" "# "]
+}
+lappend sources $design_top.spef [dict create spef [checksum $views_dir/$design_top.spef "SPEF view"]]
+set faults {}
+foreach {source sums} $sources {
+  dict for {type sum} $sums {
+    if {$sum ne [dict get $final $type]} { lappend faults "$source has $design_top.$type [string range $sum 0 11]" }
+  }
+}
+set text "$design_top.odb [string range [dict get $final odb] 0 11] and $design_top.spef [string range [dict get $final spef] 0 11] in the final layout"
+if {[llength $faults]} {
+  append text ": [join $faults {, }]"
+} else {
+  append text ", as in the manifest, the SPEF view and the [join $corners {, }] tables"
+}
+item database [expr {![llength $faults]}] $text
+
 # Die and ports of the final DEF
 set text [read_text $def_name "final DEF"]
 if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $text -> def_units]} { fail_check "no UNITS in $def_name" }

@@ -1,11 +1,15 @@
-# Port timing of the final layout at one corner, against which the timing views are held
+# Port timing of the saved final layout at one corner, against which the timing views are held
 
 set check_name check-views
 source [file join [file dirname [info script]] layout.tcl]
 
 set corner $::env(VIEWS_CORNER)
 set table_name $::env(VIEWS_TABLE)
-set spef $flow_dir/final/$design_top.spef
+set database $::env(VIEWS_DATABASE)
+set spef $::env(VIEWS_PARASITICS)
+
+# Checksums of what this session times, which the table carries for the view check
+set sums [lmap name [list $database $spef] {exec sha256sum $name}]
 
 # Libraries of the corner, the cells ahead of the macros as in the flow
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -21,7 +25,7 @@ foreach macro [concat $stage_macros $parking_data_macro $parking_tag_macro] {
   read_lef $platform/lef/$macro.lef
   read_liberty $platform/lib/NLDM/$macro.lib
 }
-read_db $flow_dir/final/$design_top.odb
+read_db $database
 
 # Functional constraints without port drivers, as the views are written
 read_spef $spef
@@ -131,7 +135,8 @@ dict for {port entry} $port_clocks {
 }
 
 set table [open $table_name w]
-puts $table "# port timing of $flow_dir/final/$design_top.odb at $corner in ps"
+puts $table "# port timing of $database at $corner in ps"
+foreach sum $sums { puts $table "# sha256 $sum" }
 foreach row $rows { puts $table [join $row \t] }
 puts $table end
 close $table

@@ -275,7 +275,8 @@ Hand-off views
 check-views`` holds them to that layout. Once the layout is built, the views take about 40
 seconds. Each Liberty view is written in a session that loads only its own corner's
 libraries, and ``manifest.txt`` lists the files with their sizes and the commit that they
-were built from.
+were built from. It also gives the sha256 of the final database and SPEF that every view was
+written from, and the SPEF view is a copy of that SPEF.
 
 .. list-table::
    :header-rows: 1

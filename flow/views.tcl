@@ -1,4 +1,4 @@
-# Hand-off views of the final layout: a corner's timing model, or a mode's constraints
+# Hand-off views of the saved final layout: a corner's timing model, or a mode's constraints
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -23,14 +23,14 @@ foreach macro [concat $stage_macros $parking_data_macro $parking_tag_macro] {
   read_lef $platform/lef/$macro.lef
   read_liberty $platform/lib/NLDM/$macro.lib
 }
-read_db $flow_dir/final/$design_top.odb
+read_db $::env(VIEWS_DATABASE)
 
 # Constraints and parasitics
 # The port budgets are placed against clock arrivals with wires, and the loads that the
 # constraints set are timed only once the parasitics are read after them, so the SPEF is read twice.
 # The timing model is written without port drivers, because a model writer may count the clock
 # port's driver into every arc, and the chip then counts its own driver on top.
-set spef $flow_dir/final/$design_top.spef
+set spef $::env(VIEWS_PARASITICS)
 read_spef $spef
 set ::clock_tree_built 1
 if {$view in {SS TT FF}} {

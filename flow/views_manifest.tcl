@@ -15,6 +15,20 @@ if {[catch {exec git rev-parse --short=12 HEAD} commit]} {
   append commit " with uncommitted changes"
 }
 
+# Saved database that the views were written from
+if {![info exists ::env(VIEWS_DATABASE)] || ![info exists ::env(VIEWS_PARASITICS)]} {
+  puts stderr "views_manifest: no saved database in VIEWS_DATABASE and VIEWS_PARASITICS"
+  exit 1
+}
+set sums {}
+foreach name [list $::env(VIEWS_DATABASE) $::env(VIEWS_PARASITICS)] {
+  if {[catch {exec sha256sum $name} sum]} {
+    puts stderr "views_manifest: no checksum of $name: $sum"
+    exit 1
+  }
+  lappend sums $sum
+}
+
 # Operating point of a Liberty view, from its header
 proc operating_point {name} {
   set handle [open $name]
@@ -60,6 +74,11 @@ puts $handle ""
 set format "%-16s %-10s %-26s %s"
 puts $handle [format $format File Size "Corner or mode" Contents]
 foreach row $rows { puts $handle [format $format {*}$row] }
+puts $handle ""
+puts $handle "Every view was written from one saved copy of the final database and SPEF, with these"
+puts $handle "checksums. The SPEF view is that copy, and the view check times the same one."
+puts $handle ""
+foreach sum $sums { puts $handle "sha256 $sum" }
 puts $handle ""
 puts $handle "The kit has one set of extraction rules, with no corners of its own, so the one SPEF serves"
 puts $handle "every corner, and the corners differ in the cells' and macros' libraries alone."

@@ -17,15 +17,19 @@ start() {
   for table in "$tables"/ports_*.tsv; do ln -s "$(realpath "$table")" "$out/$1/tables/"; done
 }
 
-# One view replaced by a command's output on the good one, which must differ from it
+# One view or table replaced by a command's output on the good one, which must differ from it
 change() {
   name=$1
   file=$2
   shift 2
+  case $file in
+    tables/*) good=$tables/${file#tables/} ;;
+    *) good=$views/$file ;;
+  esac
   start "$name"
   rm "$out/$name/$file"
-  "$@" < "$views/$file" > "$out/$name/$file"
-  if cmp -s "$views/$file" "$out/$name/$file"; then
+  "$@" < "$good" > "$out/$name/$file"
+  if cmp -s "$good" "$out/$name/$file"; then
     echo "make_cases.sh: case $name left $file as it was" >&2
     exit 1
   fi
@@ -93,9 +97,18 @@ change lib_hold_raised ${top}_FF.lib raise rx_valid hold_rising
 change lib_output_raised ${top}_FF.lib raise drain_valid rising_edge
 change lib_reset_hold ${top}_SS.lib hold_arc rst_n
 
+# Saved database
+# The manifest's database and the FF table's SPEF take the checksum of an empty file. The good
+# views are read once more against another database as the final layout (views.mk gives it).
+other=$(sha256sum < /dev/null | cut -c1-64)
+change manifest_database manifest.txt sed "s/^sha256 [0-9a-f]*\(  .*\.odb\)\$/sha256 $other\1/"
+change table_database tables/ports_FF.tsv sed "s/^# sha256 [0-9a-f]*\(  .*\.spef\)\$/# sha256 $other\1/"
+start database_rebuilt
+
 # Checks that cannot run
 start lib_missing
 rm "$out/lib_missing/${top}_TT.lib"
 change lib_unparsed ${top}_SS.lib sed 's/^  delay_model : table_lookup;$/  delay_model : table_lookup/'
 start table_missing
 rm "$out/table_missing/tables/ports_TT.tsv"
+change manifest_unstamped manifest.txt sed '/^sha256 /d'

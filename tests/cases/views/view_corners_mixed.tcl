@@ -9,8 +9,8 @@ set dir $::env(VIEWS_DIR)
 file mkdir $dir
 
 read_libraries
-read_db $flow_dir/final/$design_top.odb
-set spef $flow_dir/final/$design_top.spef
+read_db $::env(VIEWS_DATABASE)
+set spef $::env(VIEWS_PARASITICS)
 read_spef $spef
 set ::clock_tree_built 1
 set ::abstract_view 1

@@ -18,7 +18,7 @@ foreach macro [concat $stage_macros $parking_data_macro $parking_tag_macro] {
   read_lef $platform/lef/$macro.lef
   read_liberty $platform/lib/NLDM/$macro.lib
 }
-read_db $flow_dir/final/$design_top.odb
+read_db $::env(VIEWS_DATABASE)
 set ::clock_tree_built 1
 set ::abstract_view 1
 read_sdc $func_sdc
