@@ -1327,6 +1327,189 @@ check of the derivative has its own utilization band around 72.5%, with the die
 limit as its reason. Releases 1.0 and 1.1.1 stay buildable bit for bit, and
 their final DEFs keep their recorded checksums.
 
+Speed grade (release 3.0)
+=========================
+
+Release 3.0 is the speed grade ``sae_fast``, the revision 1 design of release
+2.0 closed at 800 ps (1.25 GHz) for the chip's faster grade. It replaces
+``sae_compact`` in the same sixteen slots, so the outline (484 rows by 3,662
+sites, die 199.908 x 132.84 um), the pin places and the macro places are those
+of release 2.0, and only cells, tree, grid and wires change. It is a new layout
+by the same flow scripts, with the derivative's settings and its own
+(``flow/fast.tcl``), and it has its own synthesis at 800 ps. The RTL, the
+bench and the patches do not change. If a report shows that 800 ps needs an
+RTL change, the period is listed as missed with that report and its best
+figure, and the RTL change would be a revision of its own.
+
+Budgets at 800 ps
+-----------------
+
+The constraints keep one source. ``constraints/sae_period.sdc`` gives the core
+clock's period, 851 ps unless ``CLK_PERIOD_PS`` is set, and the speed grade's
+build and sign-off set it to 800. The crossings' one-cycle bounds follow it.
+Uncertainty stays at 25 ps for setup and 8 ps for hold, with the project's
+OCV (5% on cells and nets, 10% on the SRAMs), setup at SS and hold at SS and
+FF. ``reg_clk`` stays at 5 ns and shift at 10 ns. The port budgets keep their
+picoseconds, since the receive layer and the NoC stop keep their delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Path
+     - Outside
+     - Inside at 851 ps
+     - Inside at 800 ps
+   * - ``rx_*`` to a register
+     - 340 ps
+     - 486 ps
+     - 435 ps
+   * - ``drain_*``, ``cpl_*`` to a register
+     - 425 ps
+     - 401 ps
+     - 350 ps
+   * - ``drain_ready`` into a clock gate
+     - 425 ps
+     - about 241 ps
+     - about 190 ps
+   * - ``cfg_*``, scan in shift
+     - 2 ns
+     - as before
+     - as before
+
+A port budget counts from the mean clock arrival at the registers, while a
+clock gate checks its enable against its own clock pin, which the tree puts
+ahead of its flops. For a path from ``drain_ready`` or ``cpl_ready`` into a
+gate's enable the budget is therefore
+
+  800 - 425 - 25 - lead - enable setup
+
+where the lead is the gate's clock arrival ahead of the port registers' mean
+and the enable setup is the gate's own (ICGx* at SS with the early derate).
+On release 2.0's layout at 800 ps the drain's gates lead by 66 to 75 ps and
+their enable setup reads 87 to 96 ps, which leaves about 190 ps, against the
+350 ps of a path into a flop. The gates that ``drain_ready`` and
+``cpl_ready`` enable therefore drive their flops directly and take their
+clock from a later branch, so that the lead falls to the gate's own delay, and
+the ready logic, ``beats_held``, the completion counter and those gates stand
+in one region by the east pins. No port register moves in the tree, port
+skew stays within sign-off's limit (40 ps at 800 ps, the project's own check
+keeps 30 ps), and no other useful skew is planned.
+
+Release 2.0 at 800 ps
+---------------------
+
+Release 2.0's routed layout, timed at SS at 800 ps with sign-off's own
+parasitics and no re-optimization, misses on 588 of 38,403 endpoints, worst
+-33.1 ps, 8.3 ns in all (sign-off's slack check, ``--only timing,power,ir``).
+The project's path report (``make report-speed-paths``, which sets the derates
+itself and reads 612 endpoints and -36.7 ps) sorts them by unit and kind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Unit
+     - Failing
+     - Within 60 ps
+     - Worst
+   * - Lanes (16)
+     - 577
+     - 772
+     - -36.7 ps
+   * - Drain
+     - 16
+     - 14
+     - -19.5 ps
+   * - Parking
+     - 8
+     - 34
+     - -14.7 ps
+   * - Ingress
+     - 7
+     - 65
+     - -25.7 ps
+   * - Register port (core side)
+     - 2
+     - 12
+     - -24.0 ps
+   * - Banks and expander
+     - 2
+     - 42
+     - -2.5 ps
+
+In the lanes the failing endpoints are ``a2_small`` (351), ``w_register``
+(138), ``a3_zeros`` (50) and ``a2_exponent`` (35). Most ``a2_small`` misses
+start at the issue unit's operand selects (``u_issue.a1_forward``,
+``u_issue.a1_zero``), which reach every lane, and the ``a3_zeros`` misses are
+the leading-zero count of A2's sum. In the drain, 15 of the 16 misses are the
+skid gates' enables on ``drain_ready`` (worst -19.5 ps) and one is
+``beats_held`` (-1.1 ps). ``cpl_ready`` keeps +34.1 ps into the completion
+counter. Stall keeps +10.3 ps and broadcast +41.5 ps.
+
+Adder loop
+----------
+
+In each lane ``w_register`` feeds the operand select of A1, A2's alignment and
+A3's normalization, and A3 writes ``w_register`` again. Skew moves slack round
+that ring but not its sum, so each lane's loop sum (the worst slack of A1
+forward, A2 and A3 at SS with OCV) is closed by sizing and Vt alone. On
+release 2.0 at 800 ps two lanes have a loop sum below zero (lane 7 -26.0 ps,
+lane 10 -4.5 ps) and the others are +6 to +89 ps. A3 into ``a3_zeros`` is
+the worst stage in every lane (-4.7 to -36.7 ps), so sizing A3's count is
+what a fix on one lane gives all sixteen. The report gives the per-lane table
+after synthesis and on each layout, and a sum below zero after the third
+attempt is the report that an RTL change would need.
+
+Vt policy
+---------
+
+Synthesis maps with LVT and SLVT combinational cells, LVT flops and the RVT
+clock gates that the RTL instantiates, as in release 2.0. Timing repair may
+swap a combinational cell to SLVT only on a path that misses after sizing.
+Flops and clock gates stay LVT unless a report shows the need. The share of
+SLVT is measured after synthesis and at each stage against 35% of the cells.
+At 800 ps synthesis gives 10.7% (6,474 of 60,561 cells), against 7.3% at
+851 ps, and release 2.0 ended at 2.4% routed.
+
+Power and IR
+------------
+
+Dynamic power scales with the clock. The design file runs its bench at 851 ps,
+and sign-off's power check needs the constraints' period, so the speed
+grade's configuration gives its workload ``+period_ns=0.800``, which comes
+ahead of the period that the run adds last. Release 2.0's layout with the
+workload at 800 ps reads 213.7 mW at TT (204.2 mW at 851 ps), and its static
+drop rises from 1.41% to 1.49% on VDD and from 1.30% to 1.39% on VSS, against
+the 1.5% share. With the workload at 851 ps the power check fails on the
+period (``tests/cases/fast/sae_fast_workload_851.toml``).
+
+The worst VDD point lies in the crossbar's densest column (x = 56 to 76 um),
+midway between the M5 pairs at 55.4 and 77.0 um that the crossbar window
+keeps. A pair with its via stacks in that column is the routing wall that
+release 2.0 took out to reach 25 tracks of overflow. The grid gets its margin
+there without via stacks in the column. The first layout works to 1.45% per
+rail, the locked drop limit ranks above the overflow goal, and each layout is
+judged by ``--only power,ir`` with its overflow and congestion map beside it.
+The attempts and the means used are in the run record "fast-closure".
+
+The chip grid keeps its 1.5% per rail, at release 3.0's current. The
+integration notes give the block's current per slot, and a chip grid checked
+only at release 2.0's power must be checked again, with the two drops summed
+per rail.
+
+Sign-off of the speed grade
+---------------------------
+
+``signoff/sae_fast.toml`` includes the locked limits of the speed grade
+(release 2.0's with ``clk`` at 0.800 ns) and ``signoff/revision1.toml``, which
+the ECO and the derivative share, and names ``eco/design.json``. Its modes set
+``CLK_PERIOD_PS`` to 800. The project's own checks run on the speed grade as
+on release 2.0, with stall and broadcast slack reported at 800 ps, and
+``check-fast-abstract`` holds its abstract to release 2.0's in outline and
+pins. Releases 1.0, 1.1.1 and 2.0 stay buildable, and their final DEFs keep
+their recorded checksums.
+
 Verification
 ============
 
