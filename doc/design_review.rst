@@ -17,13 +17,14 @@ first full sign-off of the routed block.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 28 24
+   :widths: 5 26 7 20 18 24
 
    * - #
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Outcome
    * - 1
      - The hazard check looked only at X2. In the stream L, L, M the second L
        was released after one bubble, entered R two cycles after the first and
@@ -34,6 +35,11 @@ first full sign-off of the routed block.
      - ``+test=hotline`` (L, L, M, L, M, L and every distance up to 7). Model
        runs ``pipeline_x2_hazard``, ``pipeline_review_llm`` and
        ``pipeline_review_llm_fault``
+     - Met. ``hotline`` passes in the bench check of r10
+       (``runs/r10-release-2-0.rst``) at 3 cycles per update
+       (``runs/signoff.csv``). The three model runs end as expected, the fault
+       variants on updates less than three cycles apart
+       (``models/README.rst``).
    * - 2
      - The stall gated the staging and parking read enables. An update in R
        lost its read in the first stall cycle, and with a full buffer a woken
@@ -45,6 +51,9 @@ first full sign-off of the routed block.
      - ``+test=hotline``, ``+test=park`` (64 early updates fill the buffer
        before the due ones wake them). Model runs ``pipeline`` and
        ``pipeline_broken_rule``
+     - Met. ``hotline`` and ``park`` pass in the bench check of r10
+       (``runs/r10-release-2-0.rst``), and ``pipeline`` and
+       ``pipeline_broken_rule`` pass (``models/README.rst``).
    * - 3
      - A replay had no issue slot and no hazard check. It could enter R one or
        two cycles after its predecessor, take the slot of a new update, or meet
@@ -55,6 +64,9 @@ first full sign-off of the routed block.
        issue slot.
      - ``+test=park`` (a chain of six parked updates woken amid new traffic).
        Model run ``pipeline``
+     - Met. ``park`` passes in the bench check of r10
+       (``runs/r10-release-2-0.rst``), and ``pipeline`` passes
+       (``models/README.rst``).
    * - 4
      - A bound on early updates per line does not protect the shared buffer.
        With a second peer 65 lines ahead of the first, 64 entries park, the
@@ -68,6 +80,10 @@ first full sign-off of the routed block.
      - ``+test=park``, ``+test=flush`` (the limit broken over both banks,
        stuck, FLUSH). Model runs ``messages``, ``messages_broken_rule``,
        ``messages_broken_rule_no_flush`` and ``pipeline_broken_rule``
+     - Met. ``park`` and ``flush,overrun`` pass in the bench check of r10
+       (``runs/r10-release-2-0.rst``). The model runs end as expected,
+       ``messages_broken_rule_no_flush`` with the engine stuck
+       (``models/README.rst``).
    * - 5
      - One ``rx_seq`` per flit cannot number an unaligned stride-1 stream from
        one peer. Two flits touch one line under the same number, and the epoch
@@ -76,6 +92,8 @@ first full sign-off of the routed block.
      - Sender rule that every line of a flit is due the same next number.
      - ``+test=flush`` (the bank stays in CLOSING with one parked entry until
        FLUSH)
+     - Met. ``flush,overrun`` passes in the bench check of r10
+       (``runs/r10-release-2-0.rst``).
    * - 6
      - A core reset alone emptied the FIFO while the sender kept its credit
        count. Credits were stranded, or over-granted, and a ninth flit
@@ -85,6 +103,10 @@ first full sign-off of the routed block.
        grants 8 credits after its release.
      - ``+test=reset_core`` (the core reset in mid-traffic, first accesses
        after it). Model runs ``messages_reset`` and ``messages_credit_reset``
+     - Met. ``reset_core,reset_regack`` passes in the bench check of r10
+       (``runs/r10-release-2-0.rst``). ``messages_reset`` passes and
+       ``messages_credit_reset`` stops on credits not conserved, as expected
+       (``models/README.rst``).
    * - 7
      - With ``drain_ready`` and ``cpl_ready`` registered, the output register
        loaded the next line before it knew whether the current one was taken,
@@ -94,6 +116,10 @@ first full sign-off of the routed block.
        directly, in about 370 ps.
      - ``+test=backpressure``. Timing of these paths in r1, which closed at
        every corner
+     - Met. ``backpressure`` passes in the bench check of r10
+       (``runs/r10-release-2-0.rst``). r1 closed at every corner
+       (``runs/r1-first-signoff.rst``), and release 1.0's worst paths start at
+       ``drain_ready`` with +16.1 ps at SS (``runs/r5-closure-signoff.rst``).
    * - 8
      - One epoch bit cannot tell epoch e from e+2, so a fast peer's flits of
        e+2 were counted into e.
@@ -102,6 +128,9 @@ first full sign-off of the routed block.
        rule is replaced under S4.
      - ``+test=epochs`` (three overlapping epochs). Model run
        ``messages_five_epochs``
+     - Met. ``epochs`` passes in the bench check of r10
+       (``runs/r10-release-2-0.rst``), and ``messages_five_epochs`` passes
+       (``models/README.rst``).
    * - 9
      - Back-to-back single-pass tiles ran at about 93%, because each epoch
        waited for the whole drain of its bank.
@@ -109,12 +138,18 @@ first full sign-off of the routed block.
      - An update to a draining bank waits only until its own line has been
        read. Completed under S4.
      - ``+test=workload``, 99.2%. Model run ``messages_drain_overlap``
+     - Met. ``workload`` gives 99.2% for ``sae``, ``sae_eco`` and
+       ``sae_compact`` (``runs/signoff.csv``). ``messages_drain_overlap`` stops
+       on a line owned by another epoch, as expected (``models/README.rst``).
    * - 10
      - With the SRAM read in A1, 240 ps of clock to output plus operand select,
        exponent difference and alignment came to 770 to 860 ps against 851.
      - high
      - The read data is registered in its own stage, M.
      - r1, setup slack +20.4 ps at SS with 10% OCV on the SRAM views
+     - Met. r1 closed setup at +20.4 ps at SS (``runs/r1-first-signoff.rst``),
+       and the released layouts at +16.1 ps in r6 and +17.9 ps in r10
+       (``runs/README.rst``).
    * - 11
      - The two parking data macros (33.25 x 46.8 um, pins on the left edge)
        could not both face the expander side by side in the 90 um west zone.
@@ -125,6 +160,10 @@ first full sign-off of the routed block.
        channel carries the first macro's wires alone.
      - ``check-floorplan`` in CI, and the placement and routing of r1 and of
        gr-overflow
+     - Met. ``check-floorplan`` passes with 19 macros in r6 and r10
+       (``runs/r6-release.rst``, ``runs/r10-release-2-0.rst``). The gr-overflow
+       layout routed with no router violation and no overflow at the parking
+       macros (``runs/gr-overflow.rst``).
    * - S1
      - An update held in S kept a stale park decision. With L#1 parked, the
        stream L#0, K#0, L#2 made L#2 park after L#1 had replayed, and nothing
@@ -135,6 +174,10 @@ first full sign-off of the routed block.
      - ``+test=park`` carries the stream, back to back and with an idle cycle.
        Model run ``pipeline_review_stale`` and its fault variant
        ``pipeline_review_stale_fault``
+     - Met. ``park`` passes in the bench check of r10
+       (``runs/r10-release-2-0.rst``). ``pipeline_review_stale`` passes and its
+       fault variant strands a parked update, as expected
+       (``models/README.rst``).
    * - S2
      - The sender rules allowed an update 64 ahead of its line, whose 6-bit
        number equals the due one, so it was applied early.
@@ -143,6 +186,8 @@ first full sign-off of the routed block.
        own line's due number. The global limit stays.
      - ``+test=flush`` sends the broken case, an update 64 ahead of its line,
        and recovers with FLUSH when the epoch does not close
+     - Met. ``flush,overrun`` passes in the bench check of r10
+       (``runs/r10-release-2-0.rst``).
    * - S3
      - The staging banks were not cleared by a core reset, so the first
        epochs after it added to old data.
@@ -152,6 +197,11 @@ first full sign-off of the routed block.
      - ``+test=reset_core`` (sparse epochs after a core reset drain +0 where
        nothing was written). The reset runs also pass from a random start
        state. Model runs ``messages_reset`` and ``messages_zero_flag``
+     - Met. ``reset_core`` passes in the bench check of r10
+       (``runs/r10-release-2-0.rst``) and from a random start
+       (``tb/README.rst``). ``messages_reset`` passes and
+       ``messages_zero_flag`` stops on its expected error
+       (``models/README.rst``).
    * - S4
      - The rule that e+2 waits for e's record held back-to-back single-pass
        epochs to 91% of the line rate. Allowing the overlap instead clashed
@@ -163,6 +213,9 @@ first full sign-off of the routed block.
        goes to the update first.
      - ``+test=workload``, 99.2%. ``+test=epochs``. Model runs
        ``messages``, ``messages_drain_overlap`` and ``messages_zero_flag``
+     - Met. ``workload`` gives 99.2% (``runs/signoff.csv``) and ``epochs``
+       passes in the bench check of r10 (``runs/r10-release-2-0.rst``). The
+       three model runs end as expected (``models/README.rst``).
    * - S5
      - Initial credits were lost when the receive layer left reset after the
        engine.
@@ -170,11 +223,15 @@ first full sign-off of the routed block.
      - Fixed. The first credit comes 16 cycles after the engine's release, and
        the receive layer must leave reset within 16 cycles of ``rst_n`` rising.
      - ``+test=reset_core`` with the sender released 16 cycles late
+     - Met. ``reset_core`` passes in the bench check of r10
+       (``runs/r10-release-2-0.rst``).
    * - S6
      - A store flit did not say whether its data was FP32 or BF16.
      - medium
      - Fixed. Four opcodes, FP32 add, BF16 add, FP32 store and BF16 store.
      - ``+test=opcodes``
+     - Met. ``opcodes`` passes in the bench check of r10
+       (``runs/r10-release-2-0.rst``).
    * - L1
      - The drain waited for each completion record before it read the other
        bank, so each back-to-back single-pass epoch took 135 cycles, 94.8% of
@@ -187,6 +244,11 @@ first full sign-off of the routed block.
      - ``+test=workload``, 99.2%. ``+test=epochs`` and
        ``+test=backpressure``, with the order of beats and records checked
        in every run. Model runs ``messages`` and ``messages_record_wait``
+     - Met. ``workload`` gives 99.2% (``runs/signoff.csv``), and ``epochs`` and
+       ``backpressure`` pass in the bench check of r10
+       (``runs/r10-release-2-0.rst``). ``messages`` passes and
+       ``messages_record_wait`` stops on a beat that overtakes its record
+       (``models/README.rst``).
    * - L2
      - After power-up the core could leave reset before the register port's
        request flop had seen a clock edge in reset, so an unknown request
@@ -197,6 +259,8 @@ first full sign-off of the routed block.
        reset released (commit fe5823d).
      - ``check-reset-x``, the four-state reset check, which fails on unknown
        read data after a reset
+     - Met. ``check-reset-x`` passed among the own checks on the gr-overflow
+       layout (``runs/gr-overflow.rst``).
    * - L3
      - The drain address was selected by the output beat's bank after the
        output register, so ``drain_addr`` had logic between its flops and the
@@ -206,6 +270,10 @@ first full sign-off of the routed block.
      - Each beat carries the drain base in the output register (commit
        05c9537), and the flow buffers every port (commit 0a09541).
      - The sign-off electrical check, which passed in r2
+     - Met. The electrical check passed 13 of 13 items in r2
+       (``runs/r2-second-signoff.rst``). The derivative's first whole sign-off
+       failed it on an unbuffered ``rst_n``, and attempt 3 passed
+       (``runs/compact-closure.rst``).
    * - L4
      - The core performed a write of DRAIN_BASE_LO and raised its
        acknowledge, the register port's synchronizer took it, and ``rst_n``
@@ -220,6 +288,10 @@ first full sign-off of the routed block.
      - ``+test=reset_regack``. The register block's unit test drops
        ``rst_n`` at every 170 ps step of a write, for 8 ``clk`` cycles and
        for 40 ns, with 214 failures before the fix and none after
+     - ``reset_core,reset_regack`` passes in the bench check of r10
+       (``runs/r10-release-2-0.rst``), and ``reset_regack`` failed on the RTL
+       before the fix (``tb/README.rst``). The unit test's failure counts are
+       not recorded.
    * - L5
      - With FLITS = 128, a ninth flit sent without a credit found the FIFO
        full and dropped line 0 of epoch 0. Bank 0 counted 127 flits, counted
@@ -236,6 +308,10 @@ first full sign-off of the routed block.
        being granted, and checks that only those eight are counted, epoch 0
        alone drains, and no credit is sampled from two edges after the
        overrun flit. The old ingress failed it on every seed
+     - ``flush,overrun`` passes in the bench check of r10
+       (``runs/r10-release-2-0.rst``), and ``overrun`` failed on the ingress
+       before the fix (``tb/README.rst``). The front-end unit test's result is
+       not recorded.
    * - L6
      - A FLUSH while a bank had closed and waited for the drain port. The
        interface said that nothing of such a bank was marked, but not whether
@@ -248,6 +324,9 @@ first full sign-off of the routed block.
      - ``+test=flush``. The front-end unit test sends FLUSH while epoch 2
        waits behind the held record of epoch 0 and checks that neither it
        nor epoch 4 is marked
+     - ``flush,overrun`` passes in the bench check of r10
+       (``runs/r10-release-2-0.rst``). The front-end unit test's result is not
+       recorded.
    * - L7
      - ``LANES`` = 8, inside the specification's range, elaborated but had no
        two-beat path. The issue sent each update through the lanes once and
@@ -261,6 +340,10 @@ first full sign-off of the routed block.
        elaboration. At 16 lanes the netlist is unchanged (commit 0938baf).
      - ``make bench-lanes8``, the whole bench at 8 lanes. The directed test
        in ``tests/two_beat``, and ``make equiv-frozen`` for 16 lanes
+     - ``make bench-lanes8`` passes all twelve entries at 100.0% of the 8-lane
+       peak (``tb/README.rst``), and ``make equiv-frozen`` proved the 16-lane
+       netlist equal (``tools/README.rst``). The result of ``tests/two_beat``
+       after the fix is not recorded.
 
    * - R1
      - A CLEAR during a chain of 63 parked updates to one line. The count
@@ -275,6 +358,9 @@ first full sign-off of the routed block.
      - ``+test=park,parkpeak``, which holds every PARK_PEAK read between the
        bounds that the interface gives, and the register block test in
        ``make eco-regs``
+     - Met. ``park,parkpeak`` passes in sign-off's bench check and at both lane
+       counts, and the register block test passes 4,474 checks
+       (``eco/README.rst``).
    * - R2
      - A CLEAR at the edge after a new peak (counts 56, 57, 56). The text
        said that CLEAR loads the count at its edge and took that as the
@@ -285,6 +371,8 @@ first full sign-off of the routed block.
        new peak say so.
      - ``make eco-regs``, which sweeps the CLEAR over 48 offsets around a
        peak and checks every edge
+     - Met. The register block test passes 4,474 checks at 16 and at 8 lanes,
+       and fails on the bad block whose CLEAR loads 0 (``eco/README.rst``).
    * - R3
      - CLEAR restarts the peak and clears the sticky bits. A monitor that
        restarts the peak every second also clears a range_error that an
@@ -295,6 +383,8 @@ first full sign-off of the routed block.
        bits is the behaviour asked for. The interface says that CLEAR now
        restarts the peak and states the gap between a read and a CLEAR.
      - ``+test=park,parkpeak`` (CLEAR restarts at 40, not 0 and not 64)
+     - Met. ``park,parkpeak`` passes in sign-off's bench check and at both lane
+       counts (``eco/README.rst``).
    * - R4
      - Eight FP32 flits at stride 6 with sequence numbers 0 to 7 touch the
        same 16 lines. Each update is due when it arrives, so nothing parks
@@ -305,6 +395,7 @@ first full sign-off of the routed block.
        exceeds the rule 2 count, and what a value below 64 and a value of
        64 tell.
      - Text only
+     - None needed, the fix is text only.
    * - R5
      - The seven new flops must join a scan chain, which changes the
        scan-inserted netlist and one chain's length.
@@ -314,6 +405,9 @@ first full sign-off of the routed block.
        Chain 11 grows from 1,158 to 1,165 flops. The release notes say so.
      - ``check-scan`` on the ECO layout (every chain shifted), and shift
        timing in the ECO's whole sign-off
+     - Met. The scan check shifts 1,536 bits through all 16 chains with chain
+       11 at 1,165 flops, and shift setup at SS is +237.4 ps
+       (``runs/eco-park-peak.rst``).
    * - R6
      - The frozen clock tree gains seven sinks, and fill must be taken out
        where the new cells go.
@@ -322,12 +416,17 @@ first full sign-off of the routed block.
        flops hang on an existing leaf net, and the sign-off configuration
        names them as the tree's only exception.
      - Sign-off's frozen check, and ``check-clock`` on the ECO layout
+     - Met. The frozen check passed 7 of 7 items from the second run on, after
+       126 rerouted nets in the first, and ``make eco-checks`` passed
+       (``runs/eco-park-peak.rst``).
    * - R7
      - The new logic taps ``parked_count``, which also feeds the full-buffer
        term of the stall register, a risk path.
      - low
      - The stall and broadcast slack are reported again on the ECO layout.
      - ``check-risk-paths`` on the ECO's whole sign-off run
+     - Met. The stall register has +62 ps setup and +24 ps hold, the broadcast
+       +92 ps and +12 ps, as in release 1.0 (``runs/eco-park-peak.rst``).
    * - R8
      - Revision 1 named no run for PARK_PEAK or the ID revision, no 8-lane
        run and no sign-off configuration.
@@ -336,6 +435,9 @@ first full sign-off of the routed block.
        configuration, with its frozen table and goals.
      - ``make eco-bench eco-bench-lanes8 eco-regs``, and the ECO's whole
        sign-off
+     - Met. The three targets pass (``eco/README.rst``), and the ECO's whole
+       sign-off gave SIGNOFF PASS in r9 and r10 (``runs/r9-release-1-1-1.rst``,
+       ``runs/r10-release-2-0.rst``).
    * - R9
      - A read while the value changes could be taken at any edge, even
        after ``cfg_ack``.
@@ -343,6 +445,7 @@ first full sign-off of the routed block.
      - The value is that of one edge between the rise of ``cfg_req`` and
        the rise of ``cfg_ack``.
      - Text only
+     - None needed, the fix is text only.
    * - R10
      - The outputs table says ``cfg_rdata`` holds through a core reset, and
        the text says that the read data of an access completed just before
@@ -351,6 +454,7 @@ first full sign-off of the routed block.
      - One sentence now says both, and that the requester must not use the
        data.
      - Text only
+     - None needed, the fix is text only.
    * - R11
      - CTRL = 3 (FLUSH and CLEAR in one write). The flush walk starts after
        the CLEAR's edge, so PARK_PEAK restarts at the count before the walk
@@ -359,6 +463,8 @@ first full sign-off of the routed block.
      - A row of the interface's table of where requests meet says so.
      - Not run. It follows from the CLEAR rule, which ``make eco-regs``
        checks
+     - Not run. The register block test passes its 4,474 checks
+       (``eco/README.rst``), and no result for this case is recorded.
 
 The same review found one fault outside revision 1. A FLUSH written while the
 core is in reset, or caught by the reset, is performed after the release and
@@ -382,13 +488,14 @@ below say. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 28 24
+   :widths: 5 26 7 20 18 24
 
    * - #
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Outcome
    * - D1
      - The plan promised no global-route overflow while taking area from the
        10 um parking channel and the mouth band and moving the scoreboard
@@ -405,6 +512,10 @@ below say. No requirement was eased.
        strap pairs, within the block's 1.5% IR share.
      - Global route of the derivative at 0 tracks over capacity before
        detailed routing, with its congestion map kept in runs/
+     - Open (``compact-flow-groute-overflow`` in ``signoff/pending``). The
+       global route ends 25 tracks over capacity on 28 gcell edges, all with
+       free tracks, and detailed routing is clean
+       (``runs/r10-release-2-0.rst``, ``runs/compact-closure.rst``).
    * - D2
      - IR headroom was counted against the whole 3%, but the drops of the
        block and the chip grid add. The integration notes of release 1.0
@@ -414,6 +525,8 @@ below say. No requirement was eased.
      - The derivative's share is 1.5% per rail, locked as its IR limit, and
        its integration notes give the chip grid the other 1.5%.
      - Sign-off's IR check on the derivative against 1.5%
+     - Met. The IR check in r10 gives 1.41% on VDD and 1.30% on VSS against
+       1.5% (``runs/r10-release-2-0.rst``).
    * - D3
      - The plan gave 71.9% at the floorplan without the tap cells. With them
        it is about 72.5% (release 1.0 reads 66.0% without and 66.6% with),
@@ -425,6 +538,10 @@ below say. No requirement was eased.
        its own band, with the die limit as its reason.
      - ``check-floorplan`` on the derivative's floorplan, and once on a
        floorplan outside its band
+     - Met. ``check-floorplan`` reads 72.5% at the floorplan in r10, inside the
+       70 to 75% band. It failed on its bad input (release 1.0's floorplan,
+       66.6%) on the working build of the same commit
+       (``runs/r10-release-2-0.rst``, ``checks/README.rst``).
    * - D4
      - An RTL change for the derivative could only be a new patch in
        ``eco/patches/``, which make applies to the ECO's sources too. The
@@ -436,6 +553,9 @@ below say. No requirement was eased.
      - ``make signoff`` after the derivative lands. The final DEFs of
        releases 1.0 and 1.1.1 equal their checksums, and ``sae_eco`` signs
        off with its record
+     - Met. No RTL changed (``doc/release_notes.rst``). In r10 the final DEFs
+       of 1.0, 1.1 and 1.1.1 kept their checksums and ``sae_eco`` gave SIGNOFF
+       PASS (``runs/r10-release-2-0.rst``).
    * - D5
      - The testbench lock covered ``tb/`` and the bench patch, but the run
        list sits in the design file, so dropping ``+test=park,parkpeak``
@@ -447,3 +567,6 @@ below say. No requirement was eased.
        the lock beside it.
      - ``signoff lock`` passes with the derivative's configuration in place,
        and the release run's log shows the lock compared
+     - Met. r10 ran from a clone beside the lock, and every sign-off compared
+       it, with ``lock`` at 3 of 3 items in the ``--release`` run
+       (``runs/r10-release-2-0.rst``).
