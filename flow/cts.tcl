@@ -94,6 +94,41 @@ if {$cts_even_out} {
   repair_clock_tree -max_skew $cts_max_skew
 }
 
+# Ready gates
+# The clock gates that drain_ready enables check their enable against their own clock pin, which
+# the tree puts ahead of the port registers by the gate and the buffers below it. A derivative
+# may hang such gates, whose flops are not port registers, one buffer below their leaf, so
+# that their enable gets that buffer's delay while the port registers keep their place.
+if {[llength $ready_gate_patterns]} {
+  set branch_master [[ord::get_db] findMaster $ready_gate_branch_cell]
+  set ready_gates {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    foreach pattern $ready_gate_patterns {
+      if {[string match $pattern [$inst getName]]} { lappend ready_gates $inst; break }
+    }
+  }
+  if {![llength $ready_gates]} { error "cts: no clock gate matches $ready_gate_patterns" }
+  set index 0
+  foreach inst $ready_gates {
+    set clock [$inst findITerm CLK]
+    set leaf [$clock getNet]
+    set branch [odb::dbInst_create $block $branch_master "clkbuf_ready_$index"]
+    set branch_net [odb::dbNet_create $block "clkbuf_ready_${index}_net"]
+    $branch_net setSigType CLOCK
+    [$branch findITerm A] connect $leaf
+    [$branch findITerm Y] connect $branch_net
+    $clock connect $branch_net
+    lassign [$inst getLocation] x y
+    $branch setLocation [expr {$x - [[$branch getMaster] getWidth]}] $y
+    $branch setPlacementStatus PLACED
+    incr index
+  }
+  global_connect
+  detailed_placement
+  puts "cts: [llength $ready_gates] ready gates one buffer below their leaf"
+}
+
 # Scan chains in clock leaf order
 set scan_by_clock_leaf 1
 set scan_record $flow_dir/cts/scan_chains.txt

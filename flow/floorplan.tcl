@@ -251,6 +251,40 @@ if {$placed != [llength [get_ports *]]} {
   error "floorplan: $placed pins placed of [llength [get_ports *]] ports"
 }
 
+# Ready logic
+# A derivative may hold the logic behind drain_ready and cpl_ready, with the clock gates that
+# they enable, in a column along the east edge over the span of the drain and completion pins.
+if {[llength $ready_logic_patterns]} {
+  set pin_ys {}
+  foreach bit $east_bits {
+    set bterm [$block findBTerm $bit]
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] { lappend pin_ys [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}] }
+    }
+  }
+  set y0 [tcl::mathfunc::min {*}$pin_ys]
+  set y1 [tcl::mathfunc::max {*}$pin_ys]
+  set x1 [expr {$core_x1 - $macro_halo}]
+  set box [lmap value [list [expr {$x1 - $ready_logic_width}] $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+  set region [odb::dbRegion_create $block ready_logic]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region ready_logic]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
+    foreach pattern $ready_logic_patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {!$members} { error "floorplan: no cell matches $ready_logic_patterns" }
+  puts [format "floorplan: %d cells in the ready column of %.1f x %.1f um by the east pins" $members $ready_logic_width [expr {$y1 - $y0}]]
+}
+
 # Layers
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

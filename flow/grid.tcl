@@ -176,7 +176,8 @@ puts "grid: $cut M6 straps cut at [llength $gaps] macro pin edges"
 # parking macros and the match region keep the dense pairs, which their cells need for IR drop.
 # The stacks' vias and their M3 and M4 landings go with the strap, and a strap piece keeps every
 # stack that it still carries, so its cut ends clear of them. A piece that carries none is
-# dropped.
+# dropped. A derivative may keep more pairs, with their stacks, in a low band of the crossbar
+# window.
 proc via_layers {sbox} {
   set via [$sbox getTechVia]
   if {$via eq "NULL"} { set via [$sbox getBlockVia] }
@@ -216,7 +217,11 @@ if {[llength $m5_sparse_windows]} {
   set windows {}
   foreach {name kept} $m5_sparse_windows {
     switch $name {
-      crossbar { lappend windows [list $match_x1 [expr {$park_top + $mouth_depth}] $bank_x0 $core_y1 {*}$kept] }
+      crossbar {
+        set floor [expr {$park_top + $mouth_depth + $crossbar_window_floor}]
+        set band [if {[llength $crossbar_low_band]} { lassign $crossbar_low_band height every phase; list [expr {$floor + $height}] $every $phase }]
+        lappend windows [list $match_x1 $floor $bank_x0 $core_y1 {*}$kept {*}$band]
+      }
       middle_band { lappend windows [list $bank_x0 [expr {$south_top + $grid_halo}] $core_x1 [expr {$north_bottom - $grid_halo}] {*}$kept] }
       default { error "grid: no sparse window $name" }
     }
@@ -247,9 +252,10 @@ if {[llength $m5_sparse_windows]} {
         set y0 [$sbox yMin]
         set y1 [$sbox yMax]
         foreach window $windows {
-          lassign $window wx0 wy0 wx1 wy1 every phase
+          lassign $window wx0 wy0 wx1 wy1 every phase band_top band_every band_phase
           if {$x0 < $wx0 || $x1 > $wx1} continue
           if {($step - $phase) % $every == 0} continue
+          if {$band_top ne "" && ($step - $band_phase) % $band_every == 0} { set wy0 $band_top }
           set cut0 [expr {max($y0, round($wy0 * $dbu))}]
           set cut1 [expr {min($y1, round($wy1 * $dbu))}]
           if {$cut1 <= $cut0} continue

@@ -37,6 +37,8 @@ set tap_distance 25.0
 set pin_edge_margin 2.0
 set tag_logic_patterns {}
 set tag_logic_size {}
+set ready_logic_patterns {}
+set ready_logic_width {}
 
 # Power grid
 # Strap lists give width, spacing, pitch and offset in um, or width, pitch and offset where VSS
@@ -53,6 +55,8 @@ set tag_m6_strap {0.288 1.5 0.6}
 set tag_grid_halo {1.0 0.5}
 set grid_halo 1.0
 set m5_sparse_windows {}
+set crossbar_window_floor 0.0
+set crossbar_low_band {}
 
 # Routing layers
 set signal_layers M2-M7
@@ -78,6 +82,8 @@ set cts_root_buffer BUFx24_ASAP7_75t_L
 set cts_macro_buffer BUFx8_ASAP7_75t_L
 set cts_max_skew 30
 set cts_even_out 0
+set ready_gate_patterns {}
+set ready_gate_branch_cell {}
 set hold_margin 10
 set hold_buffer_percent 40
 set routed_hold_margin 5
