@@ -14,10 +14,11 @@ source [file join [file dirname [info script]] scan_chains.tcl]
 # stays within the specification's 26,560 um2 for it, which puts the revision 1 cells, macros
 # and taps at 72.5%. Its band is 70 to 75%. Below it the die could shrink further, and above it
 # the 1,000 um2 that the tree and repair may add (3.9 points) would take the routed layout
-# beyond 78.9%.
+# beyond 78.9%. The speed grade keeps the derivative's outline and band.
 set utilization_bands {
   {} {60.0 72.0}
   compact {70.0 75.0}
+  fast {70.0 75.0}
 }
 set variant [env_or FLOW_VARIANT {}]
 if {![dict exists $utilization_bands $variant]} { fail_check "no utilization band for the layout variant $variant" }

@@ -16,7 +16,7 @@ FAST_SIGNOFF_RUN := $(SIGNOFF_OUT)/sae_fast
 include checks/risk.mk
 include tools/equiv.mk
 
-.PHONY: ci ci-function ci-flow ci-early ci-eco-function ci-eco-flow ci-compact signoff signoff-function
+.PHONY: ci ci-function ci-flow ci-early ci-eco-function ci-eco-flow ci-compact ci-fast signoff signoff-function
 
 # Function checks on the sources alone
 ci-function:
@@ -56,14 +56,24 @@ ci-compact: eco-sources
 	$(SIGNOFF) run $(COMPACT_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(COMPACT_FLOW_DIR)/place/$(DESIGN_TOP).def \
 	  --out $(SIGNOFF_OUT)/ci-compact-early
 
-ci: ci-function ci-flow ci-early ci-eco-function ci-eco-flow ci-compact
+# Release 3.0 speed grade: its configuration and design file, then its own synthesis at 800 ps
+# and its flow through detailed routing and the ECO stage, its floorplan and flow gates, and the
+# proofs of its synthesized and ECO-stage netlists
+ci-fast: eco-sources
+	$(SIGNOFF) run $(FAST_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design --out $(SIGNOFF_OUT)/ci-fast-function
+	$(MAKE) fast-eco
+	$(MAKE) fast-check-floorplan fast-check-flow
+	$(MAKE) fast-equiv FAST_EQUIV_STAGE=eco
+
+ci: ci-function ci-flow ci-early ci-eco-function ci-eco-flow ci-compact ci-fast
 
 # Whole sign-off from a clean build, of release 1.0 and then of the ECO on its final database.
 # The 1.0 final DEF must equal the release before the ECO starts from it, and the ECO stage must
 # still build the release 1.1.1 layout, and the release 1.1 layout under the 1.1 rule. The ECO's sign-off
 # takes the synthesis of the patched RTL as its netlist, which the ECO stage itself never needs.
 # The compact derivative follows, from its own synthesis to GDS, with its equivalence proof on
-# the final netlist.
+# the final netlist and its final DEF against release 2.0's, and then the speed grade in the
+# same way, with its abstract against the derivative's.
 signoff: final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sae
 	$(MAKE) checks check-risk-paths check-views
@@ -74,7 +84,10 @@ signoff: final
 	$(MAKE) eco-checks eco-check-views
 	$(MAKE) compact-final
 	$(SIGNOFF) run $(COMPACT_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(COMPACT_SIGNOFF_RUN)
-	$(MAKE) compact-checks compact-equiv compact-check-views
+	$(MAKE) compact-checks compact-equiv compact-check-views check-release-2.0-def
+	$(MAKE) fast-final
+	$(SIGNOFF) run $(FAST_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(FAST_SIGNOFF_RUN)
+	$(MAKE) fast-checks fast-equiv fast-check-views check-fast-abstract
 
 # Protocol models, outside CI
 .PHONY: model
