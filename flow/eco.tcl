@@ -16,6 +16,14 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 
 global_route -start_incremental
 repair_design -case_ports -slew_margin $slew_margin
+
+# The functional constraints hold the scan enable at 0, so its tree has no transition to repair
+# there. A derivative may repair it once more with the enable free, as the shift mode times it.
+if {$scan_enable_repair} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $slew_margin
+  set_case_analysis 0 [get_ports scan_en]
+}
 repair_hold $routed_hold_margin $routed_hold_options
 repair_timing -setup
 foreach patch $eco_patches {

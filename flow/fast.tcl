@@ -30,3 +30,9 @@ set ready_logic_width 20.0
 # registers, while the output gates keep their place, since their flops are port registers.
 set ready_gate_patterns {u_drain.g_group*.u_skid_gate*.u_cell}
 set ready_gate_branch_cell BUFx4_ASAP7_75t_L
+
+# ECO
+# Sign-off found 98 scan enable pins in the ingress and expander at up to 336 ps of slew at SS,
+# over the 320 ps limit, behind one repair buffer with 97 loads that the functional constraints,
+# which hold the enable at 0, never showed to repair.
+set scan_enable_repair 1

@@ -96,6 +96,7 @@ set groute_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
 
 # ECO
 set eco_patches {}
+set scan_enable_repair 0
 
 # Final
 # Fillers of every flavour in use, since a gap takes the implant of its neighbours.
