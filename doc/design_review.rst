@@ -570,3 +570,102 @@ below say. No requirement was eased.
      - Met. r10 ran from a clone beside the lock, and every sign-off compared
        it, with ``lock`` at 3 of 3 items in the ``--release`` run
        (``runs/r10-release-2-0.rst``).
+
+Review of the speed grade plan
+==============================
+
+The plan of the speed grade (release 3.0) was reviewed against the
+requirements, the records of releases 1.0 and 2.0 and release 1.0's routed
+layout timed at 800 ps, and fixed as the rows below say. No requirement was
+eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 22 19 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - S1
+     - The ready paths into clock gates have about 225 ps, not 350 ps. The
+       drain's skid and output gates are clocked about 70 ps ahead of the
+       port registers' mean at SS and their enable setup is 40 to 55 ps
+       (87 to 96 ps as measured on release 2.0), so release 2.0's worst path
+       of this kind (+17.9 ps at 851 ps) reads about -33 ps at 800 ps.
+     - high
+     - The budget is written with the gate lead and the enable setup. The
+       ready gates drive their flops directly and take their clock from a
+       later branch, so that the lead falls to the gate's delay, and the
+       ready logic, counters and gates stand in one region by the east
+       pins. Port registers keep their place in the tree.
+     - Every endpoint of ``drain_ready`` and ``cpl_ready`` at SS at 800 ps
+       with the gate lead (``make report-speed-paths``), on the remeasured
+       2.0 layout and each speed-grade layout; port skew in sign-off; the
+       backpressure bench runs
+     - Met in part. Every ``drain_ready`` endpoint passes (worst +18.7 ps,
+       2.0 at 800 ps -19.5 ps) and ``cpl_ready`` keeps +38.9 ps; port skew
+       25.4 ps. The skid gates lead by 38 to 43 ps (60 to 63 in group 0)
+       from one buffer below their leaf. Driving the 64 flops of a gate
+       directly gave 155 ps of clock slew and moved the port registers, so
+       the gates keep the tree's buffers and the output gates keep their
+       place. The ready column by the east pins holds the 55 cells in about
+       1,200 um2 (run record "fast-closure")
+   * - S2
+     - The drop under the crossbar has no margin, and a strap there is the
+       routing wall that release 2.0 removed. 1.41% x 851/800 is 1.50%
+       against the locked 1.5% before any added cell, with the worst point
+       near (66, 55) um between the kept pairs at 55.4 and 77.0 um.
+     - high
+     - Margin without via stacks in the crossbar's rows of that column. The
+       locked drop limit ranks above the overflow goal, and the first layout
+       works to 1.45%.
+     - ``--only power,ir`` with the workload at 800 ps on the remeasured 2.0
+       layout and on each layout, with the overflow and congestion map
+       beside it
+     - Met. 1.05% on VDD and 1.26% on VSS at 800 ps (2.0 at 800 ps: 1.49%
+       and 1.39%). The pair at 66.2 um keeps its stacks only over y = 62 to
+       80 um, below the crossbar's rows. The overflow goal is missed, 44
+       tracks against 2.0's 25 (``fast-flow-groute-overflow``, open)
+   * - S3
+     - The power workload would run at 851 ps. The locked design file gives
+       ``clk`` 0.851 ns, the bench adds that period, and sign-off's power
+       check needs the constraints' period within 1%, so the check fails or
+       reads about 6% low, and the drop with it.
+     - medium
+     - The speed grade's configuration gives its workload the 800 ps period
+       as a plusarg. No locked file changes.
+     - ``--only power,ir`` shows the workload at 800 ps and about 214 to
+       217 mW, and once with release 2.0's workload line the check is seen to
+       fail
+     - Met. The workload runs 2,056 ns at 800 ps and reads 212.7 mW (2.0's
+       layout at 800 ps: 213.7 mW). With release 2.0's line the check fails
+       on the period (``tests/cases/fast/sae_fast_workload_851.toml``)
+   * - S4
+     - As a drop-in part the two drops sum to more than 3%. The chip grid was
+       given 1.5% at release 2.0's current, at 851/800 of that current it
+       drops about 1.60%, and with the block at 1.5% the rail sees about
+       3.1%.
+     - medium
+     - The integration notes give the chip grid's 1.5% at release 3.0's
+       current per slot, and say that a chip grid checked only at 2.0's power
+       is checked again.
+     - A table in the integration notes summing the block's sign-off drop
+       and the chip grid's allowance at 3.0's current, at most 3% per rail
+     - Met. The integration notes give the current per slot and the sum per
+       rail at 3.0's current (section Release 3.0)
+   * - S5
+     - Skew cannot close the adder loop. In the lanes ``w_register`` feeds the
+       operand select, A2 and A3 and back, so a delayed ``w_register`` clock
+       passes A3 and takes the forward path down by as much.
+     - low
+     - Each lane's loop sum is reported after synthesis and on each layout
+       and closed by sizing and Vt. No skew on the loop, and a loop sum below
+       zero after the third attempt is the report for an RTL change.
+     - A per-lane table of the three stages and their sum on each run, and
+       sign-off's setup slack
+     - Met. Every lane's loop sum is positive, worst +99.7 ps (lane 0), with
+       no skew on the loop; on 2.0 at 800 ps lanes 7 and 10 read -26.0 and
+       -4.5 ps

@@ -1498,6 +1498,16 @@ integration notes give the block's current per slot, and a chip grid checked
 only at release 2.0's power must be checked again, with the two drops summed
 per rail.
 
+As built, the speed grade closes at 800 ps with +16.1 ps of setup slack at SS and +3.5 ps of
+hold at FF. The crossbar window starts 8 um above the mouth band, and the pair at 66.2 um keeps
+its stacks over the window's first 18 um (y = 62 to 80 um), which holds the drop to 1.05% on
+VDD and 1.26% on VSS. The drain's ready registers and its skid and output gates stand in a
+column 20 um wide by the east pins, and the skid gates take their clock one buffer below their
+leaf, which cuts their lead to 38 to 43 ps. The gates keep the tree's buffers under them,
+since one gate driving its 64 flops gave 155 ps of clock slew and moved the port registers
+under the output gates. Global route ends 44 tracks over capacity, which misses the goal of
+release 2.0's 25. The run record "fast-closure" gives the attempts.
+
 Sign-off of the speed grade
 ---------------------------
 

@@ -261,3 +261,50 @@ reports and the diagnosis.
      - 25 tracks on 28 edges in the derivative's route, open
      - 0 router, 0 KLayout
      - 11,955 um2 / 25,842 um2
+   * - fast, release 2.0's layout at 800 ps (``fast-closure.rst``)
+     - 7da14ba layout, 6770c60 constraints
+     - sign-off's timing, power and IR on the derivative's final layout with the workload at
+       800 ps: 588 endpoints miss; 213.7 mW, 1.49% VDD, 1.39% VSS
+     - -33.1 ps
+     - -8.3 ns
+     - +2.7 ps
+     - 25 tracks on 28 edges
+     - not run
+     - 11,955 um2 / 25,842 um2
+   * - fast attempt 1 (``fast-closure.rst``)
+     - working tree of 589a1bd
+     - routed; slack, power and IR only: drop 1.51% VDD, over the 1.5% share; clock slew 155 ps
+     - +25.5 ps
+     - 0
+     - +1.1 ps
+     - 58 tracks on 55 edges
+     - not run
+     - 19,943 um2 incl. macros / 25,842 um2
+   * - fast attempt 2 (``fast-closure.rst``)
+     - working tree of 589a1bd
+     - global route; density limit in the crossbar column, dropped there
+     - -0.3 ps (flow)
+     - -0.3 ps (flow)
+     - +6.7 ps (flow)
+     - 160 tracks on 140 edges
+     - not routed
+     - 19,887 um2 incl. macros / 25,842 um2
+   * - fast attempt 3 (``fast-closure.rst``)
+     - 94e96f8
+     - GDS and whole sign-off: FAIL on scan enable slew (98 pins at 336 ps) and no recorded row
+     - +16.1 ps
+     - 0
+     - +3.5 ps
+     - 44 tracks on 44 edges
+     - 0 router, 0 KLayout
+     - 12,004 um2 / 25,842 um2
+   * - fast attempt 3 with the scan enable repair, recorded sign-off (``fast-closure.rst``)
+     - a0213a1
+     - GDS, whole sign-off with ``--record``: SIGNOFF PASS; own checks, proofs, views and the
+       abstract against 2.0 pass
+     - +16.1 ps
+     - 0
+     - +3.5 ps
+     - 44 tracks on 44 edges, all with free tracks (open)
+     - 0 router, 0 KLayout
+     - 12,004 um2 / 25,842 um2

@@ -47,3 +47,19 @@ sae_eco,setup_slack_ns,0.016117
 sae_eco,synth_cells,59333
 sae_eco,timed_endpoints,78142
 sae_eco,wire_length_um,635094
+sae_fast,bench_cycles,2539
+sae_fast,bench_hot_line_cycles_per_update,3
+sae_fast,bench_line_rate_pct,99.2
+sae_fast,cell_area_um2,12004.3
+sae_fast,core_area_um2,25841.7
+sae_fast,die_area_um2,26555.8
+sae_fast,excepted_endpoints,468
+sae_fast,exceptions,16
+sae_fast,hold_slack_ns,0.003542
+sae_fast,max_delays_ns,5.8
+sae_fast,period_ns,0.8
+sae_fast,power_mw,212.749
+sae_fast,setup_slack_ns,0.016059
+sae_fast,synth_cells,60542
+sae_fast,timed_endpoints,78142
+sae_fast,wire_length_um,648310
