@@ -528,3 +528,70 @@ which the 2.0 Liberty views hold in their arcs.
        placement, and test patterns must be generated again for every chain
    * - Chip grid
      - 1.5% per rail at the block's pins (1.x: 2.0% on VDD and 1.8% on VSS)
+
+Release 3.0
+===========
+
+Release 3.0 is the speed grade ``sae_fast`` for the chip's 1.25 GHz grade. It is the revision 1
+design of release 2.0 closed at 800 ps, and it replaces ``sae_compact`` in the same sixteen
+slots. The outline, pins, pin layers and macro places are release 2.0's, and the abstract
+(``sae.lef``) equals 2.0's in outline and every pin (``make check-fast-abstract``). The cells,
+the clock tree, the grid below M6 and the wires are new, so the GDS, netlist, SPEF and timing
+views are 3.0's own. The figures of this section come from the release run of commit 4b75a72.
+
+The chip changes only its timing views, its power and IR budget and its clock arrival for the
+block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 3.0 against 2.0
+   * - Function, register map
+     - The same. ID reads 0x5AE10110
+   * - Core clock
+     - ``clk`` at 800 ps. The port budgets keep their picoseconds (340 ps on ``rx_*``,
+       425 ps on ``drain_*`` and ``cpl_*``, 2 ns on ``cfg_*``), and the chip's side of each
+       port must meet them at 800 ps
+   * - Clock arrivals
+     - Mean at the port registers at SS, TT and FF, ``clk`` 271, 200 and 160 ps (2.0: 253,
+       190 and 154), ``reg_clk`` 84, 61 and 49 ps (2.0: 95, 70 and 56)
+   * - LEF abstract
+     - Release 2.0's outline and pins. The obstructions differ, since the wires under them
+       are new
+   * - GDS, netlist, SPEF
+     - Written from the speed grade's layout (``make fast-views``)
+   * - Timing views
+     - Liberty at SS, TT and FF written from the speed grade's layout, one corner a session,
+       and held to it by the view check (``make fast-check-views``). A chip built with 2.0's
+       views must take these instead
+   * - Scan
+     - 16 chains, 15 on ``clk`` with 1,158 to 1,159 flops and one on ``reg_clk`` with 113.
+       The chains are stitched again from the new placement, and test patterns must be
+       generated again
+   * - Power and current
+     - 212.7 mW at TT with the workload at 800 ps, 168.2 mW of it in the SRAM macros
+       (estimates), about 304 mA per slot at 0.7 V (2.0: 204.2 mW and 292 mA at 851 ps)
+
+The chip grid keeps its 1.5% per rail at the block's pins, but at release 3.0's current. A chip
+grid that was checked to 1.5% only at release 2.0's current drops about 1.5% x 304/292 = 1.56%
+at 3.0's, so it must be checked again at 304 mA per slot (sixteen slots, about 4.9 A for the
+blocks). With the block's own sign-off drop the two drops sum per rail as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Rail
+     - Block, sign-off at 3.0's current
+     - Chip grid at 3.0's current
+     - Sum, at most 3%
+   * - VDD
+     - 1.05% (7.4 mV)
+     - 1.5%
+     - 2.55%
+   * - VSS
+     - 1.26% (8.8 mV)
+     - 1.5%
+     - 2.76%

@@ -2,6 +2,96 @@
 Bluetail-SAE release notes
 ==========================
 
+Release 3.0
+===========
+
+Release 3.0 is the speed grade ``sae_fast``, the revision 1 design of release 2.0 closed at
+800 ps (1.25 GHz) for the chip's faster grade. It is a drop-in replacement for release 2.0:
+the outline, pins and macro places are 2.0's, and its abstract equals 2.0's in outline and
+pins. It has its own synthesis at 800 ps and a new layout by the same flow scripts. The chip
+takes its new timing views, its clock arrivals and its current of about 304 mA per slot, and
+checks its grid again at that current (integration notes, section Release 3.0). No RTL
+changed, and the synthesized and routed netlists are proved equal to the revision 1 RTL.
+
+The layout keeps release 2.0's settings with these changes, each found from a path report,
+an IR map or a sign-off item (``runs/fast-closure.rst``): the crossbar window of the M5 grid
+starts 8 um above the parking mouth band, the M5 pair at 66.2 um keeps its stacks over the
+window's lowest 18 um, the drain's ready registers and gates stand in a column by the east
+pins, its skid gates take their clock one buffer below their leaf, and the ECO stage repairs
+the scan enable's tree with the enable free.
+
+Release 3.0 is commit 4b75a72. Run r11 built it from a clean clone with ``make signoff``,
+which rebuilt the 1.0, 1.1, 1.1.1 and 2.0 layouts with their release checksums and signed off
+1.0, the ECO, the derivative and the speed grade with the project's own checks, and then ran
+``signoff run signoff/sae_fast.toml --release``. The run record is
+``runs/r11-release-3-0.rst``. The figures below come from r11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Limit or goal
+     - Release 2.0 (r10)
+     - Release 3.0 (r11)
+   * - Core clock period
+     -
+     - 851 ps
+     - 800 ps
+   * - Die area
+     - 26,560 um2 at most
+     - 26,556 um2
+     - 26,556 um2
+   * - Setup slack at SS
+     - 0 or more
+     - +17.9 ps
+     - +16.1 ps
+   * - Hold slack at FF and SS
+     - 0 or more
+     - +2.7 ps, +20.0 ps
+     - +3.5 ps, +20.7 ps
+   * - Static IR drop, VDD and VSS
+     - 1.5%
+     - 1.41%, 1.30%
+     - 1.05%, 1.26%
+   * - Utilization at the floorplan and routed
+     -
+     - 72.5%, 76.7%
+     - 72.8%, 76.9%
+   * - Placed cells (without fill and taps)
+     - about 73,000
+     - 69,842
+     - 70,970
+   * - SLVT share
+     - 35% at most
+     - 2.4%
+     - 2.3%
+   * - Wire length
+     -
+     - 660,746 um
+     - 648,310 um
+   * - Global-route overflow
+     - 2.0's 25 tracks at most, none the target
+     - 25 tracks, open
+     - 44 tracks, open
+   * - Power at TT, sustained workload
+     -
+     - 204.2 mW at 851 ps
+     - 212.7 mW at 800 ps
+
+Known and open in release 3.0:
+
+- Global-route overflow of 44 tracks on 44 gcell edges, each with free tracks, against 2.0's 25
+  (``fast-flow-groute-overflow``). Most lie in the crossbar's densest column on the select
+  nets of its multiplexers. Detailed routing is clean.
+- The ready column by the east pins holds its 55 cells in about 1,200 um2 that the placer keeps
+  other cells out of. A region sized to the cells routed worse (53 tracks).
+- The drain's gates keep the tree's buffers under them, rather than driving their flops
+  directly as planned, since one gate driving 64 flops gave 155 ps of clock slew.
+- Hold at FF closes with 3.5 ps. The ECO stage pads the routed design with 2,002 hold cells to
+  the 2 ps margin.
+- The items of release 2.0 below stand.
+
 Release 2.0
 ===========
 

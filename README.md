@@ -1,67 +1,76 @@
 # Bluetail-SAE scatter-add engine
 
 `sae` is the remote tensor scatter-add engine of the scale-up port, built as one flat ASAP7
-hard macro at 1.175 GHz (851 ps). It takes strided tile writes from the link as 512-bit
+hard macro at 1.175 GHz (851 ps), and since release 3.0 also as a 1.25 GHz speed grade (800 ps). It takes strided tile writes from the link as 512-bit
 flits, turns each flit into line updates, applies the updates of every staging line in
 sequence order with sixteen FP32 adder lanes, and drains finished tiles to the NoC through a
 512-bit valid/ready port. Early updates wait in a 64-entry parking buffer, and two staging
 banks of 128 lines let one tile accumulate while the other drains. The block holds 19 SRAM
 macros: 16 staging register files, two parking data RAMs and one parking tag RAM.
 
-![Routed layout of the compact derivative](runs/sae_compact_layout.png)
+![Final layout of the speed grade, cells by unit, macros and the M5 to M7 grid, without signal wires](runs/sae_fast_layout.png)
 
 ## Targets and measured results
 
-Release 2.0 is the compact derivative `sae_compact`: the revision 1 design of release 1.1.1
-(PARK_PEAK, ID 0x5AE10110, 16 lanes, the same ports, pin edges and pin order) laid out again by
-the same flow scripts, with settings of its own (`flow/compact.tcl`), in a die 8% smaller. It
-is a new layout, not an ECO. Release 2.0 is commit 7da14ba, and its figures come from run r10,
-a clean clone of that commit built and signed off with `make signoff` and then `signoff run
-signoff/sae_compact.toml --release` (`runs/r10-release-2-0.rst`). Release
-1.1.1 is commit 4b22b3f (run r9), an ECO on the routed layout of release 1.0, and the release
-notes (`doc/release_notes.rst`) keep the figures of 1.0 and 1.1.
+Release 3.0 is the speed grade `sae_fast`: the revision 1 design of release 2.0 (PARK_PEAK, ID
+0x5AE10110, 16 lanes) closed at 800 ps, in release 2.0's outline, pins and macro places, as a
+drop-in replacement for it. It has its own synthesis at 800 ps and a new layout by the same
+flow scripts, with the derivative's settings and its own (`flow/fast.tcl`). Release 3.0 is
+commit 4b75a72, and its figures come from run r11, a clean clone of that commit built and
+signed off with `make signoff` and then `signoff run signoff/sae_fast.toml --release`
+(`runs/r11-release-3-0.rst`). Release 2.0, the compact derivative `sae_compact` at 851 ps, is
+commit 7da14ba (run r10), and the release notes (`doc/release_notes.rst`) keep the figures of
+1.0, 1.1 and 1.1.1.
 
-| Target | Specification | Release 1.1.1 (r9) | Release 2.0 (r10) | Source |
+| Target | Specification | Release 2.0 (r10) | Release 3.0 (r11) | Source |
 |---|---|---|---|---|
-| Die | 1.0: fixed at RTL freeze; 2.0: at most 26,560 um2, about 3:2 | 207.6 x 139.1 um (28,863 um2) | 199.9 x 132.8 um (26,556 um2) | sign-off |
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV (10% on the SRAMs) | 851 ps, slack >= 0 | +16.1 ps | +17.9 ps | sign-off |
-| Hold at SS and FF | slack >= 0 | +27.9 ps at SS, +9.7 ps at FF | +20.0 ps at SS, +2.7 ps at FF | sign-off |
+| Die | at most 26,560 um2, about 3:2; 3.0: 2.0's outline | 199.9 x 132.8 um (26,556 um2) | 199.9 x 132.8 um (26,556 um2), abstract equal to 2.0's in outline and pins | sign-off, `check-fast-abstract` |
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV (10% on the SRAMs) | 2.0: 851 ps; 3.0: 800 ps; slack >= 0 | +17.9 ps | +16.1 ps | sign-off |
+| Hold at SS and FF | slack >= 0 | +20.0 ps at SS, +2.7 ps at FF | +20.7 ps at SS, +3.5 ps at FF | sign-off |
 | Register port clock | 5 ns, asynchronous | met | met | sign-off |
-| Scan shift, both clocks | 10 ns | setup +237 ps, hold +9.7 ps | setup +348 ps, hold +2.7 ps | sign-off |
-| Worst slack through the stall register | reported | setup +62 ps, hold +24 ps | setup +65 ps, hold +26 ps | `check-risk-paths` |
-| Worst slack through the broadcast register | reported | setup +92 ps, hold +12 ps | setup +113 ps, hold +10 ps | `check-risk-paths` |
+| Scan shift, both clocks | 10 ns | setup +348 ps, hold +2.7 ps | setup +312 ps, hold +3.5 ps | sign-off |
+| Worst slack through the stall register | reported | setup +65 ps, hold +26 ps | setup +41 ps, hold +34 ps | `check-risk-paths` |
+| Worst slack through the broadcast register | reported | setup +113 ps, hold +10 ps | setup +117 ps, hold +10 ps | `check-risk-paths` |
+| Adder loop sum, worst lane at SS | >= 0, by sizing and Vt | -26.0 ps when timed at 800 ps (lane 7, the router's timer) | +99.7 ps (lane 0) | `report-speed-paths` |
 | Line rate, sustained workload on independent lines | >= 95% of peak | 99.2% | 99.2% | bench `+test=workload` |
 | Hot line | one update every 3 cycles | 3.00 cycles per update | 3.00 cycles per update | bench `+test=hotline` |
-| SLVT share of cells | <= 35% | 2.0% | 2.4% | `check-vt` |
-| Static IR drop per rail, 2.5 mW per SRAM | 1.x: <= 3%; 2.0: <= 1.5%, the block's share | 1.00% VDD, 1.19% VSS | 1.41% VDD, 1.30% VSS | sign-off |
-| Utilization, floorplan and routed | about 66% at the floorplan (1.x) | 66.6%, 71.3% | 72.5%, 76.7% | `check-floorplan`, sign-off |
-| Placed cells | about 73,000 (plan) | 72,253 plus 19 macros | 69,842 plus 19 macros | sign-off |
-| Global-route overflow | none | 21 tracks on 18 edges (1.0 route), open | 25 tracks on 28 edges, all with free tracks, open | `check-flow` |
+| SLVT share of cells | <= 35% | 2.4% | 2.3% | `check-vt` |
+| Static IR drop per rail, 2.5 mW per SRAM | <= 1.5%, the block's share | 1.41% VDD, 1.30% VSS | 1.05% VDD, 1.26% VSS | sign-off |
+| Utilization, floorplan and routed | | 72.5%, 76.7% | 72.8%, 76.9% | `check-floorplan`, sign-off |
+| Placed cells | about 73,000 (plan) | 69,842 plus 19 macros | 70,970 plus 19 macros | sign-off |
+| Global-route overflow | 3.0: at most 2.0's 25 tracks; none the target | 25 tracks on 28 edges, open | 44 tracks on 44 edges, all with free tracks, open | `check-flow` |
 | Router DRC, KLayout DRC, LVS | clean | 0, 0, pass | 0, 0, pass | sign-off |
-| Power, sustained workload at TT | | 204.9 mW (161 mW in the macros) | 204.2 mW (161 mW in the macros) | sign-off |
+| Power, sustained workload at TT | | 204.2 mW at 851 ps (161 mW in the macros) | 212.7 mW at 800 ps (168 mW in the macros) | sign-off |
 
 The SRAMs are the kit's fake macros with a typical-only timing view and no layout, so slack on
 paths through them, their share of the power and the IR drop at their pins are estimates.
 
 ## Status
 
-**Signed off, release 2.0.** Run r10 gave SIGNOFF PASS in the whole sign-offs of release 1.0,
-of the ECO and of the derivative, with the lock compared, and again for the derivative with
-`--release`, and the project's own checks passed on all three layouts with the items below
-held open. Release 1.0 and release 1.1.1 stay buildable: `make signoff` rebuilds their final
-DEFs bit for bit (`check-release-def`, `check-release-1.1.1-def`, `check-release-1.1-def`). Each derivative attempt, the cause it answered and its figures are in
-`runs/compact-closure.rst`, with the congestion map `runs/compact_congestion.png`.
+**Signed off, release 3.0.** Run r11 gave SIGNOFF PASS in the whole sign-offs of release 1.0,
+of the ECO, of the derivative and of the speed grade, with the lock compared, and again for the
+speed grade with `--release`, and the project's own checks passed on all four layouts with the
+items below held open. Releases 1.0, 1.1.1 and 2.0 stay buildable: `make signoff` rebuilds
+their final DEFs bit for bit (`check-release-def`, `check-release-1.1.1-def`,
+`check-release-1.1-def`, `check-release-2.0-def`). Each attempt at the speed grade, the cause
+it answered and its figures are in `runs/fast-closure.rst`, with the congestion map
+`runs/fast_congestion.png`; the derivative's are in `runs/compact-closure.rst`.
 
 Open points, each in `signoff/pending` or the documents:
 
-- Global routing of the derivative ends with 25 tracks over capacity on 28 gcell edges
-  (`compact-flow-groute-overflow`), every one with free tracks by the router's own count, in
-  the expander's crossbar, in front of the first bank and at the match region. The settings
-  that gave fewer (11 to 14) broke the 1.5% IR share. Detailed routing is clean. Release 1.0's
-  route keeps its 21 tracks (`flow-groute-overflow`).
-- Hold at FF closes with 2.7 ps in the derivative, against 9.7 ps in 1.x, since its hold repair
-  pads the routed design to 2 ps only. The cells added after synthesis came to 1,079 um2
-  against a plan of 1,000 um2 (1.0: 1,337 um2).
+- Global routing of the speed grade ends with 44 tracks over capacity on 44 gcell edges
+  (`fast-flow-groute-overflow`), against release 2.0's 25 and the goal of no more than that.
+  Every edge has free tracks by the router's own count, and 31 of them lie in the crossbar's
+  densest column on the select nets of its multiplexers. Detailed routing is clean. The
+  derivative keeps its 25 tracks (`compact-flow-groute-overflow`) and release 1.0's route its
+  21 (`flow-groute-overflow`).
+- The drain's clock gates on `drain_ready` keep the tree's buffers under them rather than
+  driving their flops directly as the plan had it (one gate driving 64 flops gave 155 ps of
+  clock slew). The skid gates take their clock one buffer later instead, and every ready path
+  passes. The column that holds the ready registers and gates by the east pins keeps about
+  1,200 um2 free of other cells.
+- Hold at FF closes with 3.5 ps in the speed grade and 2.7 ps in the derivative, since their
+  hold repair pads the routed design to 2 ps only.
 - The router's own timer reports the two unused `cfg_addr` inputs as unconstrained endpoints
   and the two asynchronous resets without an input delay, in every layout. Sign-off's
   constrained and sdc checks pass on them.
@@ -71,8 +80,9 @@ Open points, each in `signoff/pending` or the documents:
 - Three mutants that no port can show are explained in `tb/README.rst`.
 
 **RTL freeze.** The RTL was frozen at commit c0e8de9. The changes after it each have a row in
-the design review (L4 to L7), revision 1 is applied as a patch by `make eco-sources`, and the
-derivative changes no RTL (design review, row D4).
+the design review (L4 to L7), revision 1 is applied as a patch by `make eco-sources`, and neither the
+derivative nor the speed grade changes RTL (design review, row D4 and the review of the speed
+grade plan).
 
 The design is one level, so the sign-off timing is the flat timing of the whole block.
 
@@ -95,7 +105,10 @@ rebuilt under its own rule and compared with its checksum (`make check-release-1
 the ECO's final DEF against release 1.1.1's (`make check-release-1.1.1-def`). For release 2.0 it
 runs lock and design on the derivative's configuration, its flow through the routed ECO stage
 (`make compact-eco`), its floorplan and flow gates, the proof of its netlist against the
-revision 1 RTL (`make compact-equiv`) and the early check on its placed design.
+revision 1 RTL (`make compact-equiv`) and the early check on its placed design. For release 3.0
+it runs lock and design on the speed grade's configuration, its own synthesis at 800 ps and
+its flow through the routed ECO stage (`make fast-eco`), its floorplan and flow gates, and the
+proofs of its synthesized and routed netlists against the revision 1 RTL (`make fast-equiv`).
 
 The release 1.1 ECO lives in `eco/` (`eco/README.rst`). The frozen sources in `rtl/`, `tb/` and the
 unit tests in `tests/` are never edited (after release 1.0, `tests/cases/` gained only bad inputs
@@ -109,8 +122,13 @@ cells (`runs/eco_park_peak.png`).
 the project's own checks (`make checks check-risk-paths check-views`), then the ECO, the
 release 1.1 and 1.1.1 layout checks, and the ECO's whole sign-off (`signoff/sae_eco.toml`) with
 its own checks and views, and then the derivative from its own synthesis to GDS with its whole
-sign-off (`signoff/sae_compact.toml`), own checks, proof and views. `make compact-NAME` makes
-any target NAME of the Makefile for the derivative in `build/compact`. `make views` writes the
+sign-off (`signoff/sae_compact.toml`), own checks, proof and views, its final DEF against release 2.0's, and last the speed grade
+in the same way (`signoff/sae_fast.toml`), with its abstract against the derivative's (`make
+check-fast-abstract`). `make compact-NAME` and `make fast-NAME` make any target NAME of the
+Makefile for the derivative in `build/compact` and for the speed grade in `build/fast`, where
+every step sees the period setting `CLK_PERIOD_PS=800`. `make report-speed-paths` sorts the
+setup endpoints of a layout at 800 ps by unit and kind and gives each lane's adder loop sum and
+the ready paths into the drain's clock gates. `make views` writes the
 hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode) into
 `build/views/` with a generated manifest (integration notes, section Hand-off views). `make
 model` runs the protocol models (outside CI, needs the Debian package rumur, about 4 minutes).
@@ -130,7 +148,7 @@ command line that names them is in `tools/`.
 | `rtl/` | RTL, one module per file; `rtl/macros/` holds the SRAM simulation views |
 | `tb/` | the self-checking testbench and reference model |
 | `models/` | Murphi models of the ordering and replay protocol |
-| `constraints/` | SDC by mode (`func`, `shift`) |
+| `constraints/` | SDC by mode (`func`, `shift`), with the core clock's period as one setting (`sae_period.sdc`) |
 | `flow/` | layout scripts, one per stage, and their settings |
 | `tools/` | synthesis script and every tool-specific make rule |
 | `checks/` | the project's own checks |
@@ -140,3 +158,4 @@ command line that names them is in `tools/`.
 | `tests/` | unit testbenches and test inputs (`tests/cases/`) |
 | `eco/` | the release 1.1 and 1.1.1 ECO: patches, patch logic, ECO stage, its make rules and the release checksums |
 | `compact/` | the make rules of the release 2.0 derivative; its layout settings are `flow/compact.tcl` |
+| `fast/` | the make rules of the release 3.0 speed grade, its abstract check and path report; its layout settings are `flow/fast.tcl` |
