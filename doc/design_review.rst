@@ -667,5 +667,5 @@ eased.
      - A per-lane table of the three stages and their sum on each run, and
        sign-off's setup slack
      - Met. Every lane's loop sum is positive, worst +99.7 ps (lane 0), with
-       no skew on the loop; on 2.0 at 800 ps lanes 7 and 10 read -26.0 and
-       -4.5 ps
+       no skew on the loop; on 2.0 at 800 ps lane 7 reads -22.5 ps (-26.0 ps,
+       and lane 10 -4.5 ps, by the router's timer)

@@ -1453,13 +1453,105 @@ Adder loop
 In each lane ``w_register`` feeds the operand select of A1, A2's alignment and
 A3's normalization, and A3 writes ``w_register`` again. Skew moves slack round
 that ring but not its sum, so each lane's loop sum (the worst slack of A1
-forward, A2 and A3 at SS with OCV) is closed by sizing and Vt alone. On
-release 2.0 at 800 ps two lanes have a loop sum below zero (lane 7 -26.0 ps,
-lane 10 -4.5 ps) and the others are +6 to +89 ps. A3 into ``a3_zeros`` is
-the worst stage in every lane (-4.7 to -36.7 ps), so sizing A3's count is
-what a fix on one lane gives all sixteen. The report gives the per-lane table
-after synthesis and on each layout, and a sum below zero after the third
-attempt is the report that an RTL change would need.
+forward, A2 and A3 at SS with OCV) is closed by sizing and Vt alone. The table
+gives each lane on release 2.0's layout at 800 ps, from the path report with
+the stock timer on sign-off's SPEF, which reproduces sign-off's slack. Lane 7
+is below zero (-22.5 ps), and lane 10 too by the router's timer (-4.5 ps). A2
+into ``a2_small`` and A3 into ``a3_zeros`` are the worst stages, and they are
+the same in all sixteen lanes, so sizing that closes one lane closes all. The
+path report gives the per-lane table after synthesis and on each layout, and a
+sum below zero after the third attempt is the report that an RTL change would
+need.
+
+.. list-table:: Loop on release 2.0's layout at 800 ps, SS (ps)
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Lane
+     - A1 forward
+     - A2
+     - A3
+     - Sum
+   * - 0
+     - +79.5
+     - -31.8
+     - +5.0
+     - +52.6
+   * - 1
+     - +92.2
+     - -32.0
+     - +36.5
+     - +96.7
+   * - 2
+     - +36.0
+     - -20.4
+     - +11.9
+     - +27.5
+   * - 3
+     - +58.6
+     - -30.8
+     - -1.7
+     - +26.1
+   * - 4
+     - +70.7
+     - -26.3
+     - -12.6
+     - +31.8
+   * - 5
+     - +74.6
+     - -31.1
+     - +42.9
+     - +86.4
+   * - 6
+     - +50.7
+     - -32.2
+     - +8.0
+     - +26.5
+   * - 7
+     - -17.4
+     - -26.6
+     - +21.5
+     - -22.5
+   * - 8
+     - +62.1
+     - -22.2
+     - -11.8
+     - +28.1
+   * - 9
+     - +44.8
+     - -33.1
+     - -4.4
+     - +7.4
+   * - 10
+     - +58.4
+     - -26.8
+     - -23.9
+     - +7.7
+   * - 11
+     - +80.5
+     - -13.8
+     - -4.0
+     - +62.8
+   * - 12
+     - +59.7
+     - -30.4
+     - +6.6
+     - +35.9
+   * - 13
+     - +47.0
+     - -1.3
+     - +13.0
+     - +58.7
+   * - 14
+     - +91.7
+     - -30.8
+     - -10.0
+     - +50.9
+   * - 15
+     - +82.9
+     - -22.7
+     - -5.7
+     - +54.4
 
 Vt policy
 ---------

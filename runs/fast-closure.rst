@@ -16,7 +16,8 @@ Release 2.0's routed layout, timed at 800 ps with sign-off's parasitics and no c
 on 588 endpoints, worst -33.1 ps (specification, section "Release 2.0 at 800 ps"). The lanes
 hold 577 of the 612 endpoints that the path report finds, then the drain's skid gates on
 ``drain_ready`` (-19.5 ps, the gates clocked 66 to 75 ps ahead of the port registers' mean
-with an enable setup of 87 to 96 ps). Lanes 7 and 10 have a loop sum below zero. With the
+with an enable setup of 87 to 96 ps). Lane 7 has a loop sum below zero (-22.5 ps, and lane 10
+too by the router's timer). With the
 workload at 800 ps the layout draws 213.7 mW and drops 1.49% on VDD and 1.39% on VSS, both at
 (66, 55) um in the crossbar's densest column.
 
@@ -110,22 +111,64 @@ gates now lead the port registers' mean by 38 to 43 ps (group 0's two by 60 to 6
 66 to 75 ps in release 2.0. The output gates keep their place in the tree, leading by 64 to
 101 ps, and pass by 44 ps or more. No port register moved: port skew is 25.4 ps at SS.
 
-.. list-table:: Loop sums on the signed-off layout at SS (ps), the three stages' worst slack
+.. list-table:: Each lane's loop at SS, 800 ps (ps): A1 forward, A2, A3 and their sum
    :header-rows: 1
 
    * - Lane
-     - A1 forward
-     - A2
-     - A3
-     - Sum
-   * - worst (lane 0)
-     - +34.5
-     - +36.1
-     - +29.1
-     - +99.7
+     - Release 2.0 layout
+     - Speed grade
+   * - 0
+     - +79.5, -31.8, +5.0 = +52.6
+     - +34.5, +36.1, +29.1 = +99.7
+   * - 1
+     - +92.2, -32.0, +36.5 = +96.7
+     - +52.7, +36.2, +23.4 = +112.3
+   * - 2
+     - +36.0, -20.4, +11.9 = +27.5
+     - +53.4, +56.6, +23.9 = +134.0
+   * - 3
+     - +58.6, -30.8, -1.7 = +26.1
+     - +38.4, +48.7, +30.8 = +118.0
+   * - 4
+     - +70.7, -26.3, -12.6 = +31.8
+     - +65.8, +40.3, +16.1 = +122.1
+   * - 5
+     - +74.6, -31.1, +42.9 = +86.4
+     - +57.4, +41.1, +32.0 = +130.5
+   * - 6
+     - +50.7, -32.2, +8.0 = +26.5
+     - +71.3, +63.1, +24.2 = +158.6
+   * - 7
+     - -17.4, -26.6, +21.5 = -22.5
+     - +71.6, +46.0, +25.3 = +143.0
+   * - 8
+     - +62.1, -22.2, -11.8 = +28.1
+     - +56.9, +60.0, +31.8 = +148.7
+   * - 9
+     - +44.8, -33.1, -4.4 = +7.4
+     - +63.6, +49.1, +26.0 = +138.8
+   * - 10
+     - +58.4, -26.8, -23.9 = +7.7
+     - +70.1, +52.2, +42.6 = +164.9
+   * - 11
+     - +80.5, -13.8, -4.0 = +62.8
+     - +62.5, +66.1, +28.3 = +156.8
+   * - 12
+     - +59.7, -30.4, +6.6 = +35.9
+     - +39.7, +63.4, +22.2 = +125.3
+   * - 13
+     - +47.0, -1.3, +13.0 = +58.7
+     - +61.5, +50.1, +38.7 = +150.3
+   * - 14
+     - +91.7, -30.8, -10.0 = +50.9
+     - +69.1, +58.1, +43.8 = +171.0
+   * - 15
+     - +82.9, -22.7, -5.7 = +54.4
+     - +74.9, +23.9, +26.4 = +125.2
 
-Every lane's loop sum is positive; the per-lane table is ``loops.txt`` of the report. On
-release 2.0 at 800 ps lane 7 read -26.0 ps. The loop was closed by synthesis at 800 ps and the
+Every lane's loop sum is positive, worst +99.7 ps in lane 0, from the path report with the
+stock timer on sign-off's SPEF, which gives sign-off's slack. On release 2.0's layout at 800 ps
+lane 7 reads -22.5 ps (-26.0 ps by the router's timer, which also puts lane 10 below zero). The loop was closed by synthesis at 800 ps and the
 flow's sizing, with no skew: the lane registers stay on the tree's balanced leaves.
 
 SLVT
