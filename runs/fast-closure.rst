@@ -217,8 +217,9 @@ Against release 2.0
      - +20.0, +11.5, +2.7 ps
      - +20.7, +10.9, +3.5 ps
    * - Failing endpoints at 800 ps
-     - 588 (release 2.0's layout timed at 800 ps)
-     - 0 at sign-off, and 0 in the flow's reports from global route on
+     - 588 at sign-off (release 2.0's routed layout timed at 800 ps)
+     - 0 at sign-off; 0 in the flow's reports at every stage (worst +15.6, +27.2, +10.0,
+       +9.4, +9.4 ps placed, after the tree, at global route, routed and after the ECO)
    * - Worst loop sum
      - -26.0 ps at 800 ps (lane 7)
      - +99.7 ps (lane 0)
