@@ -65,7 +65,7 @@ check-views-bad-inputs: views $(VIEWS_TABLES) $(VIEWS_WRONG)/$(DESIGN_TOP)_SS.li
 	$(call expect_views_failure,lib_slow_delays,FF-timing: [1-9][0-9]* setup$(comma) [1-9][0-9]* hold and [1-9][0-9]* clock-to-output)
 	$(call expect_views_failure,lib_setup_raised,TT-timing: 1 setup$(comma) 0 hold and 0 clock-to-output .*rx_valid setup)
 	$(call expect_views_failure,lib_hold_raised,FF-timing: 0 setup$(comma) 1 hold and 0 clock-to-output .*rx_valid hold)
-	$(call expect_views_failure,lib_reset_hold,SS-timing: 0 setup$(comma) 1 hold and 0 clock-to-output .*rst_n has a hold arc and no hold path)
+	$(call expect_views_failure,lib_reset_hold,SS-timing: 0 setup$(comma) 1 hold and 0 clock-to-output .*rst_n has a hold arc to reg_clk and no hold path)
 	$(call expect_views_failure,lib_output_raised,FF-timing: 0 setup$(comma) 0 hold and 2 clock-to-output .*drain_valid late)
 	$(call expect_views_failure,manifest_database,database: .*manifest.txt has $(DESIGN_TOP).odb $(VIEWS_OTHER_SUM))
 	$(call expect_views_failure,table_database,database: .*ports_FF.tsv has $(DESIGN_TOP).spef $(VIEWS_OTHER_SUM))

@@ -337,6 +337,7 @@ proc lookup {view table point} {
 }
 
 # Port timing of the final database at one corner
+# A port has one row for each clock that it has a path to, or a single row without a clock.
 proc read_table {name} {
   set rows [split [string trim [read_text $name "port timing table"]] \n]
   if {[lindex $rows end] ne "end"} { fail_check "$name is cut short" }
@@ -344,19 +345,29 @@ proc read_table {name} {
   foreach row [lrange $rows 0 end-1] {
     if {[string index $row 0] eq "#"} continue
     set fields [split $row \t]
-    if {[lindex $fields 0] eq "clock" && [llength $fields] == 2} {
-      dict set table [lindex $fields 1] [dict create direction clock clock ""]
-    } elseif {[lindex $fields 2] eq "-" && [lindex $fields 3] eq "none"} {
-      dict set table [lindex $fields 1] [dict create direction [lindex $fields 0] clock ""]
-    } elseif {[lindex $fields 0] eq "input" && [llength $fields] == 6 && [string is double -strict [lindex $fields 3]] && ([string is double -strict [lindex $fields 4]] || [lindex $fields 4] eq "none")} {
-      dict set table [lindex $fields 1] [dict create direction input clock [lindex $fields 2] \
-        setup [lindex $fields 3] hold [lindex $fields 4] register [lindex $fields 5]]
-    } elseif {[lindex $fields 0] eq "output" && [llength $fields] == 7 && [string is double -strict [lindex $fields 3]]} {
-      dict set table [lindex $fields 1] [dict create direction output clock [lindex $fields 2] \
-        late [lindex $fields 3] early [lindex $fields 4] load [lindex $fields 5] register [lindex $fields 6]]
+    lassign $fields direction port clock
+    if {$direction eq "clock" && [llength $fields] == 2} {
+      set entry {}
+      set clock ""
+    } elseif {$clock eq "-" && [lindex $fields 3] eq "none"} {
+      set entry {}
+      set clock ""
+    } elseif {$direction eq "input" && [llength $fields] == 6 && [string is double -strict [lindex $fields 3]] && ([string is double -strict [lindex $fields 4]] || [lindex $fields 4] eq "none")} {
+      set entry [dict create setup [lindex $fields 3] hold [lindex $fields 4] register [lindex $fields 5]]
+    } elseif {$direction eq "output" && [llength $fields] == 7 && [string is double -strict [lindex $fields 3]]} {
+      set entry [dict create late [lindex $fields 3] early [lindex $fields 4] load [lindex $fields 5] register [lindex $fields 6]]
     } else {
       fail_check "unparsed row of $name: $row"
     }
+    if {[dict exists $table $port]} {
+      set known [dict get $table $port]
+      if {$clock eq "" || [dict get $known direction] ne $direction || ![dict size [dict get $known clocks]] || [dict exists $known clocks $clock]} {
+        fail_check "$name gives $port more than once: $row"
+      }
+    } else {
+      dict set table $port [dict create direction $direction clocks {}]
+    }
+    if {$clock ne ""} { dict set table $port clocks $clock $entry }
   }
   return $table
 }
@@ -437,64 +448,77 @@ foreach corner $corners {
   }
   set figures [dict create]
   set timing_faults {}
-  dict for {name row} $table {
-    if {![dict exists $pins $name] || [dict get $row direction] eq "clock"} continue
+  dict for {name entry} $table {
+    if {![dict exists $pins $name] || [dict get $entry direction] eq "clock"} continue
     set arcs [dict get $pins $name timing]
-    set clock [dict get $row clock]
-    if {[dict get $row direction] eq "input"} {
-      set checks [dict create setup {} hold {}]
+    set rows [dict get $entry clocks]
+
+    # Each arc is held to the row of its related clock.
+    if {[dict get $entry direction] eq "input"} {
+      set checks [dict create]
       foreach arc $arcs {
         set type [dict get $arc timing_type]
-        if {$type ni {setup_rising hold_rising} || ($clock ne "" && [dict get $arc related_pin] ne $clock)} continue
+        if {$type ni {setup_rising hold_rising}} continue
+        set clock [dict get $arc related_pin]
         set kind [string range $type 0 end-7]
         dict for {group table_entry} [dict get $arc tables] {
-          dict lappend checks $kind [expr {$time_scale * [lookup $view $table_entry {related_pin_transition 0 constrained_pin_transition 0}]}]
+          dict update checks $clock kinds {
+            dict lappend kinds $kind [expr {$time_scale * [lookup $view $table_entry {related_pin_transition 0 constrained_pin_transition 0}]}]
+          }
         }
       }
-      if {$clock eq ""} {
+      dict for {clock kinds} $checks {
+        if {[dict exists $rows $clock]} continue
+        foreach kind [dict keys $kinds] { lappend timing_faults "$name has a $kind arc to $clock and no path" }
+      }
+      dict for {clock row} $rows {
         foreach kind {setup hold} {
-          if {[llength [dict get $checks $kind]]} { lappend timing_faults "$name has a $kind arc and no path" }
+          set models [expr {[dict exists $checks $clock $kind] ? [dict get $checks $clock $kind] : {}}]
+          if {[dict get $row $kind] eq "none"} {
+            if {[llength $models]} { lappend timing_faults "$name has a $kind arc to $clock and no $kind path" }
+            continue
+          }
+          if {![llength $models]} {
+            lappend timing_faults "$name no $kind arc to $clock"
+            continue
+          }
+          set model [tcl::mathfunc::max {*}$models]
+          set gap [expr {$model - [dict get $row $kind]}]
+          figure $clock gap max [expr {abs($gap)}] "$name $kind"
+          if {abs($gap) > $margin} { lappend timing_faults "$name $kind [ps $model] ps against [ps [dict get $row $kind]] ps" }
         }
-        continue
+        figure $clock setup max [dict get $row setup] $name
+        if {[dict get $row hold] ne "none"} { figure $clock hold max [dict get $row hold] $name }
       }
-      foreach kind {setup hold} {
-        if {[dict get $row $kind] eq "none"} {
-          if {[llength [dict get $checks $kind]]} { lappend timing_faults "$name has a $kind arc and no $kind path" }
-          continue
-        }
-        if {![llength [dict get $checks $kind]]} {
-          lappend timing_faults "$name no $kind arc to $clock"
-          continue
-        }
-        set model [tcl::mathfunc::max {*}[dict get $checks $kind]]
-        set gap [expr {$model - [dict get $row $kind]}]
-        figure $clock gap max [expr {abs($gap)}] "$name $kind"
-        if {abs($gap) > $margin} { lappend timing_faults "$name $kind [ps $model] ps against [ps [dict get $row $kind]] ps" }
-      }
-      figure $clock setup max [dict get $row setup] $name
-      if {[dict get $row hold] ne "none"} { figure $clock hold max [dict get $row hold] $name }
-    } else {
-      set late {}
-      set early {}
-      foreach arc $arcs {
-        if {[dict get $arc timing_type] ne "rising_edge" || ($clock ne "" && [dict get $arc related_pin] ne $clock)} continue
-        foreach kind {cell_rise cell_fall} {
-          if {![dict exists $arc tables $kind]} continue
-          set point [dict create input_net_transition 0 total_output_net_capacitance \
-            [expr {[dict get $row load] / $load_scale + [dict get $pins $name capacitance]}]]
-          set value [expr {$time_scale * [lookup $view [dict get $arc tables $kind] $point]}]
-          if {[dict get $arc early]} { lappend early $value } else { lappend late $value }
+      continue
+    }
+
+    set delays [dict create]
+    foreach arc $arcs {
+      if {[dict get $arc timing_type] ne "rising_edge"} continue
+      set clock [dict get $arc related_pin]
+      foreach kind {cell_rise cell_fall} {
+        if {![dict exists $arc tables $kind]} continue
+        set load [expr {[dict exists $rows $clock] ? [dict get $rows $clock load] / $load_scale : 0}]
+        set point [dict create input_net_transition 0 total_output_net_capacitance [expr {$load + [dict get $pins $name capacitance]}]]
+        set value [expr {$time_scale * [lookup $view [dict get $arc tables $kind] $point]}]
+        dict update delays $clock sides {
+          dict lappend sides [expr {[dict get $arc early] ? "early" : "late"}] $value
         }
       }
-      if {$clock eq ""} {
-        if {[llength $late]} { lappend timing_faults "$name has a clock-to-output arc and no path" }
-        continue
+    }
+    dict for {clock sides} $delays {
+      if {![dict exists $rows $clock] && [dict exists $sides late]} {
+        lappend timing_faults "$name has a clock-to-output arc from $clock and no path"
       }
-      if {![llength $late]} {
+    }
+    dict for {clock row} $rows {
+      if {![dict exists $delays $clock late]} {
         lappend timing_faults "$name no clock-to-output arc from $clock"
         continue
       }
-      if {![llength $early]} { set early $late }
+      set late [dict get $delays $clock late]
+      set early [expr {[dict exists $delays $clock early] ? [dict get $delays $clock early] : $late}]
       set model_late [tcl::mathfunc::max {*}$late]
       set model_early [tcl::mathfunc::min {*}$early]
       foreach {model flat side} [list $model_late [dict get $row late] late $model_early [dict get $row early] early] {
