@@ -1402,8 +1402,8 @@ Release 2.0 at 800 ps
 Release 2.0's routed layout, timed at SS at 800 ps with sign-off's own
 parasitics and no re-optimization, misses on 588 of 38,403 endpoints, worst
 -33.1 ps, 8.3 ns in all (sign-off's slack check, ``--only timing,power,ir``).
-The project's path report (``make report-speed-paths``, which sets the derates
-itself and reads 612 endpoints and -36.7 ps) sorts them by unit and kind.
+The project's path report (``make report-speed-paths``), with the router's timer,
+reads 612 endpoints and -36.7 ps and sorts them by unit and kind.
 
 .. list-table::
    :header-rows: 1
