@@ -308,3 +308,13 @@ reports and the diagnosis.
      - 44 tracks on 44 edges, all with free tracks (open)
      - 0 router, 0 KLayout
      - 12,004 um2 / 25,842 um2
+   * - r11, release 3.0 (``r11-release-3-0.rst``)
+     - 4b75a72
+     - 1.0, ECO, derivative and speed grade to GDS, four whole sign-offs, own checks and
+       ``--release`` of the speed grade: SIGNOFF PASS all, released DEFs equal their checksums
+     - +16.1 ps (speed grade, 800 ps)
+     - 0
+     - +3.5 ps (speed grade)
+     - 44 tracks on 44 edges in the speed grade's route, open
+     - 0 router, 0 KLayout
+     - 12,004 um2 / 25,842 um2

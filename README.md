@@ -55,6 +55,9 @@ their final DEFs bit for bit (`check-release-def`, `check-release-1.1.1-def`,
 `check-release-1.1-def`, `check-release-2.0-def`). Each attempt at the speed grade, the cause
 it answered and its figures are in `runs/fast-closure.rst`, with the congestion map
 `runs/fast_congestion.png`; the derivative's are in `runs/compact-closure.rst`.
+The view check was tightened after the release commit, so that it compares every Liberty arc
+with the port timing of its own clock (commit 3083ecf); it passed on the views of all four
+releases in r11's build (`runs/r11-release-3-0.rst`).
 
 Open points, each in `signoff/pending` or the documents:
 
