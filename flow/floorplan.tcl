@@ -179,22 +179,19 @@ set east_pin_edge [expr {$park_right + $park_width}]
 create_blockage -region [list [expr {$core_x0 + $park_width}] $park_top [expr {$east_pin_edge + $mouth_reach}] \
   [expr {$park_top + $mouth_depth}]] -soft
 
-# Parking match and stall
-# A derivative may hold the match fields of the parking entries, the parking read registers and
-# the stall register in a region in front of the tag macro's pins, so that they stay out of the
-# middle of the core. Other cells may stand there too.
-if {[llength $tag_logic_patterns]} {
-  lassign $tag_logic_size width height
-  set x0 [expr {$core_x0 + $tag_width + $macro_halo}]
-  set box [lmap value [list $x0 $park_top [expr {$x0 + $width}] [expr {$park_top + $height}]] {expr {round($value * $dbu)}}]
-  set region [odb::dbRegion_create $block tag_logic]
+# Regions of named logic
+# The placer keeps every other cell out of such a region, so a region is sized to its members.
+proc logic_region {name box patterns} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}$box
-  set group [odb::dbGroup_create $region tag_logic]
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    foreach pattern $tag_logic_patterns {
+    if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
+    foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
         $group addInst $inst
         incr members
@@ -202,7 +199,18 @@ if {[llength $tag_logic_patterns]} {
       }
     }
   }
-  if {!$members} { error "floorplan: no cell matches $tag_logic_patterns" }
+  if {!$members} { error "floorplan: no cell matches $patterns" }
+  return $members
+}
+
+# Parking match and stall
+# A derivative may hold the match fields of the parking entries, the parking read registers and
+# the stall register in a region in front of the tag macro's pins, so that they stay out of the
+# middle of the core.
+if {[llength $tag_logic_patterns]} {
+  lassign $tag_logic_size width height
+  set x0 [expr {$core_x0 + $tag_width + $macro_halo}]
+  set members [logic_region tag_logic [list $x0 $park_top [expr {$x0 + $width}] [expr {$park_top + $height}]] $tag_logic_patterns]
   puts [format "floorplan: %d cells in the region of %.1f x %.1f um beside the tag macro" $members $width $height]
 }
 
@@ -254,6 +262,8 @@ if {$placed != [llength [get_ports *]]} {
 # Ready logic
 # A derivative may hold the logic behind drain_ready and cpl_ready, with the clock gates that
 # they enable, in a column along the east edge over the span of the drain and completion pins.
+# The column stays empty but for them, about 1,200 um2 in the speed grade, and a region sized to
+# them alone routed worse there.
 if {[llength $ready_logic_patterns]} {
   set pin_ys {}
   foreach bit $east_bits {
@@ -265,23 +275,7 @@ if {[llength $ready_logic_patterns]} {
   set y0 [tcl::mathfunc::min {*}$pin_ys]
   set y1 [tcl::mathfunc::max {*}$pin_ys]
   set x1 [expr {$core_x1 - $macro_halo}]
-  set box [lmap value [list [expr {$x1 - $ready_logic_width}] $y0 $x1 $y1] {expr {round($value * $dbu)}}]
-  set region [odb::dbRegion_create $block ready_logic]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}$box
-  set group [odb::dbGroup_create $region ready_logic]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
-    foreach pattern $ready_logic_patterns {
-      if {[string match $pattern [$inst getName]]} {
-        $group addInst $inst
-        incr members
-        break
-      }
-    }
-  }
-  if {!$members} { error "floorplan: no cell matches $ready_logic_patterns" }
+  set members [logic_region ready_logic [list [expr {$x1 - $ready_logic_width}] $y0 $x1 $y1] $ready_logic_patterns]
   puts [format "floorplan: %d cells in the ready column of %.1f x %.1f um by the east pins" $members $ready_logic_width [expr {$y1 - $y0}]]
 }
 
