@@ -59,6 +59,12 @@ check was run in the r11 build on the views of all four releases (``check-views`
 and every one passed; its twenty bad inputs failed as expected on the derivative's and the speed
 grade's views in the working build.
 
+Also after r11, the floorplan's two regions of named logic were made by one procedure (commit
+d561e68). The derivative's and the speed grade's final DEFs rebuilt from that commit in a
+scratch build byte for byte (2e4ca6f8... and 7b897f74...). ``.ci/run`` passed on clean clones of
+94694ae (1,124 s) and d561e68 (1,243 s, CPUs 0 to 13), with the derivative's and the speed
+grade's ECO-stage DEFs equal to the working build's.
+
 Held open, each in ``signoff/pending``: the speed grade's global-route overflow of 44 tracks on
 44 edges (``fast-flow-groute-overflow``, above release 2.0's 25, all edges with free tracks,
 detailed routing clean), the derivative's 25 and release 1.0's 21 tracks, and the router timer's
