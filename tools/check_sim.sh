@@ -1,5 +1,6 @@
 #!/bin/sh
-# Simulator runs of the project's own checks: check_sim.sh reset-x DIR FILE... | scan DIR CELLS
+# Simulator runs of the project's own checks:
+# check_sim.sh reset-x DIR FILE... | scan DIR CELLS | chains DIR CELLS NETLIST
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -46,8 +47,20 @@ case "${1:-}" in
       "$root/checks/scan_shift_tb.sv" > "$dir/sim.log" 2>&1
     verdict check-scan "scan shift" "$dir/sim.log" $?
     ;;
+  chains)
+    # The tables in DIR come from a scan chain description, and the netlist is the one described.
+    dir=$2
+    cells=$3
+    netlist=$4
+    poppy sim --top scan_shift_tb -nospecify --threads "$threads" --seed 1 -I "$dir" \
+      "$cells"/*.v \
+      "$root"/rtl/macros/*.v \
+      "$netlist" \
+      "$root/checks/scan_shift_tb.sv" > "$dir/sim.log" 2>&1
+    verdict check-chains-shift "scan shift" "$dir/sim.log" $?
+    ;;
   *)
-    echo "usage: check_sim.sh reset-x DIR FILE... | scan DIR CELLS" >&2
+    echo "usage: check_sim.sh reset-x DIR FILE... | scan DIR CELLS | chains DIR CELLS NETLIST" >&2
     exit 2
     ;;
 esac
