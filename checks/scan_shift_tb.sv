@@ -75,12 +75,42 @@ module scan_shift_tb;
   integer position;
   reg expected;
 
+`ifdef SCAN_CELLS
+  // Cell states
+  // With a chain description, every described cell's QN is compared at each of the last
+  // PATTERN + 1 edges, when every cell holds a bit of the pattern or of the random fill behind
+  // it. A cell shifts out on QN, so it holds its scan input inverted. Two cells swapped in the
+  // description then fail unless they hold the same bit at every one of those edges.
+  reg [EDGES-1:0] driven [0:15];
+  integer cell_compared = 0;
+  integer cell_mismatches = 0;
+  reg cell_expected;
+
+  task automatic check_cell(input integer cell_chain, input integer cell_position, input integer cell_parity,
+                            input cell_state, input string cell_name);
+    cell_expected = driven[cell_chain][edge_count - cell_position - 1] ^ cell_parity[0] ^ 1'b1;
+    cell_compared = cell_compared + 1;
+    if (cell_state !== cell_expected) begin
+      cell_mismatches = cell_mismatches + 1;
+      if (cell_mismatches <= 10) begin
+        $display("chain %0d position %0d %s: QN %b, %b expected after edge %0d", cell_chain, cell_position, cell_name,
+          cell_state, cell_expected, edge_count);
+      end
+    end
+  endtask
+
+  `include "cells.vh"
+`endif
+
   initial begin
     for (chain = 0; chain < 16; chain = chain + 1) begin
       mismatches[chain] = 0;
       unknown[chain] = 0;
     end
     for (chain = 0; chain < 16; chain = chain + 1) scan_in[chain] = pattern[chain][0];
+`ifdef SCAN_CELLS
+    for (chain = 0; chain < 16; chain = chain + 1) driven[chain][0] = scan_in[chain];
+`endif
     while (edge_count < EDGES) begin
       @(posedge clk);
       edge_count = edge_count + 1;
@@ -98,9 +128,16 @@ module scan_shift_tb;
           end
         end
       end
+`ifdef SCAN_CELLS
+      if (edge_count >= LONGEST) check_cells;
+`endif
       @(negedge clk);
       for (chain = 0; chain < 16; chain = chain + 1) begin
         scan_in[chain] = edge_count < PATTERN ? pattern[chain][edge_count] : 1'b0;
+`ifdef SCAN_CELLS
+        if (edge_count >= PATTERN) scan_in[chain] = $random(seed);
+        if (edge_count < EDGES) driven[chain][edge_count] = scan_in[chain];
+`endif
       end
     end
 
@@ -112,11 +149,21 @@ module scan_shift_tb;
       end
       total_mismatches = total_mismatches + mismatches[chain];
     end
+`ifdef SCAN_CELLS
+    if (total_mismatches != 0 || cell_mismatches != 0) begin
+      $error("scan shift: %0d of %0d bits wrong, %0d of %0d cell states wrong", total_mismatches, compared,
+        cell_mismatches, cell_compared);
+    end else begin
+      $display("scan shift: %0d chains, %0d bits through chains of up to %0d flops, %0d cells in the described order at %0d edges",
+        CHAINS, compared, LONGEST, CELLS, cell_compared / CELLS);
+    end
+`else
     if (total_mismatches != 0) begin
       $error("scan shift: %0d of %0d bits wrong", total_mismatches, compared);
     end else begin
       $display("scan shift: %0d chains, %0d bits through chains of up to %0d flops", CHAINS, compared, LONGEST);
     end
+`endif
     $finish;
   end
 
