@@ -219,8 +219,14 @@ if {[llength $m5_sparse_windows]} {
     switch $name {
       crossbar {
         set floor [expr {$park_top + $mouth_depth + $crossbar_window_floor}]
-        set band [if {[llength $crossbar_low_band]} { lassign $crossbar_low_band height every phase; list [expr {$floor + $height}] $every $phase }]
-        lappend windows [list $match_x1 $floor $bank_x0 $core_y1 {*}$kept {*}$band]
+        set window [list $match_x1 $floor $bank_x0 $core_y1 {*}$kept]
+
+        # Low band of kept pairs, given as its height above the floor, every and phase
+        if {[llength $crossbar_low_band]} {
+          lassign $crossbar_low_band height band_every band_phase
+          lappend window [expr {$floor + $height}] $band_every $band_phase
+        }
+        lappend windows $window
       }
       middle_band { lappend windows [list $bank_x0 [expr {$south_top + $grid_halo}] $core_x1 [expr {$north_bottom - $grid_halo}] {*}$kept] }
       default { error "grid: no sparse window $name" }
