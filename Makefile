@@ -107,18 +107,21 @@ $(FINAL_GDS): $(FLOW_DIR)/final/gds.sha
 final: $(FINAL_GDS)
 
 # Hand-off views
-# Each Liberty view is written in a session of its own with one corner's libraries, and each
-# mode's constraints in another. The GDS and the netlist without fillers and taps are copies of
+# Each Liberty view is written in a session of its own with one corner's libraries, in the
+# functional mode (sae_SS.lib) or in scan shift (sae_shift_SS.lib), and each mode's constraints
+# in another. The GDS and the netlist without fillers and taps are copies of
 # the final ones, and the manifest is written afresh on every call. The folder holds the views
 # alone, and their logs stay with the flow.
 VIEWS_DIR := $(BUILD)/views
 VIEWS_RUN := $(FLOW_DIR)/views
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
-VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib)
+VIEW_MODELS := $(VIEW_CORNERS) $(addprefix shift_,$(VIEW_CORNERS))
+VIEW_LIBS := $(foreach model,$(VIEW_MODELS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(model).lib)
 VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode).sdc)
 VIEW_COPIES := $(foreach suffix,gds v spef,$(VIEWS_DIR)/$(DESIGN_TOP).$(suffix))
-VIEW_FILES := $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_COPIES)
+VIEW_CHAINS := $(VIEWS_DIR)/$(DESIGN_TOP)_scan_chains.txt
+VIEW_FILES := $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_COPIES) $(VIEW_CHAINS)
 
 $(FLOW_DIR)/final/$(DESIGN_TOP).spef $(FLOW_DIR)/final/$(DESIGN_TOP)_logic.v: $(FLOW_DIR)/final/$(DESIGN_TOP).odb
 
@@ -170,10 +173,16 @@ $(VIEWS_DIR)/$(DESIGN_TOP).spef: $(VIEWS_PARASITICS)
 	@mkdir -p $(@D)
 	cp $< $@
 
+# Scan chain description of the views' netlist, for pattern generation
+$(VIEW_CHAINS): $(VIEWS_DIR)/$(DESIGN_TOP).v flow/scan_description.tcl checks/scan_chains.tcl $(FLOW_COMMON)
+	@mkdir -p $(VIEWS_RUN)
+	SCAN_NETLIST=$< SCAN_DESCRIPTION=$@ $(call layout,flow/scan_description.tcl,$(VIEWS_RUN)/scan_description.log)
+
 views: $(VIEW_FILES)
 	tclsh flow/views_manifest.tcl $(VIEWS_DIR) $(VIEW_FILES)
 
 include checks/views.mk
+include checks/chains.mk
 
 # Pictures of the placed and the final layout
 VIEWER ?= openroad

@@ -8,6 +8,11 @@ set views_dir [env_or VIEWS_DIR $flow_dir/views]
 set def_name [env_or VIEWS_DEF $flow_dir/final/$design_top.def]
 set table_dir [env_or VIEWS_TABLES build/checks/views]
 set corners [env_or VIEWS_CORNERS "SS TT FF"]
+set modes [env_or VIEWS_MODES "func shift"]
+set models {}
+foreach mode $modes {
+  foreach corner $corners { lappend models [expr {$mode eq "func" ? $corner : "${mode}_$corner"}] }
+}
 set margin [env_or VIEWS_MARGIN_PS ""]
 if {![string is double -strict $margin]} { fail_check "no margin given in VIEWS_MARGIN_PS" }
 
@@ -52,8 +57,8 @@ set database_name [env_or VIEWS_FINAL_DATABASE $flow_dir/final/$design_top.odb]
 set parasitics_name [env_or VIEWS_FINAL_PARASITICS $flow_dir/final/$design_top.spef]
 set final [dict create odb [checksum $database_name "final database"] spef [checksum $parasitics_name "final SPEF"]]
 set sources [list manifest.txt [recorded_sums $views_dir/manifest.txt "views manifest" ""]]
-foreach corner $corners {
-  lappend sources ports_$corner.tsv [recorded_sums $table_dir/ports_$corner.tsv "port timing table" "# "]
+foreach model $models {
+  lappend sources ports_$model.tsv [recorded_sums $table_dir/ports_$model.tsv "port timing table" "# "]
 }
 lappend sources $design_top.spef [dict create spef [checksum $views_dir/$design_top.spef "SPEF view"]]
 set faults {}
@@ -66,7 +71,7 @@ set text "$design_top.odb [string range [dict get $final odb] 0 11] and $design_
 if {[llength $faults]} {
   append text ": [join $faults {, }]"
 } else {
-  append text ", as in the manifest, the SPEF view and the [join $corners {, }] tables"
+  append text ", as in the manifest, the SPEF view and the [join $models {, }] tables"
 }
 item database [expr {![llength $faults]}] $text
 
@@ -189,7 +194,7 @@ proc read_liberty_view {name} {
     set breaks [regsub -all {[^\n]} [string range $text {*}$comment] ""]
     set text [string replace $text {*}$comment $breaks]
   }
-  set view [dict create units {} templates {} types {} pins {} buses {} pg_pins {} cell ""]
+  set view [dict create units {} templates {} types {} pins {} buses {} pg_pins {} cell "" library "" voltage "" temperature ""]
   set stack {}
   set number 0
   set pending ""
@@ -207,6 +212,7 @@ proc read_liberty_view {name} {
     if {[regexp {^(\w+)\s*\(\s*"?([^")]*?)"?\s*\)\s*\{$} $line -> group argument]} {
       lappend stack [list $group $argument]
       switch $group {
+        library { dict set view library $argument }
         cell { dict set view cell $argument }
         bus { set bus $argument; dict set view buses $bus [dict create type "" direction ""] }
         pin {
@@ -247,6 +253,8 @@ proc read_liberty_view {name} {
       set group [lindex $stack end 0]
       switch $group/$attribute {
         library/time_unit { dict set view units time $value }
+        library/nom_voltage { dict set view voltage $value }
+        library/nom_temperature { dict set view temperature $value }
         pin/direction - pin/capacitance { dict set view pins $pin $attribute $value }
         bus/direction { dict set view buses $bus direction $value }
         bus/bus_type { dict set view buses $bus type $value }
@@ -373,19 +381,35 @@ proc read_table {name} {
 }
 
 # Largest or least figure of each clock, with its port
-proc figure {clock key side value name} {
-  upvar figures figures
+proc figure {clock key side value name {store figures}} {
+  upvar $store figures
   if {![dict exists $figures $clock $key] || ($side eq "max" ? $value > [lindex [dict get $figures $clock $key] 0] : $value < [lindex [dict get $figures $clock $key] 0])} {
     dict set figures $clock $key [list $value $name]
   }
 }
 
-# Each corner's Liberty
+# Each mode and corner's Liberty
+# The views of the two modes differ little, since the kit's scan flops keep their data and scan
+# input checks whatever the scan enable, so the library name and operating point are what tell
+# a functional view from a shift view and one corner from another.
+set operating_points {SS {0.63 100} TT {0.70 25} FF {0.77 0}}
 set summaries {}
-foreach corner $corners {
-  set view [read_liberty_view $views_dir/${design_top}_$corner.lib]
-  set table [read_table $table_dir/ports_$corner.tsv]
-  lassign [view_scales $views_dir/${design_top}_$corner.lib $view] time_scale load_scale
+foreach view_name $models {
+  set corner [lindex [split $view_name _] end]
+  set view [read_liberty_view $views_dir/${design_top}_$view_name.lib]
+  set table [read_table $table_dir/ports_$view_name.tsv]
+  lassign [view_scales $views_dir/${design_top}_$view_name.lib $view] time_scale load_scale
+
+  # Library name and operating point
+  set faults {}
+  if {[dict get $view library] ne "${design_top}_$view_name"} { lappend faults "library [dict get $view library]" }
+  lassign [dict get $operating_points $corner] voltage temperature
+  if {![string is double -strict [dict get $view voltage]] || abs([dict get $view voltage] - $voltage) > 1e-6 ||
+      ![string is double -strict [dict get $view temperature]] || abs([dict get $view temperature] - $temperature) > 1e-6} {
+    lappend faults "[dict get $view voltage] V and [dict get $view temperature] C"
+  }
+  item $view_name-library [expr {![llength $faults]}] \
+    "${design_top}_$view_name at $voltage V and $temperature C[expr {[llength $faults] ? ": [join $faults {, }] in the view" : ""}]"
 
   # Ports and directions
   # A bit of a bus may stand as its own pin group or only in the bus's range.
@@ -432,9 +456,9 @@ foreach corner $corners {
   dict for {name pin} $pins {
     if {![dict exists $def_pins $name]} { lappend faults "$name not in the DEF" }
   }
-  item $corner-ports [expr {![llength $faults]}] \
+  item $view_name-ports [expr {![llength $faults]}] \
     "[dict size $pins] ports[expr {[llength $faults] ? ": [join [lrange $faults 0 4] {, }]" : " with their directions"}]"
-  item $corner-buses [expr {![llength $bus_faults]}] \
+  item $view_name-buses [expr {![llength $bus_faults]}] \
     "[dict size [dict get $view buses]] buses against [dict size $def_buses] in the DEF[expr {[llength $bus_faults] ? ": [join [lrange $bus_faults 0 4] {, }]" : ""}]"
 
   # Setup and clock to output against the final database
@@ -443,10 +467,11 @@ foreach corner $corners {
   # capacitance, which stands for the wire inside the block and which a timer adds to the net.
   dict for {name pin} $def_pins {
     if {[dict get $pin use] ni {POWER GROUND} && ![dict exists $table $name]} {
-      fail_check "port $name not in $table_dir/ports_$corner.tsv"
+      fail_check "port $name not in $table_dir/ports_$view_name.tsv"
     }
   }
   set figures [dict create]
+  set scan_figures [dict create]
   set timing_faults {}
   dict for {name entry} $table {
     if {![dict exists $pins $name] || [dict get $entry direction] eq "clock"} continue
@@ -487,8 +512,10 @@ foreach corner $corners {
           figure $clock gap max [expr {abs($gap)}] "$name $kind"
           if {abs($gap) > $margin} { lappend timing_faults "$name $kind [ps $model] ps against [ps [dict get $row $kind]] ps" }
         }
-        figure $clock setup max [dict get $row setup] $name
-        if {[dict get $row hold] ne "none"} { figure $clock hold max [dict get $row hold] $name }
+        foreach store [expr {[string match scan_* $name] ? {figures scan_figures} : {figures}}] {
+          figure $clock setup max [dict get $row setup] $name $store
+          if {[dict get $row hold] ne "none"} { figure $clock hold max [dict get $row hold] $name $store }
+        }
       }
       continue
     }
@@ -526,8 +553,10 @@ foreach corner $corners {
         figure $clock gap max [expr {abs($gap)}] "$name $side"
         if {abs($gap) > $margin} { lappend timing_faults "$name $side clock to output [ps $model] ps against [ps $flat] ps" }
       }
-      figure $clock late max [dict get $row late] $name
-      figure $clock early min [dict get $row early] $name
+      foreach store [expr {[string match scan_* $name] ? {figures scan_figures} : {figures}}] {
+        figure $clock late max [dict get $row late] $name $store
+        figure $clock early min [dict get $row early] $name $store
+      }
     }
   }
   set setup_faults [llength [lsearch -all $timing_faults "* setup *"]]
@@ -537,7 +566,7 @@ foreach corner $corners {
   if {[llength $timing_faults]} {
     set text "$setup_faults setup, $hold_faults hold and $output_faults clock-to-output figures off by more than $margin ps: [join [lrange $timing_faults 0 3] {, }]"
   }
-  item $corner-timing [expr {![llength $timing_faults]}] $text
+  item $view_name-timing [expr {![llength $timing_faults]}] $text
   foreach clock [lsort [dict keys $figures]] {
     set parts {}
     foreach {key text} {setup "setup up to" hold "hold up to" early "clock to output from" late "to" gap "largest gap"} {
@@ -546,8 +575,20 @@ foreach corner $corners {
         lappend parts "$text [ps $value] ps ($name)"
       }
     }
-    puts [format "        %-16s %s" "$corner-$clock" [join $parts {, }]]
-    lappend summaries "$corner $clock [join [lmap part [lrange $parts 0 3] {regsub { \(.*\)} $part {}}] {, }]"
+    puts [format "        %-16s %s" "$view_name-$clock" [join $parts {, }]]
+    lappend summaries "$view_name $clock [join [lmap part [lrange $parts 0 3] {regsub { \(.*\)} $part {}}] {, }]"
+  }
+
+  # Scan ports alone in scan shift, for the integration notes' table
+  foreach clock [expr {[string match shift_* $view_name] ? [lsort [dict keys $scan_figures]] : {}}] {
+    set parts {}
+    foreach {key text} {setup "scan_in setup up to" hold "hold up to" early "scan_out from" late "to"} {
+      if {[dict exists $scan_figures $clock $key]} {
+        lassign [dict get $scan_figures $clock $key] value name
+        lappend parts "$text [ps $value] ps ($name)"
+      }
+    }
+    puts [format "        %-16s %s" "$view_name-$clock" [join $parts {, }]]
   }
 }
 

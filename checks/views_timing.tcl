@@ -3,7 +3,11 @@
 set check_name check-views
 source [file join [file dirname [info script]] layout.tcl]
 
-set corner $::env(VIEWS_CORNER)
+# A model is named by corner in the functional mode (SS) and by mode and corner in scan shift
+# (shift_SS), as the views are.
+set model $::env(VIEWS_MODEL)
+if {![regexp {^(?:(shift)_)?(SS|TT|FF)$} $model -> mode corner]} { fail_check "no mode and corner in '$model'" }
+set mode [expr {$mode eq "" ? "func" : $mode}]
 set table_name $::env(VIEWS_TABLE)
 set database $::env(VIEWS_DATABASE)
 set spef $::env(VIEWS_PARASITICS)
@@ -27,11 +31,11 @@ foreach macro [concat $stage_macros $parking_data_macro $parking_tag_macro] {
 }
 read_db $database
 
-# Functional constraints without port drivers, as the views are written
+# Constraints of the mode without port drivers, as the views are written
 read_spef $spef
 set ::clock_tree_built 1
 set ::abstract_view 1
-read_sdc $func_sdc
+read_sdc [expr {$mode eq "shift" ? [file join [file dirname $func_sdc] ${design_top}_shift.sdc] : $func_sdc}]
 read_spef $spef
 
 # Ports and clocks
@@ -129,7 +133,7 @@ foreach port [lsort [dict keys $ports]] {
 }
 
 set table [open $table_name w]
-puts $table "# port timing of $database at $corner in ps"
+puts $table "# port timing of $database in the $mode mode at $corner in ps"
 foreach sum $sums { puts $table "# sha256 $sum" }
 foreach row $rows { puts $table [join $row \t] }
 puts $table end

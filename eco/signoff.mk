@@ -74,7 +74,7 @@ eco-check-risk-paths:
 ECO_VIEW_MAKE = $(ECO_MAKE) VIEWS_DIR=$(ECO_VIEWS) VIEWS_CHECK_DIR=$(ECO_CHECKS)/views \
   VIEWS_TARGET=eco-views VIEWS_LAYOUT="the release 1.1 ECO on the release 1.0 layout"
 
-.PHONY: eco-views eco-check-views check-eco-lef
+.PHONY: eco-views eco-check-views check-eco-lef eco-check-chains eco-check-chains-bad-inputs
 
 eco-views:
 	@rm -f $(addprefix $(ECO_VIEWS)/$(DESIGN_TOP).,gds v spef)
@@ -87,6 +87,12 @@ check-eco-lef: $(RELEASE_VIEWS)/$(DESIGN_TOP).lef
 eco-check-views: eco-views
 	@$(ECO_VIEW_MAKE) check-views
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-eco-lef
+
+eco-check-chains: eco-views
+	@$(ECO_VIEW_MAKE) check-chains
+
+eco-check-chains-bad-inputs: eco-views
+	@$(ECO_VIEW_MAKE) check-chains-bad-inputs
 
 # Bad inputs
 # The release DEF with one logic cell moved by a site, and the ECO abstract with one pin moved

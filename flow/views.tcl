@@ -4,8 +4,12 @@ source [file join [file dirname [info script]] common.tcl]
 
 set view $::env(VIEW)
 set dir $::env(VIEWS_DIR)
-set corner [expr {$view in {SS TT FF} ? $view : "SS"}]
 file mkdir $dir
+
+# A timing model is named by corner (SS) in the functional mode and by mode and corner
+# (shift_SS) in scan shift. Constraints are named by mode alone.
+set model [regexp {^(?:(shift)_)?(SS|TT|FF)$} $view -> model_mode corner]
+if {!$model} { set corner SS }
 
 # Libraries of one corner
 # The cells' libraries are read ahead of the macros' so that the session takes their ps and fF.
@@ -33,17 +37,17 @@ read_db $::env(VIEWS_DATABASE)
 set spef $::env(VIEWS_PARASITICS)
 read_spef $spef
 set ::clock_tree_built 1
-if {$view in {SS TT FF}} {
+if {$model} {
   set ::abstract_view 1
-  read_sdc $func_sdc
+  read_sdc [expr {$model_mode eq "shift" ? [file join [file dirname $func_sdc] ${design_top}_shift.sdc] : $func_sdc}]
 } else {
   read_sdc $::env(VIEW_SDC)
 }
 read_spef $spef
 
-# Timing model of one corner
-if {$view in {SS TT FF}} {
-  write_timing_model -library_name ${design_top}_$corner $dir/${design_top}_$corner.lib
+# Timing model of one mode and corner
+if {$model} {
+  write_timing_model -library_name ${design_top}_$view $dir/${design_top}_$view.lib
 }
 
 # Abstract, once

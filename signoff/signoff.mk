@@ -76,18 +76,18 @@ ci: ci-function ci-flow ci-early ci-eco-function ci-eco-flow ci-compact ci-fast
 # same way, with its abstract against the derivative's.
 signoff: final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sae
-	$(MAKE) checks check-risk-paths check-views
+	$(MAKE) checks check-risk-paths check-views check-chains
 	$(MAKE) check-release-def
 	$(MAKE) eco-sources eco-synth eco-layout
 	$(MAKE) check-release-1.1.1-def check-release-1.1-def
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_RUN)
-	$(MAKE) eco-checks eco-check-views
+	$(MAKE) eco-checks eco-check-views eco-check-chains
 	$(MAKE) compact-final
 	$(SIGNOFF) run $(COMPACT_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(COMPACT_SIGNOFF_RUN)
-	$(MAKE) compact-checks compact-equiv compact-check-views check-release-2.0-def
+	$(MAKE) compact-checks compact-equiv compact-check-views compact-check-chains check-release-2.0-def
 	$(MAKE) fast-final
 	$(SIGNOFF) run $(FAST_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(FAST_SIGNOFF_RUN)
-	$(MAKE) fast-checks fast-equiv fast-check-views check-fast-abstract
+	$(MAKE) fast-checks fast-equiv fast-check-views fast-check-chains check-fast-abstract
 
 # Protocol models, outside CI
 .PHONY: model

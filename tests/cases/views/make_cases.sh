@@ -1,5 +1,5 @@
 #!/bin/sh
-# Bad inputs of check-views, made from the good views: make_cases.sh VIEWS TABLES WRONG OUT MIXED
+# Bad inputs of check-views, made from the good views: make_cases.sh VIEWS TABLES WRONG OUT MIXED OTHER
 set -eu
 
 views=$1
@@ -7,6 +7,7 @@ tables=$2
 wrong=$3
 out=$4
 mixed=$5
+other_views=$6
 top=${DESIGN_TOP:-sae}
 
 # A case starts as links to every good view and table.
@@ -96,6 +97,29 @@ change lib_setup_raised ${top}_TT.lib raise rx_valid setup_rising
 change lib_hold_raised ${top}_FF.lib raise rx_valid hold_rising
 change lib_output_raised ${top}_FF.lib raise drain_valid rising_edge
 change lib_reset_hold ${top}_SS.lib hold_arc rst_n
+
+# Scan shift views
+# The shift view at SS has the setup of scan_in[3] moved by 10 ps, the one at TT loses the arcs of
+# scan_out[3], the one at FF is another layout's, and the functional SS view stands in for the
+# shift view at SS. The two modes' views differ by less than the margin, so only the library name
+# tells the last one apart.
+change shift_setup_moved ${top}_shift_SS.lib raise 'scan_in[3]' setup_rising
+change shift_output_missing ${top}_shift_TT.lib awk -v pin='pin("scan_out[3]")' '
+  index($0, pin) { inside = 1 }
+  inside && /^      timing\(\) \{$/ { skip = 1 }
+  !skip { print }
+  skip && /^      }$/ { skip = 0 }
+  inside && /^    }$/ { inside = 0 }'
+if cmp -s "$views/${top}_shift_FF.lib" "$other_views/${top}_shift_FF.lib"; then
+  echo "make_cases.sh: the other layout's shift view is this layout's" >&2
+  exit 1
+fi
+start shift_other_layout
+rm "$out/shift_other_layout/${top}_shift_FF.lib"
+ln -s "$(realpath "$other_views/${top}_shift_FF.lib")" "$out/shift_other_layout/"
+start shift_from_functional
+rm "$out/shift_from_functional/${top}_shift_SS.lib"
+ln -s "$(realpath "$views/${top}_SS.lib")" "$out/shift_from_functional/${top}_shift_SS.lib"
 
 # Saved database
 # The manifest's database and the FF table's SPEF take the checksum of an empty file. The good
