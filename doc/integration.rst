@@ -272,11 +272,13 @@ Hand-off views
 ==============
 
 ``make views`` writes the views of the final layout into ``build/views``, and ``make
-check-views`` holds them to that layout. Once the layout is built, the views take about 40
-seconds. Each Liberty view is written in a session that loads only its own corner's
-libraries, and ``manifest.txt`` lists the files with their sizes and the commit that they
-were built from. It also gives the sha256 of the final database and SPEF that every view was
-written from, and the SPEF view is a copy of that SPEF.
+check-views`` holds them to that layout. Once the layout is built, the views take about a
+minute. Each Liberty view is written in a session that loads only its own corner's
+libraries and its own mode's constraints, and ``manifest.txt`` lists the files with their
+mode and corner, sizes and sha256, and the commit that they were built from. It also gives
+the sha256 of the final database and SPEF that every view was written from, and the SPEF
+view is a copy of that SPEF. Since release 3.1 every released layout has views of both
+modes and a description of its scan chains.
 
 .. list-table::
    :header-rows: 1
@@ -293,8 +295,15 @@ written from, and the SPEF view is a copy of that SPEF.
      - every corner
      - Abstract with the outline, the signal pins on M4 to M7 and the supply pins on M9
    * - ``sae_SS.lib``, ``sae_TT.lib``, ``sae_FF.lib``
-     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
+     - functional, at SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
      - Timing models of the functional mode
+   * - ``sae_shift_SS.lib``, ``sae_shift_TT.lib``, ``sae_shift_FF.lib``
+     - scan shift, at SS, TT and FF
+     - Timing models of the scan shift mode
+   * - ``sae_scan_chains.txt``
+     - scan shift
+     - The sixteen scan chains of ``sae.v`` in shift order (section Scan chain
+       description)
    * - ``sae.v``
      - every corner
      - Netlist of the final layout with its scan chains, without fillers and taps
@@ -309,19 +318,49 @@ written from, and the SPEF view is a copy of that SPEF.
 The Liberty views carry no port drivers and no path bounds. The chip therefore times
 ``rst_n`` and ``reg_rst_n`` as recovery arcs against their clocks, and must bound them itself
 as the block does. Their hold is left out, as in the block's constraints (each is asserted
-without a clock and released through a reset synchronizer), so they have no hold arc. ``scan_en`` is held low in the functional mode and has no arcs, so scan
-shift at the chip is timed with the netlist, the SPEF and ``sae_shift.sdc``. The delay arcs
+without a clock and released through a reset synchronizer), so they have no hold arc. The delay arcs
 (clock to output and the clock tree paths) are nominal and take the chip's own 5% derate like
 any cell, while the setup and hold arcs already hold the block's derates. A timer reads an
 output's table at the chip's load plus the pin's own capacitance, which stands for the wire
 inside the block.
 
-Every view is held within 2 ps of the timing of the final database at its corner. For each
+The shift views are written in the same way from ``sae_shift.sdc``, with ``scan_en`` held at 1
+and both clocks at 10 ns. The chip times scan shift with them and its own shift clocks and
+budgets, in place of the netlist and SPEF. Each scan input has setup and hold arcs to the
+clock of its chain (``scan_in[14:0]`` to ``clk``, ``scan_in[15]`` to ``reg_clk``), and each
+scan output a clock to output arc from that clock, read at the 10 fF that the constraints
+give it. The kit's scan flops keep the setup and hold of their data input whatever the scan
+enable, so a shift view holds the functional inputs' arcs as well, and a functional view the
+scan ports'. The two modes' views therefore differ by less than 0.5 ps on any arc, and
+what tells them apart is the library name (``sae_shift_SS`` against ``sae_SS``). Both modes
+leave the same ports without an arc, as the table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Port
+     - Why it has no arc
+   * - ``scan_en``
+     - Held at a constant by each mode, 0 in the functional mode and 1 in scan shift, so
+       no path starts at it
+   * - ``cfg_addr[1:0]``
+     - Ignored by the register block, which decodes word addresses (interface, section
+       Register port), so the bits drive no logic
+   * - ``drain_addr[5:0]``
+     - Tied low, since a drained line is always 64-byte aligned
+   * - ``rst_n``, ``reg_rst_n``
+     - Recovery arcs only, with no hold arc, as above
+
+Every view is held within 2 ps of the timing of the final database at its mode and corner. For each
 input, the setup requirement at the pin is compared, and for each output the late and the
 early clock to output at the load that the block's constraints give it, and, since after
 release 1.1.1, each input's hold requirement, where a reset input must have no hold arc. The tables are read by
 linear interpolation, which on the present layout leaves at most 0.5 ps, so 2 ps is four times
-that and still below the smallest fault among the check's bad inputs (10 ps on one arc). The
+that and still below the smallest fault among the check's bad inputs (10 ps on one arc). A
+shift view is timed with the shift constraints, and every view must carry its own library
+name and its corner's operating point, since that is what tells a shift view from a
+functional one. The
 figures below are those of the release run r6, as ``check-views`` printed
 them (in ps, the clock to output given from the earliest to the latest output).
 
@@ -687,3 +726,121 @@ blocks). With the block's own sign-off drop the two drops sum per rail as follow
      - 1.26% (8.8 mV)
      - 1.5%
      - 2.76%
+
+Release 3.1
+===========
+
+Release 3.1 adds the views of the scan shift mode and the scan chain description to every
+released layout (1.0, 1.1.1, 2.0 and 3.0). No layout changed: the final DEFs of all five
+releases rebuild byte for byte, and every other view is as before. The chip times scan shift
+with ``sae_shift_SS.lib``, ``sae_shift_TT.lib`` and ``sae_shift_FF.lib`` and its own shift
+clocks and budgets, and its pattern generation reads the chains from ``sae_scan_chains.txt``,
+so neither has to trace or time the block's netlist flat any more. The netlist and SPEF stay in
+the views for the chip's own checks.
+
+The scan ports' figures of releases 2.0 and 3.0 at each corner are below, in ps, as the view
+check printed them in the release run r12. Setup and hold are the
+largest requirements at any scan input of the clock, and clock to output runs from the earliest
+to the latest scan output, at 10 fF. A negative setup means that data may arrive after the
+clock edge at the pin, since the scan flops are clocked later by the tree's insertion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 14 16 16 18 16
+
+   * - Release
+     - Corner
+     - Clock
+     - ``scan_in`` setup
+     - ``scan_in`` hold
+     - ``scan_out`` clock to output
+     - Chains
+   * - 2.0
+     - SS
+     - ``clk``
+     - -23.3
+     - 205.5
+     - 344.3 to 514.7
+     - 0 to 14
+   * - 2.0
+     - SS
+     - ``reg_clk``
+     - 63.9
+     - 14.3
+     - 207.4 to 215.5
+     - 15
+   * - 2.0
+     - TT
+     - ``clk``
+     - -34.0
+     - 156.7
+     - 252.7 to 370.4
+     - 0 to 14
+   * - 2.0
+     - TT
+     - ``reg_clk``
+     - 34.2
+     - 11.8
+     - 148.6 to 154.2
+     - 15
+   * - 2.0
+     - FF
+     - ``clk``
+     - -41.3
+     - 127.3
+     - 199.4 to 288.7
+     - 0 to 14
+   * - 2.0
+     - FF
+     - ``reg_clk``
+     - 18.8
+     - 12.6
+     - 114.8 to 118.5
+     - 15
+   * - 3.0
+     - SS
+     - ``clk``
+     - -50.5
+     - 205.3
+     - 380.2 to 542.9
+     - 0 to 14
+   * - 3.0
+     - SS
+     - ``reg_clk``
+     - 29.9
+     - 25.9
+     - 219.1 to 225.5
+     - 15
+   * - 3.0
+     - TT
+     - ``clk``
+     - -51.0
+     - 148.9
+     - 277.8 to 383.5
+     - 0 to 14
+   * - 3.0
+     - TT
+     - ``reg_clk``
+     - 15.6
+     - 20.8
+     - 157.4 to 161.9
+     - 15
+   * - 3.0
+     - FF
+     - ``clk``
+     - -47.8
+     - 122.3
+     - 219.6 to 293.5
+     - 0 to 14
+   * - 3.0
+     - FF
+     - ``reg_clk``
+     - 7.3
+     - 20.9
+     - 122.1 to 125.3
+     - 15
+
+Against the shift constraints' budgets of 2 ns at 10 ns, every scan port keeps more than 7 ns
+of slack. Hold is the figure to watch. The chip must hold ``scan_in`` up to 205.5 ps after the
+clock edge at the block's clock pin, because the scan flops are clocked after it by the tree's
+insertion, as the functional inputs are (section Hand-off views).
