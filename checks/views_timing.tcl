@@ -2,6 +2,7 @@
 
 set check_name check-views
 source [file join [file dirname [info script]] layout.tcl]
+source [file join [file dirname [info script]] .. flow common.tcl]
 
 # A model is named by corner in the functional mode (SS) and by mode and corner in scan shift
 # (shift_SS), as the views are.
@@ -15,20 +16,7 @@ set spef $::env(VIEWS_PARASITICS)
 # Checksums of what this session times, which the table carries for the view check
 set sums [lmap name [list $database $spef] {exec sha256sum $name}]
 
-# Libraries of the corner, the cells ahead of the macros as in the flow
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt $vt_flavours {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach vt {LVT SLVT RVT} {
-  foreach group {SEQ INVBUF SIMPLE AO OA} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] 0]
-  }
-}
-foreach macro [concat $stage_macros $parking_data_macro $parking_tag_macro] {
-  read_lef $platform/lef/$macro.lef
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
+read_corner_libraries $corner
 read_db $database
 
 # Constraints of the mode without port drivers, as the views are written

@@ -28,6 +28,26 @@ proc read_libraries {} {
   }
 }
 
+# Libraries of one corner, for sessions that time or trace a saved layout
+# The cells' libraries are read ahead of the macros' so that the session takes their ps and fF.
+# With a macro's library first, every SDC figure would be read in ns and pF.
+proc read_corner_libraries {corner} {
+  global platform vt_flavours stage_macros parking_data_macro parking_tag_macro
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt $vt_flavours {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach vt {LVT SLVT RVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+      read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] 0]
+    }
+  }
+  foreach macro [concat $stage_macros $parking_data_macro $parking_tag_macro] {
+    read_lef $platform/lef/$macro.lef
+    read_liberty $platform/lib/NLDM/$macro.lib
+  }
+}
+
 proc set_wire_values {} {
   global platform
   source $platform/setRC.tcl
