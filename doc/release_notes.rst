@@ -2,6 +2,36 @@
 Bluetail-SAE release notes
 ==========================
 
+Release 3.1
+===========
+
+Release 3.1 completes the hand-off of every released layout (1.0, 1.1.1, 2.0 and 3.0) for the
+chip's scan test. Each layout's views gain timing models of the scan shift mode at SS, TT and
+FF (``sae_shift_SS.lib`` and so on) and a description of its sixteen scan chains in shift order
+(``sae_scan_chains.txt``), so the chip times shift and generates patterns from the views rather
+than from the flat netlist (integration notes, sections Hand-off views, Scan chain description
+and Release 3.1). The manifest gives every file's mode, corner and sha256. No RTL, constraint,
+flow setting or layout changed: the final DEFs of 1.0, 1.1, 1.1.1, 2.0 and 3.0 rebuild byte for
+byte, and the functional views, LEF, netlist, SPEF and SDC of each layout are the files of
+release 3.0. The crossbar window's low band in the grid script is now written as plain
+statements, with the same DEFs.
+
+The view check now times every view in its own mode and corner and holds it to its library
+name and operating point, since the kit's scan flops keep their input checks in both modes and
+the two modes' views agree within 0.5 ps on every arc. A new check (``make check-chains``)
+walks each chain in the netlist's text and compares it with the description cell by cell, and
+shifts random bits through the netlist in the simulator, comparing every described cell's
+state.
+
+Release 3.1 is commit 20ad058. Run r12 built it from a clean clone with ``make signoff``
+(6,647 s), which signed off releases 1.0, 1.1.1, 2.0 and 3.0 again with SIGNOFF PASS, kept
+every released final DEF's checksum and passed the view and chain checks on all four layouts,
+and then ran ``signoff run signoff/sae_fast.toml --release`` to SIGNOFF PASS
+(``runs/r12-release-3-1.rst``). The sign-off figures of every layout are those of release 3.0
+and the earlier releases.
+
+Known and open in release 3.1: the items of release 3.0 below stand.
+
 Release 3.0
 ===========
 

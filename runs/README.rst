@@ -318,3 +318,14 @@ reports and the diagnosis.
      - 44 tracks on 44 edges in the speed grade's route, open
      - 0 router, 0 KLayout
      - 12,004 um2 / 25,842 um2
+   * - r12, release 3.1 (``r12-release-3-1.rst``)
+     - 20ad058
+     - As r11, with the views of both modes and the chain description of every layout,
+       ``check-views`` and ``check-chains`` on all four: SIGNOFF PASS all, released DEFs equal
+       their checksums, figures as r11
+     - +16.1 ps (speed grade, 800 ps)
+     - 0
+     - +3.5 ps (speed grade)
+     - 44 tracks on 44 edges in the speed grade's route, open
+     - 0 router, 0 KLayout
+     - 12,004 um2 / 25,842 um2

@@ -12,6 +12,10 @@ macros: 16 staging register files, two parking data RAMs and one parking tag RAM
 
 ## Targets and measured results
 
+Release 3.1 (commit 20ad058, run r12, `runs/r12-release-3-1.rst`) adds to the hand-off
+of every released layout the timing models of the scan shift mode and a description of the
+scan chains. It changes no layout, so the targets and figures below are those of release 3.0.
+
 Release 3.0 is the speed grade `sae_fast`: the revision 1 design of release 2.0 (PARK_PEAK, ID
 0x5AE10110, 16 lanes) closed at 800 ps, in release 2.0's outline, pins and macro places, as a
 drop-in replacement for it. It has its own synthesis at 800 ps and a new layout by the same
@@ -47,7 +51,16 @@ paths through them, their share of the power and the IR drop at their pins are e
 
 ## Status
 
-**Signed off, release 3.0.** Run r11 gave SIGNOFF PASS in the whole sign-offs of release 1.0,
+**Signed off, release 3.1.** Run r12 rebuilt releases 1.0, 1.1.1, 2.0 and 3.0 from a clean
+clone of 20ad058 with `make signoff`, with SIGNOFF PASS in all four whole sign-offs, every
+released final DEF byte for byte, the figures of r11, and the views of both modes and the chain
+description of each layout written and passing `check-views` and `check-chains`. It then gave
+SIGNOFF PASS for the speed grade with `--release`. The timing models of the two modes agree
+within 0.5 ps on every arc, because the kit's scan flops keep their input checks whatever the
+scan enable, so each view is told apart by its library name (integration notes, section
+Hand-off views).
+
+**Release 3.0.** Run r11 gave SIGNOFF PASS in the whole sign-offs of release 1.0,
 of the ECO, of the derivative and of the speed grade, with the lock compared, and again for the
 speed grade with `--release`, and the project's own checks passed on all four layouts with the
 items below held open. Releases 1.0, 1.1.1 and 2.0 stay buildable: `make signoff` rebuilds
@@ -122,7 +135,7 @@ hand-off views into `build/eco/views`, and `make eco-picture` draws the patch am
 cells (`runs/eco_park_peak.png`).
 
 `make signoff` rebuilds everything from a clean checkout to GDS and runs the whole sign-off and
-the project's own checks (`make checks check-risk-paths check-views`), then the ECO, the
+the project's own checks (`make checks check-risk-paths check-views check-chains`), then the ECO, the
 release 1.1 and 1.1.1 layout checks, and the ECO's whole sign-off (`signoff/sae_eco.toml`) with
 its own checks and views, and then the derivative from its own synthesis to GDS with its whole
 sign-off (`signoff/sae_compact.toml`), own checks, proof and views, its final DEF against release 2.0's, and last the speed grade
@@ -132,8 +145,14 @@ Makefile for the derivative in `build/compact` and for the speed grade in `build
 every step sees the period setting `CLK_PERIOD_PS=800`. `make report-speed-paths` sorts the
 setup endpoints of a layout at 800 ps by unit and kind and gives each lane's adder loop sum and
 the ready paths into the drain's clock gates. `make views` writes the
-hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode) into
-`build/views/` with a generated manifest (integration notes, section Hand-off views). `make
+hand-off views into `build/views/` with a generated manifest (integration notes, section
+Hand-off views): GDS, LEF, netlist and SPEF, the timing models of the functional mode
+(`sae_SS.lib`, `sae_TT.lib`, `sae_FF.lib`) and of the scan shift mode (`sae_shift_SS.lib`,
+`sae_shift_TT.lib`, `sae_shift_FF.lib`), the constraints of each mode, and the scan chain
+description `sae_scan_chains.txt` (section Scan chain description). `make check-views` holds
+every timing model to the final database in its mode and corner, and `make check-chains` holds
+the chain description to the netlist, by a walk of the netlist and by a shift simulation.
+`eco-`, `compact-` and `fast-` in front of these targets do the same for releases 1.1.1, 2.0 and 3.0. `make
 model` runs the protocol models (outside CI, needs the Debian package rumur, about 4 minutes).
 `make equiv-frozen` proves the 16-lane netlist of the two-beat change equal to the frozen RTL.
 `THREADS` (8) fixes the thread count of every layout run, and `CPUS` pins the tools to a CPU set
