@@ -80,6 +80,23 @@ check-flow:
 BAD := $(CHECKS_DIR)/bad
 EXPECT_FAILURE := checks/expect_failure.sh
 
+# The flow gate on the gated stage's own reports, but with a check_setup report of 41
+# unconstrained endpoints, 3 unclocked register pins and a combinational loop, and 1,500 tracks
+# over capacity, read with signoff/pending. No row may hold these open, since each is above the
+# row's figure or names what no row lists. CI runs it after every layout's gate.
+FLOW_COUNTS_BAD := $(BAD)/counts/$(FLOW_GATE_STAGE)
+
+.PHONY: check-flow-bad-counts
+check-flow-bad-counts: check-flow
+	@rm -rf $(FLOW_COUNTS_BAD) && mkdir -p $(FLOW_COUNTS_BAD)
+	@cp $(FLOW_DIR)/$(FLOW_GATE_STAGE)/$(FLOW_GATE_STAGE).log $(FLOW_DIR)/$(FLOW_GATE_STAGE)/drc.rpt \
+	  $(FLOW_DIR)/$(FLOW_GATE_STAGE)/timing_summary.txt $(FLOW_COUNTS_BAD)/
+	@cp $(CASES)/flow_check_setup_wide.txt $(FLOW_COUNTS_BAD)/check_setup.txt
+	@$(EXPECT_FAILURE) $(BAD)/flow_counts.log \
+	  'flow-unconstrained: 41 unconstrained endpoints .*above the 2 .*flow-check-setup: .*names not in its pending row .*flow-groute-overflow: 1500 tracks .*above the' \
+	  env FLOW_GATE_OVERFLOW=$(CASES)/groute_overflow_wide.txt \
+	  tclsh checks/flow.tcl $(FLOW_COUNTS_BAD) $(FLOW_GATE_PREVIOUS_DEF) $(CHECKS_DIR)/flow/layout_checks.txt $(PENDING)
+
 check-bad-inputs:
 	@mkdir -p $(BAD)
 	@$(EXPECT_FAILURE) $(BAD)/floorplan.log 'pin-sides: 1 pins off' \

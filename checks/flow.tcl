@@ -10,13 +10,15 @@ set overflow_file [expr {[info exists ::env(FLOW_GATE_OVERFLOW)] ? $::env(FLOW_G
 # Items
 # Each item has a key of the project's own, which a row of signoff/pending can hold open. A
 # derivative's keys carry its prefix (PENDING_PREFIX, compact-flow-stage), so that the release's
-# rows hold none of its items open.
+# rows hold none of its items open. A failed item gives its count, the unit that a row's figure
+# must name, and the names it found. An item without a count (a missing or unread report) can't
+# be held open.
 set prefix [expr {[info exists ::env(PENDING_PREFIX)] ? $::env(PENDING_PREFIX) : ""}]
 set results {}
 
-proc result {key ok text} {
+proc result {key ok text {count ""} {unit ""} {names {}}} {
   global results prefix
-  lappend results [list $prefix$key $ok $text]
+  lappend results [list $prefix$key $ok $text $count $unit $names]
 }
 
 proc read_file {name} {
@@ -47,10 +49,12 @@ proc report {name keys text_name} {
 if {[report $log_name {flow-stage flow-sdc-unmatched} log]} {
   set errors [regexp -all -inline -line {^(?:Error:.*|\[ERROR [^\]]+\].*)$} $log]
   result flow-stage [expr {![llength $errors]}] \
-    [expr {[llength $errors] ? "the stage ended with [lindex $errors end]" : "$log_name ends without an error"}]
+    [expr {[llength $errors] ? "the stage ended with [lindex $errors end]" : "$log_name ends without an error"}] \
+    [llength $errors] error
   set unmatched [regexp -all -inline -line {^\[WARNING STA-\d+\].*(?:not found|does nothing|matches nothing|is empty).*$} $log]
   result flow-sdc-unmatched [expr {![llength $unmatched]}] \
-    [expr {[llength $unmatched] ? "[llength $unmatched] constraints match nothing, first: [lindex $unmatched 0]" : "every constraint matched"}]
+    [expr {[llength $unmatched] ? "[llength $unmatched] constraints match nothing, first: [lindex $unmatched 0]" : "every constraint matched"}] \
+    [llength $unmatched] constraint
 }
 
 # Constraints
@@ -79,13 +83,25 @@ if {[report check_setup.txt {flow-unconstrained flow-check-setup} setup_check]} 
     }
   }
   result flow-unconstrained [expr {$unconstrained == 0}] \
-    [expr {$unconstrained ? "$unconstrained unconstrained endpoints ([join [lrange $endpoints 0 5] {, }])" : "no unconstrained endpoint"}]
+    [expr {$unconstrained ? "$unconstrained unconstrained endpoints ([join [lrange $endpoints 0 5] {, }])" : "no unconstrained endpoint"}] \
+    $unconstrained endpoint $endpoints
+
+  # A warning's objects count as its names, and a warning that lists none is named by its text
   set texts [lmap warning $warnings {
     set names [lrange $warning 2 7]
     string trim "[lindex $warning 0] [lindex $warning 1][expr {[llength $names] ? " ([join $names {, }])" : ""}]"
   }]
+  set setup_count 0
+  set setup_names {}
+  foreach warning $warnings {
+    lassign $warning count what
+    set objects [lrange $warning 2 end]
+    incr setup_count [expr {$count eq "" ? 1 : max($count, [llength $objects])}]
+    lappend setup_names {*}[expr {[llength $objects] ? $objects : [list $what]}]
+  }
   result flow-check-setup [expr {![llength $warnings]}] \
-    [expr {[llength $warnings] ? [join $texts {; }] : "check_setup clean"}]
+    [expr {[llength $warnings] ? [join $texts {; }] : "check_setup clean"}] \
+    $setup_count "" $setup_names
 }
 
 # Placement, supplies and wiring, from the router's own checks on the stage's layout
@@ -111,14 +127,16 @@ if {![file exists $layout_checks]} {
     foreach key {flow-placement flow-supply flow-unrouted} { result $key 0 "no $missing in $layout_checks" }
   } else {
     set faults [dict get $counts placement_faults]
-    result flow-placement [expr {$faults == 0}] "$faults placement faults, macros included"
+    result flow-placement [expr {$faults == 0}] "$faults placement faults, macros included" $faults fault
     set grid_faults [expr {[dict get $counts power_grid_VDD] + [dict get $counts power_grid_VSS]}]
     set pins [dict get $counts unconnected_supply_pins]
     result flow-supply [expr {$grid_faults == 0 && $pins == 0}] \
-      "$pins supply pins without a net, [expr {$grid_faults ? "$grid_faults supply nets apart" : "VDD and VSS each connected"}]"
+      "$pins supply pins without a net, [expr {$grid_faults ? "$grid_faults supply nets apart" : "VDD and VSS each connected"}]" \
+      [expr {$pins + $grid_faults}]
     set unrouted [dict get $counts unrouted_nets]
     set wiring [dict get $counts wiring_faults]
-    result flow-unrouted [expr {$unrouted == 0 && $wiring == 0}] "$unrouted unrouted nets, $wiring wiring faults"
+    result flow-unrouted [expr {$unrouted == 0 && $wiring == 0}] "$unrouted unrouted nets, $wiring wiring faults" \
+      [expr {$unrouted + $wiring}]
   }
 }
 
@@ -129,7 +147,8 @@ if {[report drc.rpt flow-router-drc drc]} {
   foreach {match kind} [regexp -all -inline -line {^\s*violation type: (.*)$} $drc] { dict incr kinds [string trim $kind] }
   set listed [lrange [lsort -stride 2 -index 1 -integer -decreasing $kinds] 0 5]
   result flow-router-drc [expr {$violations == 0}] \
-    [expr {$violations ? "$violations router violations ([join [lmap {kind count} $listed {string cat "$count $kind"}] {, }])" : "no router violation"}]
+    [expr {$violations ? "$violations router violations ([join [lmap {kind count} $listed {string cat "$count $kind"}] {, }])" : "no router violation"}] \
+    $violations violation
 }
 
 # Global route
@@ -141,7 +160,8 @@ if {![file exists $groute_overflow]} {
 } elseif {![regexp {^overflow edges (\d+) tracks (\d+)} [read_file $groute_overflow] -> edges tracks]} {
   result flow-groute-overflow 0 "$groute_overflow has no overflow line"
 } else {
-  result flow-groute-overflow [expr {$tracks == 0}] "$tracks tracks over capacity on $edges gcell edges after global route"
+  result flow-groute-overflow [expr {$tracks == 0}] "$tracks tracks over capacity on $edges gcell edges after global route" \
+    $tracks track
 }
 
 # Slack
@@ -159,13 +179,16 @@ if {[report timing_summary.txt {flow-setup-slack flow-hold-slack} summary]} {
       continue
     }
     lassign [lindex [lsort -real -index 1 $entries] 0] corner slack
-    result flow-$side-slack [expr {$slack >= 0}] "worst $side slack $slack ps at $corner"
+    result flow-$side-slack [expr {$slack >= 0}] "worst $side slack $slack ps at $corner" [expr {-$slack}] ps
   }
 }
 
 # Open items
 # Rows with a key of the project's own (no colon) hold a failed item open. Other rows belong to
-# sign-off.
+# sign-off. A row's reason starts with its figure and the unit that the item counts in, and
+# lists the item's names in parentheses right after them where the item has names:
+#   flow-unconstrained  2 unconstrained endpoints (cfg_addr[0], cfg_addr[1]), which ...
+# The row holds the item open only up to that figure and only with those names.
 set pending [dict create]
 if {$pending_file ne "" && [file exists $pending_file]} {
   foreach line [split [read_file $pending_file] \n] {
@@ -181,7 +204,7 @@ set failed {}
 set open 0
 set used {}
 foreach entry $results {
-  lassign $entry key ok text
+  lassign $entry key ok text count unit names
   if {$ok} {
     puts [format "  ok    %-20s %s" $key $text]
     continue
@@ -190,13 +213,36 @@ foreach entry $results {
   dict for {pattern reason} $pending {
     if {[string match $pattern $key]} { set row $pattern }
   }
-  if {$row ne ""} {
-    puts [format "  open  %-20s %s, open (pending): %s" $key $text [dict get $pending $row]]
-    lappend used $row
-    incr open
-  } else {
+  if {$row eq ""} {
     puts [format "  FAIL  %-20s %s" $key $text]
     lappend failed "$key: $text"
+    continue
+  }
+  lappend used $row
+  set reason [dict get $pending $row]
+  set held ""
+  if {$count eq ""} {
+    set held "no count to hold open"
+  } elseif {![regexp {^(\d+(?:\.\d+)?)((?:\s+[\w/-]+)*)(?:\s+\(([^()]*)\))?} $reason -> figure phrase listed]} {
+    set held "its pending row gives no figure"
+  } elseif {$unit ne "" && ![regexp "\\m$unit" $phrase]} {
+    set held "its pending row's figure ($figure$phrase) is not in ${unit}s"
+  } else {
+    set row_names [lmap name [split $listed ,] {string trim $name}]
+    set others [lmap name $names {expr {$name in $row_names ? [continue] : $name}}]
+    set problems {}
+    if {$count > $figure} { lappend problems "$count is above the $figure of its pending row" }
+    if {[llength $others]} {
+      lappend problems "[llength $others] names not in its pending row ([join [lrange $others 0 5] {, }][expr {[llength $others] > 6 ? ", ..." : ""}])"
+    }
+    set held [join $problems " and "]
+  }
+  if {$held ne ""} {
+    puts [format "  FAIL  %-20s %s, %s" $key $text $held]
+    lappend failed "$key: $text, $held"
+  } else {
+    puts [format "  open  %-20s %s, open (pending): %s" $key $text $reason]
+    incr open
   }
 }
 set idle {}

@@ -30,7 +30,7 @@ ci-early: place
 # Full-size flow through detailed routing and the ECO stage on the routed database, then its
 # own gates on the ECO stage's reports
 ci-flow: eco
-	$(MAKE) check-floorplan check-flow equiv-route EQUIV_STAGE=eco
+	$(MAKE) check-floorplan check-flow check-flow-bad-counts equiv-route EQUIV_STAGE=eco
 
 # Release 1.1 ECO: function checks on the patched sources, then the ECO stage on the 1.0 final
 # database, once that is seen to equal the release, the proof of its netlist against the
@@ -51,7 +51,7 @@ ci-eco-flow: ci-flow
 ci-compact: eco-sources
 	$(SIGNOFF) run $(COMPACT_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design --out $(SIGNOFF_OUT)/ci-compact-function
 	$(MAKE) compact-eco
-	$(MAKE) compact-check-floorplan compact-check-flow
+	$(MAKE) compact-check-floorplan compact-check-flow compact-check-flow-bad-counts
 	$(MAKE) compact-equiv COMPACT_EQUIV_STAGE=eco
 	$(SIGNOFF) run $(COMPACT_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(COMPACT_FLOW_DIR)/place/$(DESIGN_TOP).def \
 	  --out $(SIGNOFF_OUT)/ci-compact-early
@@ -62,7 +62,7 @@ ci-compact: eco-sources
 ci-fast: eco-sources
 	$(SIGNOFF) run $(FAST_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design --out $(SIGNOFF_OUT)/ci-fast-function
 	$(MAKE) fast-eco
-	$(MAKE) fast-check-floorplan fast-check-flow
+	$(MAKE) fast-check-floorplan fast-check-flow fast-check-flow-bad-counts
 	$(MAKE) fast-equiv FAST_EQUIV_STAGE=eco
 
 ci: ci-function ci-flow ci-early ci-eco-function ci-eco-flow ci-compact ci-fast

@@ -111,8 +111,10 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the whole bench
 in the project's simulator in four states, from random start values and at 8 lanes (`make bench
 bench-lanes8`), the layout flow at full size through detailed routing and the flow's timing ECO
-stage, the flow's own gates (`check-floorplan`, `check-flow`), the equivalence proof of the
-routed netlist against the RTL, and the sign-off command's early check on the placed design. For
+stage, the flow's own gates (`check-floorplan`, `check-flow`, and `check-flow-bad-counts`, which
+sees the flow gate fail on reports beyond the figures of the pending rows), the equivalence
+proof of the routed netlist against the RTL, and the sign-off command's early check on the
+placed design. For
 release 1.1 it runs the same function checks in the ECO's configuration, the patched bench at
 both lane counts and the register block test (`make eco-bench eco-bench-lanes8 eco-regs`), the
 check that the 1.0 final DEF is the release's, the ECO stage on it (`make eco-layout`) and the
