@@ -57,13 +57,16 @@ ci-compact: eco-sources
 	  --out $(SIGNOFF_OUT)/ci-compact-early
 
 # Release 3.0 speed grade: its configuration and design file, then its own synthesis at 800 ps
-# and its flow through detailed routing and the ECO stage, its floorplan and flow gates, and the
-# proofs of its synthesized and ECO-stage netlists
+# and its flow through detailed routing and the ECO stage, its floorplan and flow gates, the
+# proofs of its synthesized and ECO-stage netlists, and its constraints and taps on its placed
+# design
 ci-fast: eco-sources
 	$(SIGNOFF) run $(FAST_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design --out $(SIGNOFF_OUT)/ci-fast-function
 	$(MAKE) fast-eco
 	$(MAKE) fast-check-floorplan fast-check-flow fast-check-flow-bad-counts
 	$(MAKE) fast-equiv FAST_EQUIV_STAGE=eco
+	$(SIGNOFF) run $(FAST_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FAST_FLOW_DIR)/place/$(DESIGN_TOP).def \
+	  --out $(SIGNOFF_OUT)/ci-fast-early
 
 ci: ci-function ci-flow ci-early ci-eco-function ci-eco-flow ci-compact ci-fast
 

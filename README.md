@@ -125,8 +125,9 @@ runs lock and design on the derivative's configuration, its flow through the rou
 (`make compact-eco`), its floorplan and flow gates, the proof of its netlist against the
 revision 1 RTL (`make compact-equiv`) and the early check on its placed design. For release 3.0
 it runs lock and design on the speed grade's configuration, its own synthesis at 800 ps and
-its flow through the routed ECO stage (`make fast-eco`), its floorplan and flow gates, and the
-proofs of its synthesized and routed netlists against the revision 1 RTL (`make fast-equiv`).
+its flow through the routed ECO stage (`make fast-eco`), its floorplan and flow gates, the
+proofs of its synthesized and routed netlists against the revision 1 RTL (`make fast-equiv`) and
+the early check on its placed design at 800 ps.
 
 The release 1.1 ECO lives in `eco/` (`eco/README.rst`). The frozen sources in `rtl/`, `tb/` and the
 unit tests in `tests/` are never edited (after release 1.0, `tests/cases/` gained only bad inputs
