@@ -125,8 +125,9 @@ section Resets.
        and ``cfg_ack`` never rises while the core is in reset
    * - ``reg_rst_n``
      - 8 ``reg_clk`` cycles
-     - An access that it interrupts is abandoned and must be repeated by the
-       requester
+     - An access that it interrupts is abandoned. The requester is reset with
+       the port, so ``cfg_req`` is low from the fall of ``reg_rst_n``, and it
+       repeats the access after the release
 
 The core reset must also reset the receive layer's credit counter, so that a
 reset of the core alone neither strands nor over-grants credits. That counter
@@ -146,9 +147,13 @@ receive layer and the peers behind it they mean the following.
 * With one sequence number per peer, each peer writes each line at most once
   per epoch. An unaligned stride-1 stream from one peer is split or aligned
   before it reaches the link.
-* The limit on early updates counts those of all peers together, from the cycle
-  they are sent, so the receive layer must hold back a peer that runs too far
-  ahead of the others. A limit per peer is not enough.
+* The limit of 64 counted updates covers all peers together. An update counts
+  unless all updates of its line with lower numbers in the epoch were sent
+  before it and none of them still counted, and it counts from the cycle its
+  flit is sent until the 208th ``clk`` cycle after the credit of the last flit
+  that carries one of those updates. Credits come back in flit order. The
+  receive layer must hold back a peer that runs too far ahead of the others,
+  since a limit per peer is not enough.
 * Every epoch carries exactly the programmed flit count, and epochs alternate
   banks. A flit of the next epoch of a bank may follow the last flit of the
   current one at once.

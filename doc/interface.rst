@@ -297,7 +297,7 @@ Credits
 After a core reset the engine grants 8 credits, which is the depth of its input
 FIFO. The first credit comes CREDIT_DELAY (16) cycles after the engine's reset
 synchronizer releases, and the other seven follow in the next seven cycles. Seen
-at the pins, the first ``rx_credit`` pulse comes 17 to 20 ``clk`` cycles after
+at the pins, ``rx_credit`` first goes high at the 17th to 20th ``clk`` edge after
 ``rst_n`` rises, because the synchronizer and the output register add up to four
 cycles to CREDIT_DELAY.
 
@@ -314,11 +314,11 @@ Overrun
 A flit that arrives while the FIFO is full is an overrun. The flit is dropped,
 and the ingress then halts until the next core reset. While it is halted it
 takes no flit and returns no credit. Every later flit is dropped, is counted in
-no epoch, is applied nowhere and does not count as a further overrun. The flits
-that were already in the FIFO at the overrun are processed and counted as
-normal, so an epoch that they complete still drains with its record.
-STATUS.overrun is set and stays set until the core reset, and CLEAR does not
-clear it. The epoch that lost the flit does not close before the core reset.
+no epoch and not in DROPPED, is applied nowhere and does not count as a further
+overrun. The flits that were already in the FIFO at the overrun are processed
+and counted as normal, so an epoch that they complete still drains with its
+record. STATUS.overrun is set and stays set until the core reset, and CLEAR does
+not clear it. The epoch that lost the flit does not close before the core reset.
 
 Take the ``clk`` edge that samples the overrun flit (``rx_valid`` high) as edge
 0. The engine drives ``rx_credit`` low from edge 1 on and keeps it low until the
@@ -357,12 +357,19 @@ and the peers behind it) must keep.
    where each peer uses one number, this holds as long as each peer touches
    each line at most once per epoch. An unaligned stride-1 stream from one
    peer must therefore be split or aligned.
-2. At any time at most 64 line updates ahead of their due number may be in the
-   engine, summed over all lines of both banks. An update counts from the
-   cycle its flit is sent on the link until it is applied or discarded, for as
-   long as its line's due number has not reached it, and a flit counts once
-   for every line it touches. The parking buffer is shared, so a bound per
-   line would not prevent a deadlock.
+2. At any time at most 64 line updates that count may be in the engine,
+   summed over all lines of both banks, and a flit counts once for every line
+   it touches. The predecessors of an update are the updates of its line that
+   come before it in the epoch's numbering. An update does not count if all its
+   predecessors were sent before it and none of them still counted when it was
+   sent. Any other update counts from the cycle its flit is sent until the
+   208th ``clk`` cycle after the credit of the last flit that carries one of
+   its predecessors. Credits come back in the order of the flits, so the ninth
+   credit after a core reset is the one for the first flit. For example, eight
+   flits numbered 0 to 7 that touch the same 16 lines and are sent in that
+   order count nothing, while a flit numbered 1 that is sent ahead of number 0
+   counts 16 until the 208th cycle after the credit of number 0. The parking
+   buffer is shared, so a bound per line would not prevent a deadlock.
 3. No update may reach the engine 64 or more ahead of its own line's due
    number, because the 6-bit numbers would alias.
 4. Each epoch carries exactly FLITS flits. Epoch e uses bank e mod 2, and the
@@ -508,9 +515,10 @@ that no update touches in an epoch drains as 0x00000000.
 Epochs and banks
 ================
 
-Each bank counts the flits of its epoch against the FLITS register. The value
-is taken when the epoch's first flit is accepted, so a later write applies to
-later epochs. A flit is counted when its last line update has been made.
+Each bank counts the flits of its epoch against the FLITS register. The value is
+taken at the ``clk`` edge after the one at which the epoch's first flit leaves
+the FIFO (see `Credits`_), so a later write applies to later epochs. A flit is
+counted when its last line update has been made.
 
 .. list-table::
    :header-rows: 1
@@ -562,10 +570,12 @@ of that drain carries it.
 A beat is taken at a rising edge of ``clk`` at which ``drain_valid`` and
 ``drain_ready`` are both high. Once ``drain_valid`` is high it stays high, with
 ``drain_addr`` and ``drain_data`` unchanged, until the beat is taken. The engine
-never waits for ``drain_ready`` before it raises ``drain_valid``, and the NoC stop
-may change ``drain_ready`` in any cycle. With ``drain_ready`` held high the port
-can send one beat per cycle. The one exception to these rules is a core reset,
-which withdraws a beat (see `Resets`_).
+never waits for ``drain_ready`` before it raises ``drain_valid``, and the NoC
+stop may change ``drain_ready`` in any cycle. With ``drain_ready`` held high the
+port sends one beat per cycle, except for a cycle lost each time an update of
+the draining bank takes its read port (see `Where requests meet`_), and leaves
+at least one idle cycle between two drains. The one exception to these rules is
+a core reset, which withdraws a beat (see `Resets`_).
 
 Completion port
 ===============
@@ -652,7 +662,7 @@ Register map
      - FLITS
      - RW
      - 128
-     - [15:0] flits per epoch. A write of 0 stores 1
+     - [15:0] flits per epoch. A write of 0 to [15:0] stores 1
    * - 0x0C
      - DRAIN_BASE_LO
      - RW
@@ -718,7 +728,7 @@ register. Bits not listed read 0.
      - Sticky. An element was dropped as out of range
    * - [19]
      - flushed
-     - Sticky. A flush has taken place
+     - Sticky. Set at the edge at which a FLUSH write takes effect
 
 CLEAR clears the two sticky bits, range_error and flushed, and restarts
 PARK_PEAK. STATUS.overrun, DROPPED and EPOCHS are cleared only by a core reset.
@@ -749,13 +759,13 @@ and then rises to 41 and falls again. PARK_PEAK reads 40 after the CLEAR, and
 peak that comes between a read of PARK_PEAK and a later CLEAR is seen in
 neither, unless it is still parked when CLEAR takes effect.
 
-PARK_PEAK counts parked entries only. Sender rule 2 counts every update ahead of
-its due number from the time its flit is sent, including those still in the
-FIFO and the pipeline, so PARK_PEAK never exceeds that count and can be far
-below it. A value below 64 means that the buffer never filled, so STATUS.stuck
-cannot have been set since the CLEAR. A value of 64 means that the buffer was
-full at some edge, which the rules allow, and does not tell whether the engine
-stalled.
+PARK_PEAK counts parked entries only. Sender rule 2 counts an update that may
+park from the time its flit is sent, while it is still in the FIFO and the
+pipeline, and until well after it could have been woken, so PARK_PEAK never
+exceeds that count and can be far below it. A value below 64 means that the
+buffer never filled, so STATUS.stuck cannot have been set since the CLEAR. A
+value of 64 means that the buffer was full at some edge, which the rules allow,
+and does not tell whether the engine stalled.
 
 The value is exact while nothing is parked or on its way to the engine from
 before the CLEAR until the read. With traffic in flight the read returns the
@@ -782,9 +792,10 @@ update of its epoch. While an epoch is marked, an update of it that is not due
 is discarded instead of parked, and counted the same way. Due updates are still
 applied. The record of a marked epoch has bit 49 set.
 
-A flush is how software leaves a stall caused by a broken sender rule. Once the
-parked entries are gone, the update that waited to park is discarded, the stall
-clears and the link moves again.
+A flush is how software leaves a stall caused by a broken sender rule. The
+update that waited to park is discarded once the flush has marked its epoch,
+within three ``clk`` cycles of the edge at which the write takes effect, so the
+stall clears and the link moves again while the walk goes on.
 
 The drained data of a flushed epoch is undefined, and only the counts and
 flags of its record are meaningful. A line that lost an update to the flush
@@ -823,8 +834,10 @@ has not yet been reset cannot start an access.
      - Flits in the FIFO and in the pipeline are lost, with no credit returned.
        A drain beat or record on offer is withdrawn. A pending register access
        completes after the release (see below)
-     - The register access is abandoned. A write may or may not have been
-       performed, and the requester must repeat it
+     - The register access is abandoned, and a write may or may not have been
+       performed. The requester is reset with the port, so ``cfg_req`` is low
+       from the fall of ``reg_rst_n``, and it repeats the access after the
+       release
    * - First access after release
      - The first flit can only follow the first new credit and is handled
        normally. The first record has serial number 0. Registers read their
@@ -903,11 +916,12 @@ Where requests meet
    * - A flit for a bank in CLOSING
      - Waits at the FIFO head, holding the flits behind it, until the drain
        of that bank starts.
-   * - FLITS written while a flit is accepted
-     - The write takes effect at one ``clk`` edge. An epoch whose first flit is
-       accepted at or before that edge keeps the old value, a later one takes
-       the new value. Software cannot tell which edge it is, so it should write
-       FLITS only while no epoch is about to start.
+   * - FLITS written while an epoch's first flit leaves the FIFO
+     - The write takes effect at one ``clk`` edge. An epoch whose first flit
+       leaves the FIFO before that edge keeps the old value, and one whose
+       first flit leaves at or after it takes the new value. Software cannot
+       tell which edge it is, so it should write FLITS only while no epoch is
+       about to start.
    * - CLEAR at the same edge as a sticky event
      - The event wins and the bit stays set.
    * - CLEAR at the edge at which the count reaches a new peak
@@ -931,10 +945,12 @@ Where requests meet
    * - FLUSH while updates park
      - An update of a marked epoch that parks at or before the flush edge is
        discarded by the walk, and none parks after it. Whether a parked entry
-       that falls due during the walk is applied or discarded is free, but it
-       is counted once either way.
+       that falls due during the walk is applied or discarded is free, and it
+       counts as a discarded update only if it is discarded.
    * - FLUSH during a stall on a full buffer
-     - The stall clears once the entries are gone (see `Flushing an epoch`_).
+     - The waiting update is discarded and the stall clears once the flush has
+       marked its epoch, before the walk ends. An entry that falls due
+       meanwhile is handled as under FLUSH while updates park.
    * - FLUSH with nothing parked
      - The epoch that each bank accumulates is still marked, and its record
        carries the flushed bit with a discard count of 0.

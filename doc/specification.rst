@@ -517,16 +517,21 @@ the next epoch waits at the expander only until the drain has read its line.
 The two can never meet in the SRAM, since such an update reaches R at least
 three cycles after the read, finds its ZERO flag set and does not read at all.
 
-The second lets the drains of the two banks follow each other without a gap. A
-bank leaves DRAINING as soon as its last line is read, and the drain can start
-the other bank in the next cycle while the last beats are still on their way.
-The completion record waits in a pending slot until the bank's last beat has
-been taken. One record register serves both banks, so the last read of the
-next drain waits while a record is still pending, and a bank's own next drain
-waits until its previous record has been taken. Records therefore leave in the
-order of the drains, and the beats and records of one bank never overtake each
-other. When both banks have closed and may start, the one that did not drain
-last goes first.
+The second lets the drain of the other bank start while the last beats are still
+on their way. A bank leaves DRAINING as soon as its last line is read, and the
+drain can start the other bank in the next cycle, which leaves one idle cycle at
+the port between the two drains. The completion record waits in a pending slot
+until the bank's last beat has been taken and the record register is free. One
+record register serves both banks, so the last read of the next drain waits
+while the previous record is in the pending slot, and a bank's own next drain
+waits until its previous record has been taken. The first wait never comes into
+play. A drain starts only when neither the slot nor the register holds a record
+of its own bank, and with at most four beats held the previous drain's last beat
+has been taken long before the next drain's last read, so a whole drain can go
+out while the previous record is on offer and untaken. Records therefore leave
+in the order of the drains, and the beats and records of one bank never overtake
+each other. When both banks have closed and may start, the one that did not
+drain last goes first.
 
 Take epochs of 128 one-line flits each, alternating banks. Epoch e finishes
 its flits at the start of epoch e+1, and its last write lands about 10 cycles
@@ -550,12 +555,11 @@ itself.
 Rules settled by the models
 ===========================
 
-Several points of the ordering and replay protocol were open when the
-pipeline was first laid out. The two protocol models take them as below, and
-the RTL does the same except where noted at the end of the list. The wake
-timing, the refreshed decision in S, the ZERO flag timing, the forward
-priority, the flit wait and the choice between two closed banks, given in the
-sections above, were settled the same way.
+Several points of the ordering and replay protocol were open when the pipeline
+was first laid out. The two protocol models take them as below, and the RTL does
+the same. The wake timing, the refreshed decision in S, the ZERO flag timing,
+the forward priority, the flit wait and the choice between two closed banks,
+given in the sections above, were settled the same way.
 
 #. The expected table is written at the edge that ends R. X2 looks it up in
    every cycle, also while it is held, with a bypass from R, and from S when
@@ -566,20 +570,41 @@ sections above, were settled the same way.
    update that will be in S must park and the count after this edge, with
    this cycle's park, equals 64.
 #. The full-buffer stall never asserts while the sender keeps the global rule.
-   An update that must park into a full buffer would be the 65th update ahead
-   of its due number, because a parked entry that turns due is freed by its
-   wake in that same cycle. The stall only guards against a broken rule. It
-   then clears when a wake frees an entry, or ends in STATUS.stuck, from which
-   FLUSH recovers.
-#. The global rule counts a line update from the cycle its flit is sent on the
-   link until it issues or is discarded.
+   The rule's count is never below the number of updates that are parked or
+   found not due in X2 or S, and an update that must park into a full buffer
+   would be the 65th of these, because a parked entry that turns due is freed
+   by its wake in that same cycle. An uncounted update never parks. New
+   updates reach S in link order, so when it is looked up in X2 its
+   predecessor has issued, or issues from S just ahead of it, which the
+   bypasses of rule 1 see. A counted update parks or waits only until its
+   predecessor issues, and that happens within 208 cycles of the credit of the
+   last flit that carries one of its predecessors. The credit leaves at least
+   two cycles after that flit's last line update has left X1. From then on the
+   predecessors still to issue, at most 63 by the 6-bit numbers, replay three
+   cycles apart, and another line's wake holds an update in S for two cycles
+   at 16 lanes and three at 8, with at most 68 of the two together, since the
+   buffer has 64 entries and at most four updates are on their way to it.
+   That gives at most 200 cycles at 16 lanes and 206 at 8. A chain that a
+   flush walk cuts stays parked until the walk reaches it, possibly after its
+   count has ended, but the buffer still cannot fill. Updates of a marked
+   epoch are discarded instead of parked, and an epoch left unmarked has its
+   flits waiting at the FIFO head, so j cycles after the flush at most 64 - j
+   of the entries parked before it are left and fewer than j have parked
+   since. The stall only guards against a broken rule. It then clears when a
+   wake frees an entry, or ends in STATUS.stuck, from which FLUSH recovers.
+#. The global rule counts only what the sender sees. An update whose
+   predecessors (the updates of its line with lower numbers in the epoch)
+   were all sent before it, none of them still counted, is not counted. Any
+   other update counts from the cycle its flit is sent until the 208th cycle
+   after the credit of the last flit that carries one of its predecessors.
 #. STATUS.stuck means that the update in S must park, its epoch is not
    flushed, the buffer is full and no parked entry is due.
 #. The drains of the two banks overlap only as far as the record allows. A
    bank's drain starts only after the record of its previous drain has been
-   taken, and the last read of a drain waits while the other bank's record
-   is pending. Without the first wait the beats of a bank's next drain can
-   reach the port before the record of its previous one.
+   taken, and the last read of a drain waits while the previous record is in
+   the pending slot, until the previous drain's last beat has been taken and
+   the record register is free. Without the first wait the beats of a bank's
+   next drain can reach the port before the record of its previous one.
 #. A line's start value comes from its ZERO flag alone. The drain read and a
    core reset set the flag, the drain never writes, and no update or drain
    read ever sees a value that its own epoch did not write.
@@ -602,18 +627,16 @@ sections above, were settled the same way.
    field tells the epochs apart.
 #. An overrun halts the ingress until a core reset. The flit that found the
    FIFO full is dropped, and so is every later flit, counted in no epoch and
-   with no credit returned. The flits already in the FIFO are finished and
-   counted as usual, STATUS.overrun stays set, and the epoch that lost the
-   flit does not close. Were the ingress to go on after the drop, the flits of
-   epoch e+2, which may follow the last flit of epoch e at once, would be
-   counted into the short epoch e.
+   not in DROPPED, and with no credit returned. The flits already in the FIFO
+   are finished and counted as usual, STATUS.overrun stays set, and the epoch
+   that lost the flit does not close. Were the ingress to go on after the
+   drop, the flits of epoch e+2, which may follow the last flit of epoch e at
+   once, would be counted into the short epoch e.
 #. A core reset drops the flits in the FIFO with the rest of the reset
    epoch's traffic. After the release the engine grants the full 8 credits.
 
 The models found no fault in the design at their sizes, and every fault
-variant stopped on the error expected. The ingress RTL does not halt yet. It
-drops only the flit that overran and takes the next one, which is the case
-that the overrun fault variant of the message model shows to be wrong.
+variant stopped on the error expected.
 
 What the models leave out
 -------------------------
@@ -646,6 +669,11 @@ The models are small, so some of the design is checked only by the bench.
   six-update run checks safety and covers only.
 * Eight lanes, the register port, its clock crossing and its reset are in
   neither model.
+* Both models bound the number of updates ahead of their due number, in-order
+  updates in the FIFO included, and the message model returns each credit at
+  once. So neither sends the in-order traffic that the global rule leaves
+  uncounted, nor checks the end of the count at 208 cycles after a credit,
+  which rests on the derivation under rule 3.
 
 Timing budgets
 ==============
@@ -1643,6 +1671,18 @@ throughput targets.
      - ``+test=hotline``
 
 The workload run also gives the activity for the power figure.
+
+The bench does not keep two rules of the interface. Its reordered traffic
+keeps at most 48 updates sent ahead of a predecessor, which keeps the parking
+buffer from filling, but sender rule 2 counts such an update until the 208th
+cycle after its predecessors' last credit. A count of rule 2 over the park
+run's sends and credits, made with a scratch probe of the RTL and not kept as
+a test, peaked at 102 updates at 16 lanes and 74 at 8, and no run sends
+traffic that counts exactly up to the rule's limit. The bench's register
+requester lowers ``cfg_req`` at the first ``reg_clk`` edge at which it sees
+``reg_rst_n`` low, up to one ``reg_clk`` cycle into the reset, where the
+interface has it low from the fall. The engine clears its request flop at
+every ``reg_clk`` edge while that reset is held, so no run depends on it.
 
 At 8 lanes the whole bench runs through ``make bench-lanes8``, and the bench
 takes the lanes' peak from the ID register. All twelve entries pass there, the

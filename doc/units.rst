@@ -81,11 +81,13 @@ high, so the scoreboard sees the same update again.
 Expander to banks and drain (acceptance and in-flight)
 ------------------------------------------------------
 
-A flit is accepted when its first line update enters X2. It is counted for its
-bank when its last line update enters X2 (the ``flit_done`` pulse follows one cycle
-later), and a bank takes F from ``flits`` when it counts the first flit of an
-epoch. The expander holds the head flit while its bank is not open, and it holds
-a line update of a draining bank until the drain has read that line.
+A flit is accepted when its first line update enters X2. It leaves the FIFO when
+its last line update enters X2 and is counted for its bank at the next edge,
+with the ``flit_done`` pulse. A bank takes F from ``flits`` at that edge for the
+first flit of an epoch, so F is taken at the ``clk`` edge after the one at which
+the epoch's first flit leaves the FIFO. The expander holds the head flit while
+its bank is not open, and it holds a line update of a draining bank until the
+drain has read that line.
 
 ===================  =====  ======  ======================================================
 signal               width  timing  meaning
