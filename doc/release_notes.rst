@@ -2,6 +2,68 @@
 Bluetail-SAE release notes
 ==========================
 
+Release 3.1.2
+=============
+
+Release 3.1.2 corrects the interface, the specification and the notes that repeat them where
+they said something the design does not do or could be read two ways. No RTL, constraint,
+flow setting, test or layout changed. The main changes a sender or a NoC stop will notice:
+
+* Sender rule 2 counts what the sender sees. An update counts unless all updates of its line
+  with lower numbers were sent before it and none of them still counted, and it counts until
+  the 208th ``clk`` cycle after the credit of the last flit that carries one of them. The
+  specification derives the bound (200 cycles at 16 lanes, 206 at 8) and shows why the
+  parking buffer still cannot fill, also during a flush walk. In-order traffic, such as eight
+  flits numbered 0 to 7 to the same lines, no longer counts.
+* A FLUSH during a full-buffer stall discards the waiting update within three cycles and lets
+  the link move while the walk goes on. An entry woken during the walk counts as discarded
+  only if the walk discards it.
+* FLITS is taken at the edge after the epoch's first flit leaves the FIFO, a write of 0 to
+  [15:0] stores 1, STATUS.flushed is set at the FLUSH edge, ``rx_credit`` first goes high at
+  the 17th to 20th edge after ``rst_n`` rises, and flits dropped after an overrun are not
+  counted in DROPPED.
+* With ``drain_ready`` held high the drain port sends one beat per cycle, except for a cycle
+  lost each time an update of the draining bank takes its read port, and leaves at least one
+  idle cycle between two drains. The last read of a drain waits only while the previous
+  record is in the pending slot, which never holds it up in practice, so a whole drain can go
+  out while the previous record is untaken.
+* The register port's requester is reset with the port, so ``cfg_req`` is low from the fall
+  of ``reg_rst_n``.
+
+The specification also lists where the bench does not keep these rules: its park run counts
+up to 102 updates by the new rule 2 (74 at 8 lanes), and its requester keeps ``cfg_req`` high
+up to one ``reg_clk`` edge into a port reset.
+
+Release 3.1.2 is commit 26cc73c. It changes only documents against 3.1.1, so the sign-offs of
+run r13 stand for it, and run r14 ran ``signoff run signoff/sae_fast.toml --release`` on r13's
+build with 26cc73c checked out, to SIGNOFF PASS (``runs/r14-release-3-1-2.rst``).
+
+Known and open in release 3.1.2: the items of release 3.0 below, and the bench's two
+differences from the interface above.
+
+Release 3.1.1
+=============
+
+Release 3.1.1 restores two landing checks. No RTL, constraint, flow setting or layout
+changed, and every sign-off reads as in release 3.1.
+
+* The flow gate holds a failed item open only up to the figure and names of its row in
+  ``signoff/pending``. Each row now starts with its count and unit (``44 tracks``, ``2
+  unconstrained endpoints (cfg_addr[0], cfg_addr[1])``), and the gate fails a count above the
+  row's figure, a name that the row does not list, a row without a figure and an item whose
+  report is missing. A bad input with 41 unconstrained endpoints, 3 unclocked register pins, a
+  combinational loop and 1,500 tracks of overflow, which the gate passed before, now fails it,
+  and CI runs it after the gate of each layout.
+* CI runs the sign-off command's early check on the speed grade's placed design at every
+  landing, as it does for releases 1.0 and 2.0.
+
+Release 3.1.1 is commit ed79521. Run r13 built it from a clean clone with ``make signoff``
+(6,188 s), which signed off releases 1.0, 1.1.1, 2.0 and 3.0 again with SIGNOFF PASS, the
+figures of release 3.1 and every released final DEF's checksum, and then ran ``signoff run
+signoff/sae_fast.toml --release`` to SIGNOFF PASS (``runs/r13-release-3-1-1.rst``).
+
+Known and open in release 3.1.1: the items of release 3.0 below stand.
+
 Release 3.1
 ===========
 

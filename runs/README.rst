@@ -329,3 +329,22 @@ reports and the diagnosis.
      - 44 tracks on 44 edges in the speed grade's route, open
      - 0 router, 0 KLayout
      - 12,004 um2 / 25,842 um2
+   * - r13, release 3.1.1 (``r13-release-3-1-1.rst``)
+     - ed79521
+     - As r12, with the flow gate holding each open item to its pending row's figure and
+       names: SIGNOFF PASS all, released DEFs equal their checksums, figures as r12
+     - +16.1 ps (speed grade, 800 ps)
+     - 0
+     - +3.5 ps (speed grade)
+     - 44 tracks on 44 edges in the speed grade's route, open
+     - 0 router, 0 KLayout
+     - 12,004 um2 / 25,842 um2
+   * - r14, release 3.1.2 (``r14-release-3-1-2.rst``)
+     - 26cc73c
+     - Documents only: ``--release`` of the speed grade on r13's build, SIGNOFF PASS
+     - +16.1 ps (speed grade, 800 ps)
+     - 0
+     - +3.5 ps (speed grade)
+     - as r13
+     - as r13
+     - 12,004 um2 / 25,842 um2

@@ -12,9 +12,15 @@ macros: 16 staging register files, two parking data RAMs and one parking tag RAM
 
 ## Targets and measured results
 
-Release 3.1 (commit 20ad058, run r12, `runs/r12-release-3-1.rst`) adds to the hand-off
+Release 3.1.2 (commit 26cc73c, run r14, `runs/r14-release-3-1-2.rst`) corrects the interface
+and the specification where they did not say what the design does, and restates sender rule 2
+in terms of the sender's own sends and credits. Release 3.1.1 (commit ed79521, run r13,
+`runs/r13-release-3-1-1.rst`) restores two landing checks: the flow gate holds an open item
+only up to its pending row's figure and names, and CI runs the early sign-off on the speed
+grade. Release 3.1 (commit 20ad058, run r12, `runs/r12-release-3-1.rst`) adds to the hand-off
 of every released layout the timing models of the scan shift mode and a description of the
-scan chains. It changes no layout, so the targets and figures below are those of release 3.0.
+scan chains. None of them changes a layout, so the targets and figures below are those of
+release 3.0, and r13 gave them again.
 
 Release 3.0 is the speed grade `sae_fast`: the revision 1 design of release 2.0 (PARK_PEAK, ID
 0x5AE10110, 16 lanes) closed at 800 ps, in release 2.0's outline, pins and macro places, as a
@@ -51,7 +57,15 @@ paths through them, their share of the power and the IR drop at their pins are e
 
 ## Status
 
-**Signed off, release 3.1.** Run r12 rebuilt releases 1.0, 1.1.1, 2.0 and 3.0 from a clean
+**Signed off, release 3.1.2.** Run r13 rebuilt releases 1.0, 1.1.1, 2.0 and 3.0 from a clean
+clone of ed79521 (release 3.1.1) with `make signoff` in 6,188 s, with SIGNOFF PASS in all four
+whole sign-offs, every released final DEF byte for byte, the figures of r12, and every own
+check passing, the flow gate holding each layout's three open items at the figures of their
+pending rows. It then gave SIGNOFF PASS for the speed grade with `--release`. Release 3.1.2
+changes only documents against 3.1.1, and run r14 gave SIGNOFF PASS with `--release` on r13's
+build with 26cc73c checked out. `.ci/run` passed on a clean clone of 26cc73c in 1,336 s.
+
+**Release 3.1.** Run r12 rebuilt releases 1.0, 1.1.1, 2.0 and 3.0 from a clean
 clone of 20ad058 with `make signoff`, with SIGNOFF PASS in all four whole sign-offs, every
 released final DEF byte for byte, the figures of r11, and the views of both modes and the chain
 description of each layout written and passing `check-views` and `check-chains`. It then gave
@@ -94,6 +108,10 @@ Open points, each in `signoff/pending` or the documents:
   test (`make eco-regs`) but not by the system bench (`eco/README.rst`, Misses).
 - The 8-lane build is synthesized and passes the whole bench, but is not laid out.
 - Three mutants that no port can show are explained in `tb/README.rst`.
+- The bench does not keep two rules of the interface (specification, section Verification).
+  Its park run sends up to 102 updates that sender rule 2 counts (74 at 8 lanes), within the
+  parking buffer but above the rule's 64, and no run sends traffic at exactly the rule's limit.
+  Its register requester keeps `cfg_req` high for up to one `reg_clk` edge into a port reset.
 
 **RTL freeze.** The RTL was frozen at commit c0e8de9. The changes after it each have a row in
 the design review (L4 to L7), revision 1 is applied as a patch by `make eco-sources`, and neither the
